@@ -55,7 +55,7 @@ Each level synchronizes both resets itself. Assertion is asynchronous, and relea
      - 8 ``clk`` cycles and 4 ``ring_clk`` cycles
      - Both of the above. The core starts with the default settings.
 
-While a reset is asserted no port completes a transfer. ``s_pts_tready``, ``m_occ_tvalid`` and ``ring_out_valid`` are forced low by the reset synchronizer's output, which asserts asynchronously, so a reset that arrives just before a clock edge cannot complete a beat at that edge. Input on ``ring_in`` is ignored during a ring reset.
+While a reset is asserted no port completes a transfer. ``s_pts_tready``, ``m_occ_tvalid`` and ``ring_out_valid`` at the top, and ``ld_ready``, ``oc_valid`` and ``ring_out_valid`` at each engine, are forced low by the reset synchronizer's output, which asserts asynchronously, so a reset that arrives just before a clock edge cannot complete a beat at that edge. Input on ``ring_in`` is ignored during a ring reset.
 
 The lengths above cover the two synchronizer flops, one edge with every clock gate open for the synchronous reset behind them, and the settings handshake, which recovers from a reset of either side at any step (see Settings transfer).
 
@@ -86,7 +86,7 @@ Point stream input
 
 A packet is one tile, of one or more beats, with no limit on its length. The tile number is taken from the packet's first beat and the field is ignored on the other beats. In normal operation the beat after ``s_pts_tlast`` starts a packet whatever its ``s_pts_tuser``. After a core reset the dealer discards beats until one arrives with ``s_pts_tuser`` = 1, and deals that packet. A reset that interrupted a packet therefore never turns its remainder into a tile, and the first complete packet after reset or power-up is dealt.
 
-``s_pts_tready`` is low while a reset is asserted, and until the settings have arrived after a core reset. At a packet's first beat it is 1 only if an engine is free and the header-only slot is empty, as the dealer's state showed a few cycles earlier (see Dealer), so a sustained stream waits for an engine before its first beat. Because that state is a few cycles old, the dealer can still hold a packet's first beat for some cycles, and ``s_pts_tready`` then falls a few beats into that packet. Once the dealer has started a packet, the rest of it flows at one beat a cycle.
+``s_pts_tready`` is low while a reset is asserted, and until the settings have arrived after a core reset. At a packet's first beat it is 1 only if an engine is free and the header-only slot is empty, as the dealer's state showed a few cycles earlier (see Dealer), so a sustained stream waits for an engine before its first beat. Because that state is a few cycles old, the dealer can still hold a packet's first beat for some cycles, and ``s_pts_tready`` then falls a few beats into that packet. The exact cycle in which ``s_pts_tready`` falls is free, and no beat is ever lost. Once the dealer has started a packet, the rest of it flows at one beat a cycle.
 
 Voxelizer
 ---------
@@ -220,7 +220,7 @@ Engine timing bounds. These hold in every cycle and are asserted in the RTL:
 - A popped node whose reads use the set that the previous move pass wrote issues its first read at most four cycles after that move's last write.
 - A point that finds its destination queue empty is written at most six cycles after its read. A point that finds k points ahead of it in its queue is written at most 6 + k cycles after its read.
 
-Throughput. The figure ``tile_cycles`` of a tile is the number of ``clk`` cycles from the acceptance of its first input beat to the acceptance of its packet's last output beat, with ``m_occ_tready`` held at 1. On the sustained workload (1,024-point tiles sampled on ground and wall surfaces along scan lines) the largest figure must not exceed 16,384 cycles at ``QUEUE_DEPTH`` 5 to 12, or 20,000 cycles at 4.
+Throughput. The figure ``tile_cycles`` of a tile is the number of ``clk`` cycles from the acceptance of its first input beat to the acceptance of its packet's last output beat, with the packet's input beats offered back to back and ``m_occ_tready`` held at 1. On the sustained workload (1,024-point tiles sampled on ground and wall surfaces along scan lines) the largest figure must not exceed 16,384 cycles at ``QUEUE_DEPTH`` 5 to 12, or 20,000 cycles at 4.
 
 Register ring
 -------------
@@ -358,7 +358,7 @@ Ring writes change only the shadow registers. A write to ``COMMIT`` copies them 
 
 - A commit during a transfer updates the committed copy at once, and one more transfer follows the current one.
 - The core holds the word it received and applies it when a packet's first beat is accepted. Every point of a packet uses the word in force at its first beat, so a tile never sees half of an update. A transfer that completes in the same cycle as a packet's first beat applies from the next packet.
-- After a core reset the core side requests the settings and the ring side answers with the committed copy. The request is a level, so the ring side may answer more than once, always with the same committed word.
+- After a core reset the core side requests the settings and the ring side answers with the committed copy. The word arrives at most 12 ``ring_clk`` cycles after the core reset's release, or after the end of a transfer already under way. The request is a level, so the ring side may answer more than once, always with the same committed word.
 - After a ring reset the ring side sends the defaults to the core side, which applies them at the next packet start.
 - Either side, reset in any step of the handshake, returns to idle and the other side completes or restarts its step, because the request and acknowledge are levels that each side reads only through its synchronizer.
 

@@ -1,0 +1,147 @@
+Oland-OCT integration notes
+===========================
+
+Oland-OCT is delivered as one hardened block, ``oland_oct``, that contains six placed copies of the hardened engine ``oct_engine``. The preprocessor adjoins it on the south edge and the entropy coder on the east edge, and the register ring passes through it from south to north. It comes in two revisions with the same netlist. Revision B is 15 um narrower, and only its east-edge pins move.
+
+Outline and pins
+----------------
+
+.. list-table:: Outlines (um)
+   :header-rows: 1
+
+   * - level
+     - revision A
+     - revision B
+   * - ``oland_oct``
+     - 160 x 570
+     - 145 x 570
+   * - ``oct_engine``
+     - 140 x 87
+     - 125 x 87
+
+The origin is the south-west corner in both revisions, so the strip that revision B gives up is the east 15 um of each level.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - place
+     - layer
+     - ports
+   * - south
+     - x = 0 to 20 um, under the spine
+     - M5
+     - ``s_pts_tdata[63:0]``, ``s_pts_tuser``, ``s_pts_tlast``, ``s_pts_tvalid``, ``s_pts_tready``, ``ring_in_data[7:0]``, ``ring_in_valid``, ``scan_in[7:0]``
+   * - east
+     - y = 280 to 290 um, at the channel between engines 2 and 3
+     - M4
+     - ``m_occ_tdata[31:0]``, ``m_occ_tkeep[3:0]``, ``m_occ_tid[2:0]``, ``m_occ_tuser``, ``m_occ_tlast``, ``m_occ_tvalid``, ``m_occ_tready``
+   * - north
+     - above the spine
+     - M5
+     - ``ring_out_data[7:0]``, ``ring_out_valid``, ``scan_out[7:0]``
+   * - west
+     - mid-height
+     - M4
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``test_mode``
+
+.. list-table:: Engine pins
+   :header-rows: 1
+
+   * - edge
+     - place
+     - layer
+     - ports
+   * - west
+     - the band above the macro row
+     - M4
+     - load, occupancy, clocks, resets and test control
+   * - south
+     - x = 12.4 to 22.4 um
+     - M5
+     - ``ring_in_*``, ``scan_in[7:0]``
+   * - north
+     - x = 12.4 to 22.4 um, each above its south counterpart
+     - M5
+     - ``ring_out_*``, ``scan_out[7:0]``
+   * - east
+     -
+     -
+     - none
+
+Revision B
+----------
+
+In revision B the west, north and south pins of both levels keep their coordinates, and so do the supply pins. The top's 43 east pins move with the east edge from x = 160 um to x = 145 um and keep their y. The engine has no east pins, so none of its pins move. A script in the repository compares the pin coordinates of the two revisions, supply pins included, and reports any pin that moved off the east edge.
+
+Power
+-----
+
+The top's supply pins are its M9 straps, which run south to north over the full height. They are placed only within x = 0 to 145 um, so the supply pins are identical in both revisions. Inside, an M8 and M9 mesh feeds the spine's grid and lands on the engines' M6 supply pin segments, which lie within the 125 um that both engine outlines have in common.
+
+The static IR drop is limited to 3% per rail, split as 2.0% in the top and 1.0% in each engine, because the drops of the two levels add. The chip's own drop from the bumps to our M9 pins is outside that figure.
+
+We assume the chip feeds each rail from bumps on a 50 um pitch. The IR analysis of the top places one M9 feed point per rail in each 50 x 50 um square of the outline, the VSS points offset by 25 um in x and y from the VDD points. If the chip's bumps are sparser, the top's drop must be analysed again with the chip's feed points.
+
+Routing over the block
+----------------------
+
+Every third M7 track is reserved over the whole outline, in both revisions, for the chip's sensor bus, which crosses the block from south to north. M7 is vertical with a 64 nm pitch and its first track at x = 16 nm, so the reserved tracks are those at x = 16 nm + j x 192 nm from the block's origin. The block puts no wire, via or pin on them. The chip must place the block so that its M7 track grid lines up with the chip's. The other two thirds of M7 carry the top's buses, and M8 and M9 carry power only.
+
+Clocks, resets and test
+-----------------------
+
+- ``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous to each other. The port budgets count from the mean arrival of ``clk`` at our port registers, and the timing model carries the block's insertion delay, so the chip's tree can be balanced against it.
+- ``rst_n`` and ``ring_rst_n`` may be asserted asynchronously. Each is synchronized inside, and the minimum lengths are given in the Oland-OCT interface, section Clocks and resets.
+- ``scan_en`` and ``test_mode`` are held at 0 in functional use. In shift both clocks run at 100 MHz with both at 1, and the scan ports take 5 ns each way.
+
+Port budgets
+------------
+
+These are the specification's budgets at the top's ports in ``func``. An input delay is the time after the clock edge by which the neighbour's signal reaches our pin. An output delay is the time before the next edge that the neighbour needs from our pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - neighbour
+     - input delay
+     - output delay
+   * - point stream (``s_pts_*``)
+     - preprocessor, south
+     - 450 ps
+     - 450 ps
+   * - occupancy stream (``m_occ_*``)
+     - coder, east
+     - 400 ps
+     - 400 ps
+   * - ring (``ring_in_*``, ``ring_out_*``)
+     - ring host and neighbours
+     - 5 ns
+     - 5 ns
+
+The ready outputs take the same budget as the inputs of their interface, because the neighbours adjoin and register nothing for us.
+
+Preprocessor
+------------
+
+- Set ``s_pts_tuser`` on the first beat of each packet and clear it on the others. After a core reset of Oland-OCT the dealer discards beats until one arrives with ``s_pts_tuser`` = 1, so a packet cut by the reset is lost and the next packet that starts with the flag is dealt.
+- Send one tile as one packet, with its tile number in bits [63:48] of the first beat.
+- Expect back-pressure. ``s_pts_tready`` stays low at a packet's first beat until an engine is free, and after a core reset until the settings have arrived. The throughput budget guarantees on average at least 0.375 points a cycle for full 1,024-point tiles of the workload.
+
+Coder
+-----
+
+- Accept interleaved packets by TID: 0 to 5 are the engines and 6 carries the header-only packets, in arrival order. Up to six engine packets can be open at once, and a header-only packet is a single beat.
+- Drop an open packet of a TID when a header beat (``m_occ_tuser`` = 1) arrives on that TID. A core reset of Oland-OCT ends each open packet without ``m_occ_tlast``, and each TID then starts again with a header beat.
+- Match packets to tiles by the tile number in the header, since the engine that serves a tile depends on the timing of earlier tiles.
+- Holding ``m_occ_tready`` low stalls the engines. The throughput budget assumes it is held high.
+
+Ring host
+---------
+
+- Send each frame as three bytes on consecutive ``ring_clk`` cycles with ``ring_in_valid`` = 1, and keep ``ring_in_valid`` low for at least one cycle between frames. A frame sent without that idle cycle passes through and acts on nothing.
+- Write the shadow registers, then write ``COMMIT``. Settings reach the core only through a commit, and they apply from the first packet that starts after the transfer has arrived. ``COMMIT`` reads bit 0 high while the transfer is busy.
+- Write ``SNAPSHOT`` and wait for its busy bit to clear before reading the status registers.
+- After a ring reset, hold ``ring_in_valid`` low for at least one cycle before the first frame.
+- Each frame returns on ``ring_out`` seven ``ring_clk`` cycles later, with hop count 8'hFF if a node served it.

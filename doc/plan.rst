@@ -1,0 +1,582 @@
+Oland-OCT plan
+==============
+
+Oland-OCT is the geometry front end of a point-cloud encoder for lidar recorders. It voxelizes a 64-bit stream of points into 10-bit tile coordinates, deals each tile of up to 1,024 points to one of six identical octree engines, and merges the engines' occupancy bytes, with a header for each tile, onto a 32-bit stream to the entropy coder east of it. We build it in ASAP7 at 1.0 GHz as two levels. The engine is hardened once and placed six times, and the top holds the spine logic west of the engine column.
+
+Behaviour at the ports and registers, the hazard rules, both engine latency bounds, the throughput figure and the reset lengths are specified in the Oland-OCT interface. This note gives the design that meets them. Figures marked as estimates come from hand arithmetic or from the typical-only SRAM views, and are replaced by measured ones as the runs arrive.
+
+.. list-table:: Names
+   :header-rows: 1
+
+   * - item
+     - name
+   * - engine level
+     - ``oct_engine``, instances ``u_engine0`` (south) to ``u_engine5`` (north)
+   * - top level
+     - ``oland_oct``
+   * - core clock and reset
+     - ``clk`` at 1.0 GHz, ``rst_n`` active low
+   * - ring clock and reset
+     - ``ring_clk`` at 100 MHz, asynchronous to ``clk``, ``ring_rst_n`` active low
+   * - modes
+     - ``func``, and ``shift`` with both clocks at 100 MHz, ``scan_en`` = 1 and ``test_mode`` = 1
+   * - sizing parameter
+     - ``QUEUE_DEPTH``, conflict queue entries, planned 8, accepted 4 to 12
+
+Data flow
+---------
+
+A tile is one packet on the point stream. It enters at the south end of the spine and moves north through these units.
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - unit
+     - place
+     - work
+   * - input skid buffer
+     - south end of the spine
+     - registers the point stream beside its pins
+   * - voxelizer
+     - south end
+     - subtracts the origin, shifts, splits tile coordinate from tile index, and keeps or drops each point (two stages)
+   * - dealer
+     - south end
+     - busy bits, engine choice, the 1,024-point limit and the header records
+   * - top ring node
+     - south end
+     - top registers, committed copy, settings and snapshot handshakes
+   * - load bus
+     - along the spine
+     - ``ld_data`` common to all engines, ``ld_valid`` and ``ld_last`` for each, registered beside engines 0 and 1, 2 and 3, 4 and 5
+   * - occupancy streams
+     - along the spine
+     - each engine's stream through a skid buffer beside the engine and another beside the merger
+   * - merger
+     - mid-height, beside the channel between engines 2 and 3
+     - six packers, the header-only slot, the round-robin arbiter and the output register
+
+The voxelizer arithmetic and its keep rule are given in the Oland-OCT interface, section Voxelizer, and the dealer's choice of engine in section Dealer. Two points of the implementation matter for the hazards.
+
+- ``ld_ready`` and ``ld_done`` reach the dealer through the spine registers several cycles late. The dealer therefore keeps a busy bit for each engine, set in the cycle it deals and cleared only when the tile's ``ld_done`` has arrived and its header beat has left. One header record per engine then suffices however long the coder stalls.
+- After a core reset the dealer discards beats until one arrives with ``s_pts_tuser`` = 1. A packet cut by the reset is dropped, and the first complete packet after reset or power-up is dealt.
+
+Inside the engine the load writes the points into bank set 0 in arrival order and counts the root's octants as they pass. From ``ld_last`` on, the sequencer walks the octree depth first, the emitter turns its jobs into bytes, and the bytes leave on ``oc_*`` one a cycle at most. ``ld_done`` is sent after the tile's last bank access, so the next tile can load while the emitter finishes.
+
+Data formats
+------------
+
+The formats at the ports are given once in the Oland-OCT interface: the point beat in section Point stream input, the header beat and payload in section Occupancy stream output, the byte order in section Occupancy byte stream, ``ld_data`` in section Engine ports, and the ring frame and registers in section Register ring. The internal formats are listed here.
+
+.. list-table:: Internal formats
+   :header-rows: 1
+
+   * - item
+     - width
+     - layout
+   * - bank word
+     - 32
+     - [29:0] the point in the layout of ``ld_data``, [31:30] written as 0
+   * - bank location of point i of a set
+     -
+     - bank (i mod 4) of the set, address i / 4, for i from 0 to 1,023
+   * - stack entry
+     - 28
+     - [9:0] base, [20:10] count (1 to 1,024), [24:21] level (1 to 9), [27:25] written as 0
+   * - emitter byte job
+     - 8
+     - one occupancy byte
+   * - emitter chain job
+     - 34
+     - [29:0] the point, [33:30] its level
+   * - settings word, top
+     - 51
+     - ``ORIGIN_X``, ``ORIGIN_Y``, ``ORIGIN_Z`` (16 bits each) and ``SHIFT`` (3 bits)
+   * - settings word, engine
+     - 1
+     - ``ENABLE``
+   * - header record
+     - 29
+     - the header beat's bits [28:0]: tile number, kept points, overflow flag and drop flag
+
+Engine
+------
+
+Banks and sets
+~~~~~~~~~~~~~~
+
+The engine holds a tile's points in two sets of four fakeram7_256x32 banks. Set 0 is banks 0 to 3 and set 1 is banks 4 to 7. Because point i sits in bank i mod 4, any four consecutive points are read in one cycle, each bank with its address. The points of a level-L node lie in set L mod 2. The move pass of a level-L node reads its range from that set and writes the same index range of the other set, split into the eight child regions. Ranges nest, so no live point is overwritten. Load points enter the conflict queue of bank i mod 4 and are written to set 0 from there, so each bank has one write path.
+
+Node processing
+~~~~~~~~~~~~~~~
+
+The root is not popped. The load leaves its points in set 0 and the root's eight counters filled, and processing starts at step 3 with the root. The other nodes go through these steps.
+
+1. Pop {base, count, level} from the stack. An entry with count 1 goes to step 7.
+2. Count pass. The node's range is read four points a cycle and the eight 11-bit child counters are filled. The octant of a point at level L is {x[9-L], y[9-L], z[9-L]}.
+3. Occupancy byte. Bit k is set where counter k is nonzero, and the byte goes to the emitter as a byte job. A level-9 node stops here, because its children are voxels.
+4. Prefix sums. Cursor k = base + the sum of counters 0 to k-1, computed in two cycles.
+5. Move pass. The range is read again. Each lane's destination is cursor[octant] + its rank among earlier lanes of the same group with the same octant, and each cursor then advances by its octant's count in the group. The 4x4 crossbar sends each point to the conflict queue of bank (destination mod 4), and each queue writes one point a cycle at address destination / 4.
+6. Push each non-empty child as {cursor start, counter, L+1}, in reverse octant order (7 first), so that child 0 pops first. Children of one point are pushed as well. The pushes run during the move pass, since the children's bases and counts are known after step 4.
+7. A count-1 entry reads its one point and hands (point, level) to the emitter as a chain job. The emitter writes one byte for each level from L to 9, the byte of level j having only bit octant(point, j) set. A one-point tile is a chain from level 0 (ten bytes).
+
+Children are popped in ascending octant order and a node's byte is queued before any byte of its children, so the stream is the depth-first pre-order that the interface specifies. A chain gives the same bytes, in the same place, as recursion would. Duplicate points fall into one voxel at level 9. Note that a group of duplicates is not a one-point node, so it is carried down all levels as a full node.
+
+Move pipeline
+~~~~~~~~~~~~~
+
+The move pass is a six-stage pipeline. Cycles are counted in rising edges of ``clk`` from the edge at which the source bank samples the read.
+
+.. list-table:: Move pass stages
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work
+   * - 0
+     - read
+     - the bank samples address and enable from registers in its pair's channel
+   * - 1
+     - capture
+     - read data (218 ps typical, 240 ps with the 10% derate) is captured in a flop beside the bank, with nothing else in that cycle
+   * - 2
+     - octant and rank
+     - each lane's octant at the node's level, its rank among earlier lanes with the same octant, and the group's count for each octant, all registered
+   * - 3
+     - destination
+     - destination = cursor[octant] + rank, and each cursor adds its count (an 11-bit add and the select, the only one-cycle recurrence)
+   * - 4
+     - crossbar
+     - each lane enters the queue of bank (destination mod 4), in lane order
+   * - 5
+     - write
+     - the queue head is written to its bank in the destination set
+
+A point whose queue is empty is therefore written five edges after its read, one inside the bound of six, and a point with k points ahead of it is written k edges later, which the 6 + k bound covers. The octant match and the per-octant counts are registered a stage before the cursor update, so the recurrence holds only the add and the select.
+
+Conflict queues are ``QUEUE_DEPTH`` entries deep. A group leaves the destination stage only when each queue has room for four more points beyond those already bound for it. Otherwise the group waits, and the octant stage, the capture stage and the cursors hold with it. The hold reaches the read address registers in the channels one cycle later through a register, so the capture stage keeps a two-group skid buffer for the reads the banks have already sampled. No point is read twice, lost or written twice.
+
+Turnaround
+~~~~~~~~~~
+
+The next entry is popped, and its four bank addresses prepared, while the current move drains. A node that reads the set the last move wrote (its children always do) then waits only for that move's last write.
+
+.. list-table:: Turnaround after a move
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - w
+     - the last write of the move, all queues become empty
+   * - w+1
+     - the drain flag is registered
+   * - w+2
+     - the waiting node's first addresses and enables are loaded into the channel registers
+   * - w+3
+     - the banks sample the first read
+
+The first read comes three edges after the last write, one inside the bound of four. A node that reads the other set starts as soon as the previous node's reads end. Within a move the reads use the source set and the writes the other set, so they do not meet on a bank.
+
+Between the count pass and the move of one node there are four edges: the count's last read is captured at edge c+1, its octants counted at c+2, the counters are final at c+3 (when the byte is queued), and the prefix sums finish at c+5. The move's first read at c+4 reaches the destination stage at c+7, after the cursors are ready.
+
+Stack
+~~~~~
+
+The stack is an eight-entry flop cache over one fakeram7_64x28 macro, so it holds 72 entries. A node at level L pushes at most eight children and pops the first of them at once, so at most seven wait at each of levels 1 to 8. The deepest push, from a level-8 node, leaves eight at level 9 for one cycle. At most 8 x 7 + 8 = 64 entries are pending, against the 72 that fit.
+
+A pop is always served from the flops. When a push finds the cache full, the oldest cached entry is spilled to the macro in the same cycle. When the cache holds two entries or fewer and the macro is not empty, one entry is brought back in the background. A spill and a refill do not share a cycle, and the macro's clock runs only in a cycle with one of them.
+
+Emitter
+~~~~~~~
+
+The emitter executes byte and chain jobs from one in-order queue, so the sequencer can run ahead of it. It sends at most one byte a cycle on ``oc_*`` and marks the tile's last byte with ``oc_last``. The sequencer holds while the queue is full.
+
+Small nodes
+~~~~~~~~~~~
+
+The reference model estimates each workload tile's cycles before the sequencer is written. If its largest estimate exceeds 90% of the budget (14,745 cycles), entries of up to four points are handed to the emitter as well. The sequencer reads the one or two words of such an entry into the job, and the emitter produces the bytes of that subtree in pre-order from registers, without recursion and without touching the banks. The rule for count-1 entries above is the special case of one point.
+
+Throughput
+----------
+
+The figure ``tile_cycles`` and its budget are defined in the Oland-OCT interface, section Engine ports: 16,384 cycles at ``QUEUE_DEPTH`` 5 to 12 and 20,000 at 4. Note that the specification's sign-off goal on the workload's ``tile_cycles`` is 16,384 cycles at any depth, so a depth of 4 would meet the interface budget and still fail that goal.
+
+We estimate an engine's cycles for a tile as the load plus the larger of the sequencer's time and the emitter's byte count. A range starting at base b with n points covers w = (b + n - 1) / 4 - b / 4 + 1 words.
+
+.. list-table:: Cycle model (estimate)
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - load
+     - 1,024 for a full tile, one point a cycle, root octants counted on the way
+   * - root
+     - move w + stalls + 13
+   * - multi-point node at levels 1 to 8
+     - count w + move w + stalls + 13
+   * - multi-point node at level 9
+     - count w + 13
+   * - entry finished by the emitter
+     - 2 + w - 1 (pop and read)
+   * - emitter
+     - one cycle for each byte, in parallel with the sequencer
+
+The 13 cycles of overhead for each multi-point node are four edges from the count pass to the move, five from the move's last read to its last write, and four allowed for the turnaround. Stalls are the read cycles lost to full conflict queues at the chosen depth, plus the wait of the last write behind queued points. The reference model counts the workload's nodes by size and simulates the queues.
+
+.. list-table:: Workload figures
+   :header-rows: 1
+
+   * - figure
+     - source
+     - value
+   * - single-point, 2 to 4 point and larger nodes per tile
+     - reference model
+     - to be measured
+   * - largest cycle estimate, with and without the small-node rule
+     - reference model
+     - to be measured
+   * - largest ``tile_cycles`` at the chosen ``QUEUE_DEPTH``
+     - testbench, ``+test=workload``
+     - to be measured
+
+A sustained stream loads an engine in 1,024 cycles and keeps it for at most 16,384, so the six engines take at least 6 x 1,024 / 16,384 = 0.375 points a cycle on the workload, and ``s_pts_tready`` is low for much of the time.
+
+Size and floorplan
+------------------
+
+Engine area
+~~~~~~~~~~~
+
+The engine is estimated at 24,000 cells at the first synthesis, at ``QUEUE_DEPTH`` 8. The mean cell area below is taken from the kit's LEF for a typical mix (the widths are the same in all Vt flavours, height 0.27 um).
+
+.. list-table:: Mean cell area (estimate)
+   :header-rows: 1
+
+   * - group
+     - share
+     - cell used
+     - area, um2
+   * - flip-flops
+     - 15%
+     - DFFHQNx1
+     - 0.2916
+   * - inverters and buffers
+     - 25%
+     - INVx1 and BUFx2, mean
+     - 0.0583
+   * - two-input gates
+     - 30%
+     - NAND2xp5
+     - 0.0583
+   * - AOI, OAI and three-input gates
+     - 20%
+     - AOI21xp5
+     - 0.0729
+   * - XOR, adders and wide AO gates
+     - 10%
+     - XOR2xp5
+     - 0.1312
+   * - weighted mean
+     -
+     -
+     - 0.1035
+
+.. list-table:: Engine placed area (estimate)
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - area, um2
+   * - logic
+     - 24,000 x 0.1035
+     - 2,484
+   * - scan
+     - 3,600 flops x 0.0729 (SDFHx1 over DFFHQNx1)
+     - 262
+   * - repair buffers and upsizing
+     - 10% of the logic
+     - 248
+   * - tap cells
+     - about 5,000 x 0.0292
+     - 146
+   * - standard cells
+     -
+     - 3,140
+   * - banks
+     - 8 x 8.36 x 42
+     - 2,809
+   * - stack macro
+     - 14.63 x 6
+     - 88
+   * - placed area
+     -
+     - 6,037
+
+At 50% utilization the core needs 12,074 um2, which at 1.6 to 1 is 139 x 86.9 um. We take about 140 x 87 um (12,180 um2, 49.6%). In revision B the engine gives up an east strip of 10.7% of its width, about 15 um, leaving 125 x 87 um and 55.5%, the 56% of the specification. The outline is fixed from the placed area of the first full run, with scan and repair included, and ``QUEUE_DEPTH`` is set within 4 to 12 to come nearest 24,000 cells.
+
+Engine floorplan
+~~~~~~~~~~~~~~~~
+
+The eight banks stand in one row along the south edge as four pairs, bank k of set 0 beside bank k of set 1. The macro pins are on its west side on M4, so the set-0 bank is mirrored (MY) and both pin edges of a pair face a 10 um channel. The channel holds the pair's read capture flops and its address and write drivers. A pair shares lane k and conflict queue k.
+
+.. list-table:: Macro row, both revisions (x in um from the west edge, row at y = 2 to 44)
+   :header-rows: 1
+
+   * - pair
+     - set-0 bank (MY)
+     - channel
+     - set-1 bank (R0)
+   * - 0
+     - bank 0, 4.00 to 12.36
+     - 12.36 to 22.36
+     - bank 4, 22.36 to 30.72
+   * - 1
+     - bank 1, 33.72 to 42.08
+     - 42.08 to 52.08
+     - bank 5, 52.08 to 60.44
+   * - 2
+     - bank 2, 63.44 to 71.80
+     - 71.80 to 81.80
+     - bank 6, 81.80 to 90.16
+   * - 3
+     - bank 3, 93.16 to 101.52
+     - 101.52 to 111.52
+     - bank 7, 111.52 to 119.88
+
+The row is 4 x 26.72 um of pairs with 3 um between them and 4 um at the west edge, 119.88 um in all. It fits revision B with 5.1 um to spare, so we keep the macros at the same place in both revisions. The crossbar and capture paths then have the same lengths, and revision A's timing carries over.
+
+- The band above the row, 43 um high, holds each lane's octant and rank logic and its queue above its pair, with the cursor unit at the centre.
+- The sequencer, counters, stack cache, stack macro and emitter sit in the west part of the band, near the load and occupancy pins. The stack macro is placed at the west edge of the band, mirrored (MY) so its pins face the stack cache.
+- West pins (M4) lie in the band, north of the stack macro. South pins (M5) lie over pair 0's channel, and each north pin (M5) has the same x as its south counterpart, so the ring and scan run straight between engines. The engine has no east pins.
+
+.. list-table:: Engine pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+   * - west
+     - M4
+     - ``ld_valid``, ``ld_data[29:0]``, ``ld_last``, ``ld_ready``, ``ld_done``, ``oc_valid``, ``oc_data[7:0]``, ``oc_last``, ``oc_ready``, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``test_mode``
+   * - south, x 12.4 to 22.4
+     - M5
+     - ``ring_in_data[7:0]``, ``ring_in_valid``, ``scan_in[7:0]``
+   * - north, x 12.4 to 22.4
+     - M5
+     - ``ring_out_data[7:0]``, ``ring_out_valid``, ``scan_out[7:0]``
+
+The power grid has M1 and M2 rails and M5 and M6 straps, and the M5 straps over the macro row land on the banks' M4 supply pins. The supply pins are segments of the M6 straps within x = 0 to 125 um, the part of the outline common to both revisions, so they are identical in both and the top's vias land only there. Signals route on M1 to M6.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is 160 x 570 um. The width is the 20 um spine plus the 140 um engine. The height is six engines of 87 um, four 5 um channels, the 10 um channel between engines 2 and 3, and about 9 um at each end for the ring and scan connections: 522 + 20 + 10 + 18 = 570 um.
+
+.. list-table:: Top placement, revision A (um)
+   :header-rows: 1
+
+   * - object
+     - x
+     - y
+   * - spine
+     - 0 to 20
+     - 0 to 570
+   * - ``u_engine0``
+     - 20 to 160
+     - 9 to 96
+   * - ``u_engine1``
+     - 20 to 160
+     - 101 to 188
+   * - ``u_engine2``
+     - 20 to 160
+     - 193 to 280
+   * - output channel
+     - 20 to 160
+     - 280 to 290
+   * - ``u_engine3``
+     - 20 to 160
+     - 290 to 377
+   * - ``u_engine4``
+     - 20 to 160
+     - 382 to 469
+   * - ``u_engine5``
+     - 20 to 160
+     - 474 to 561
+
+All engines are placed R0, west pins facing the spine. The spine carries about 14,000 cells (roughly 1,700 um2 with growth, estimate) over 11,400 um2, so its width is set by the buses, the clock tree and the dense groups at its south end and mid-height, not by area. The 5 um channels carry the ring and scan drops between engines. The middle channel carries the 43 occupancy stream signals between the merger and the east edge on M4 and M6, with room for a column of repeaters.
+
+- South edge, under the spine: the point stream (68 pins), ``ring_in_*`` and ``scan_in[7:0]``, 85 pins on M5 at every fourth track (0.192 um), 16.3 um.
+- North edge, above the spine: ``ring_out_*`` and ``scan_out[7:0]`` on M5.
+- East edge, at the middle channel: the 43 occupancy stream pins on M4.
+- West edge, at mid-height: ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode`` on M4.
+
+Signals route on M1 to M7. Every third M7 track is blocked over the whole outline for the chip's sensor bus, and the top's buses over the engines use the other two thirds. M8 and M9 carry the power mesh, which reaches the engines' M6 pin segments and the spine's grid through via stacks placed clear of the blocked M7 tracks. The top's supply pins are its M9 straps, which run south to north.
+
+Revision B
+~~~~~~~~~~
+
+Revision B keeps the frozen netlists and is proved equivalent to revision A.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - level
+     - revision A
+     - revision B
+     - utilization, A and B
+   * - engine
+     - 140 x 87 um
+     - 125 x 87 um
+     - 49.6% and 55.5% (estimate)
+   * - top
+     - 160 x 570 um
+     - 145 x 570 um
+     -
+
+The engine macros, pins and supply pin segments keep their coordinates. The top's engines keep their origins, so the west, north and south pins of both levels stay where they were. The top's output pins move with the east edge from x = 160 to x = 145 um and keep their y. The top's M9 supply straps are placed only within x = 0 to 145 um, so they too are the same in both revisions. The floorplan, macro and pin scripts take the outline as a parameter, and a script compares the pin coordinates of the two revisions, supply pins included.
+
+Timing
+------
+
+.. list-table:: Timing plan
+   :header-rows: 1
+
+   * - path
+     - plan
+   * - SRAM read, 218 ps typical, 240 ps with the 10% derate
+     - captured in a flop beside the bank, nothing else in that cycle
+   * - cursor recurrence
+     - octant match and per-octant counts registered a stage earlier, so the loop is an 11-bit add and the select
+   * - prefix sums
+     - two cycles
+   * - stack pop to first read
+     - prepared during the move, three edges after the last write
+   * - crossbar to the eight banks
+     - a stage of its own, queues above their pairs
+   * - spine load bus, about 500 um
+     - a register stage every two engines
+   * - occupancy streams to the merger
+     - a skid buffer at each end
+   * - merger arbiter and output
+     - grant registered, output beat from a flop
+
+Placed timing at SS, with scan flops, clock gates, 5% OCV and 30 ps of setup uncertainty, must be within 5% of the period (50 ps) before routing starts. SLVT cells are kept for the few paths that need them, within the specification's 25% of cells.
+
+Engine port budgets
+~~~~~~~~~~~~~~~~~~~
+
+The engine's port budgets are derived from the top's timing and are not locked. The top registers the load bus every two engines and puts a skid buffer at each end of each occupancy stream, so each load and occupancy port of an engine meets a top register with no logic between. We split the period in half at the boundary and charge the spine wire to the engine's half. That gives 600 ps of outside delay on the load and occupancy ports, and the engine registers each of those ports beside the west edge.
+
+.. list-table:: Load and occupancy ports in ``func`` (ps, SS, estimates)
+   :header-rows: 1
+
+   * - item
+     - engine inputs
+     - engine outputs
+   * - top register clock to output (DFFHQNx1)
+     - 110
+     -
+   * - spine wire, up to 110 um with repeaters
+     - 100
+     - 100
+   * - top register setup
+     -
+     - 30
+   * - skew between the top's registers and the engine's
+     - 20
+     - 20
+   * - used outside the engine
+     - 230
+     - 150
+   * - delay set at the engine port
+     - 600
+     - 600
+   * - clock uncertainty
+     - 30
+     - 30
+   * - left inside the engine, setup or clock to output included
+     - 370
+     - 370
+
+The ring ports take 5 ns each way, as at the top. Engine 5 drives ``ring_out_*`` straight from its node register, so the top's 5 ns budget on those pins keeps more than 4 ns of margin.
+
+In ``shift`` the scan ports differ, because each chain segment ends in a lockup latch that opens half a period after the edge (see Scan). An engine's ``scan_out`` takes 3.5 ns of output delay, so its latch must reach the pin by 10 - 3.5 - 0.03 = 6.47 ns. Its ``scan_in`` takes 6.5 ns of input delay, which covers the previous segment's 6.47 ns and the drop across a channel, and leaves 3.47 ns to the first scan flop. A 5 ns budget on a latch-driven ``scan_out`` cannot be met, since the latch alone releases the bit 5 ns after the edge plus the clock insertion.
+
+Top port paths
+~~~~~~~~~~~~~~
+
+.. list-table:: Top port paths in ``func`` (ps, SS, estimates)
+   :header-rows: 1
+
+   * - port
+     - path
+     - total
+   * - ``s_pts_*`` inputs
+     - 450 outside, 20 wire to the skid register, 30 setup, 30 uncertainty
+     - 530
+   * - ``s_pts_tready``
+     - 110 clock to output, 20 wire, 450 outside, 30 uncertainty
+     - 610
+   * - ``m_occ_*`` outputs
+     - 110 clock to output, 100 wire over 140 um (less in revision B), 400 outside, 30 uncertainty
+     - 640
+   * - ``m_occ_tready``
+     - 400 outside, 100 wire, 60 select, 30 setup, 30 uncertainty
+     - 620
+
+Clocks
+------
+
+``clk`` enters the top on the west edge at mid-height. The top builds a balanced tree along the spine with equal-delay taps for the six engines' ``clk`` pins and for the spine's register groups: the south end, the three load stages, the six engine-side skid buffers, the merger, and the scan output registers at the north end. A plain trunk would put the input port registers at the south end about 100 ps after the output registers beside the entry. With the taps, the port registers and the engine registers see the edge within 20 ps at SS and at FF.
+
+- The tap to an engine's ``clk`` pin is earlier than the spine taps by the engine's insertion delay, read from its timing model, so that the engine's registers and the spine's are aligned.
+- The taps are built from the same buffer types as the engine's tree, so the match holds at both corners.
+- ``ring_clk`` follows the same route with a separate tree.
+
+Each engine builds a tree from its west ``clk`` pin. The SRAM clock pins hang on the register tree, each behind a gate, at the same depth as the capture flops of its channel.
+
+Clock gates are RTL instances of one wrapper around the kit's ICG, with the test enable on ``test_mode``. They gate an idle engine, the conflict queue entries, the stack cache, the merger's packers and all SRAMs. A bank's clock runs only in a cycle with a read or a write, and the stack macro's only in a cycle with a spill or a refill. Each gate enable is ORed with its level's synchronized core reset, so a synchronous reset reaches the flops behind a closed gate.
+
+Power and IR drop
+-----------------
+
+The specification's static drop is 3% per rail. The drops of the two levels add, so we give 2.0% to the top and 1.0% to the engine (14 mV and 7 mV at the 0.7 V typical supply).
+
+The SRAMs are budgeted at 2 mW for each fakeram7_256x32 and 0.5 mW for the fakeram7_64x28. Their views charge 1.345 pJ on each clock edge, rising and falling, so one clocked cycle costs 2.69 pJ, and leakage is 128.9 uW.
+
+.. list-table:: SRAM power (views at typical, 1 GHz)
+   :header-rows: 1
+
+   * - case
+     - arithmetic
+     - power
+   * - ungated macro
+     - 2.69 + 0.129
+     - 2.82 mW, 41% over 2 mW and 5.6 times 0.5 mW
+   * - bank at its budget
+     - 0.129 + 2.69 a = 2.0
+     - a = 69.6% of cycles clocked
+   * - stack macro at its budget
+     - 0.129 + 2.69 a = 0.5
+     - a = 13.8% of cycles clocked
+
+Each SRAM clock is therefore gated by its access. A bank is accessed at most once a cycle and only in the load and the passes over its set, and the stack macro only on spills and refills. The sign-off power run gives each instance's power from the views and the workload's activity, and a project script holds each SRAM instance to its budget. No extra macro power is configured, because sign-off would add it to the views' figure.
+
+Resets
+------
+
+Each reset's effect and minimum length are given in the Oland-OCT interface, section Clocks and resets. Each level synchronizes ``rst_n`` and ``ring_rst_n`` in a reset synchronizer wrapper, with asynchronous assertion, release through two flops of the reset's clock, and a bypass in ``test_mode``. The other flops reset synchronously, so that all of them can be scan flops.
+
+- The ready and valid outputs of the interfaces are forced low by the synchronizer's output, which asserts asynchronously, so no transfer completes in the cycle a reset arrives.
+- Because gate enables are ORed with the reset, the minimum length counts edges with the gates open.
+- After a core reset, the top and each engine request the settings again. The ring side answers from its committed copy, which only a ``COMMIT`` write loads and only the ring reset returns to the defaults. Uncommitted shadow values cannot reach the core.
+- A ring reset alone restores the defaults, cancels a frame in progress and sends the defaults to the core, which applies them at the next packet start.
+
+Scan
+----
+
+Scan is full, with eight chains at each level that do not mix clocks. Chains 0 to 6 run on ``clk`` and chain 7 on ``ring_clk``. Each level's segment of a chain ends in a lockup latch, transparent while its clock is low, so the hold between levels does not rest on the skew between their trees.
+
+At the top, chain k runs from ``scan_in[k]`` on the south edge through the spine's segment k, then through engines 0 to 5, and then through one rising-edge flop on the chain's clock at the north end of the spine to ``scan_out[k]``. The flop is needed because engine 5's lockup latch opens 5 ns after the edge, so a latch-driven port would present its bit 5 ns plus the insertion delay after the edge, against the 4.97 ns that the 5 ns output budget and the 30 ps uncertainty allow. From the flop the bit reaches the pin within about 0.2 ns. The flop adds one bit to each top-level chain.
+
+Scan is inserted after synthesis.
