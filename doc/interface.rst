@@ -213,7 +213,7 @@ Engine ports
      - out
      - ring to the north neighbour
 
-The engine takes one point a cycle with no back-pressure once a tile has started, and never receives a tile without points. A tile holds 1 to 1,024 points. ``ld_done`` follows the tile's last bank access, so the next tile's load can start while the emitter is still sending bytes. Its bytes then follow the previous tile's ``oc_last`` in the same stream.
+The engine takes one point a cycle with no back-pressure once a tile has started, and never receives a tile without points. A tile holds 1 to 1,024 points. ``ld_done`` follows the tile's last bank access, so the next tile's load can start while the emitter is still sending bytes. Its bytes then follow the previous tile's ``oc_last`` in the same stream. At most two tiles are open in an engine, one emitting and one loading or processing, and ``ld_ready`` is low while two are open.
 
 Engine timing bounds. These hold in every cycle and are asserted in the RTL:
 
@@ -339,7 +339,7 @@ A node that receives hop count 0 performs the access and sends 8'hFF on. A node 
      - ``LAST_CYCLES``
      - read
      - 0
-     - cycles of the last finished tile, from its first load beat to its last byte's handshake, saturating at 16'hFFFF
+     - cycles of the last finished tile: the edge that accepts its last byte less the edge that accepts its first load beat, saturating at 16'hFFFF
    * - 8'h0F
      - ``ID``
      - read
@@ -387,10 +387,10 @@ Where requests meet
      - reads use the source set and writes the other set, so they never share a bank
    * - a destination queue
      - up to four lanes in one cycle
-     - all are taken, in lane order (lane 0 first); a queue that could overflow stops the read issue, and no point is lost or written twice
+     - all are taken, in lane order (lane 0 first); a read group moves on only if every queue will then still have four free entries, and a group that could overflow one is dropped before the queues and read again, so no point is lost or written twice
    * - stack cache
-     - push and pop in one cycle
-     - the pop takes the entry on top before the push
+     - push and pop
+     - never in one cycle; a node's children are pushed one a cycle, highest octant first, while the sequencer takes the lowest child directly
    * - stack macro
      - spill and refill
      - never in one cycle; a spill moves the oldest cache entry out when the cache is full, a refill brings one back when it holds two or fewer
