@@ -110,7 +110,7 @@ The dealer keeps a busy bit for each engine and one header record for each engin
 - The first beat of a packet is accepted only if such an engine exists and the header-only slot is empty. Otherwise ``s_pts_tready`` stays low.
 - Kept points go to the chosen engine, one a cycle, in arrival order.
 - At the packet's last beat the header record is written: the engine's record if at least one point was kept, the header-only slot otherwise. A packet that kept nothing sends nothing to its engine and clears that engine's busy bit in the next cycle.
-- An engine's busy bit clears when both its ``ld_done`` pulse has arrived for the tile and the merger has sent that tile's header beat. One header record per engine is then enough, however the coder stalls.
+- An engine's busy bit clears when both its ``ld_done`` pulse has arrived for the tile and the coder has accepted that tile's header beat. One header record per engine is then enough, however the coder stalls.
 
 Which engine serves a tile depends on the timing of earlier tiles. A checker should match output packets to tiles by tile number.
 
@@ -319,7 +319,7 @@ A node that receives hop count 0 performs the access and sends 8'hFF on. A node 
      - ``ENABLE``
      - read, write
      - 1
-     - shadow enable in bit 0; a disabled engine finishes its tile and then holds ``ld_ready`` low
+     - shadow enable in bit 0; a disabled engine finishes its tiles and then holds ``ld_ready`` low. Because ``ld_ready`` reaches the dealer a few cycles late, an engine still takes a tile that starts within 16 cycles after its ``ld_ready`` fell
    * - 8'h07
      - ``COMMIT``
      - write; read gives bit 0 = transfer busy
