@@ -73,12 +73,19 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=one_point"
+      "+test=one_point",
+      "+test=backpressure +seed=2",
+      "+test=core_reset +seed=2",
+      "+test=ring_reset +seed=2",
+      "+test=both_resets +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/stream.py",
   "macros": [
+    {
+      "name": "oct_engine"
+    },
     {
       "name": "fakeram7_256x32"
     },

@@ -241,7 +241,7 @@ A frame is three bytes on three consecutive cycles with ``ring_in_valid`` = 1: t
    * - 2
      - data: the value to write, or any value for a read
 
-A node that receives hop count 0 performs the access and sends 8'hFF on. A node that receives 8'hFF passes it on unchanged, and any other value is passed on less one. For a read the selected node replaces the data byte with the register's value, and for a write it passes the data byte on unchanged. A frame that finds no node leaves the ring with its hop count less seven. Unmapped addresses read as 0 and ignore writes. After a ring reset a node ignores ``ring_in`` until ``ring_in_valid`` has been low for a cycle, so the rest of an interrupted frame has no effect.
+A node that receives hop count 0 performs the access and sends 8'hFF on. A node that receives 8'hFF passes it on unchanged, and any other value is passed on less one. For a read the selected node replaces the data byte with the register's value, and for a write it passes the data byte on unchanged. A frame that finds no node leaves the ring with its hop count less seven. Unmapped addresses read as 0 and ignore writes. After a ring reset a node ignores ``ring_in`` until ``ring_in_valid`` has been low for a cycle, so the rest of an interrupted frame has no effect. Its own reset releases two ``ring_clk`` edges after ``ring_rst_n`` rises, so a frame whose first byte arrives in the first three cycles after the release is ignored whole, and a later one is served.
 
 .. list-table:: Top node registers
    :header-rows: 1
