@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all ci model-test cases cases-check function early check-floorplan clean
+.PHONY: all ci ci-mutants ci-engine ci-top model-test cases cases-check function xcheck clean
 
 all: oct_engine-place oland_oct-place
 
@@ -25,6 +25,28 @@ cases-check:
 function:
 	$(SIGNOFF) run signoff/oct_engine.toml --only lock,design,bench -j $(JOBS) --out build/signoff/oct_engine.function
 	$(SIGNOFF) run signoff/oland_oct.toml --only lock,design,bench -j $(JOBS) --out build/signoff/oland_oct.function
+
+# FOUR-STATE RESET RUN
+xcheck:
+	bash scripts/xcheck.sh
+
+# CONTINUOUS INTEGRATION
+# The function checks, mutants, the engine's flow through global placement and the
+# top's synthesis run side by side; each early run judges the SDC on what its level built.
+ci:
+	$(MAKE) model-test cases-check xcheck
+	$(MAKE) -j 4 --output-sync=target function ci-mutants ci-engine ci-top JOBS=2
+
+ci-mutants:
+	$(SIGNOFF) run signoff/oland_oct.toml --only mutants -j 6 --out build/signoff/oland_oct.mutants
+
+ci-engine:
+	$(MAKE) oct_engine-gpl
+	$(SIGNOFF) run signoff/oct_engine.toml --early build/oct_engine/3_gpl.odb -j 2 --out build/signoff/oct_engine.early
+
+ci-top:
+	$(MAKE) oland_oct-synth
+	$(SIGNOFF) run signoff/oland_oct.toml --early build/oland_oct/1_synth.v -j 2 --out build/signoff/oland_oct.early
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,75 @@
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/oland_oct/checks.tcl
+
+# SENSOR BUS TRACKS
+# The chip reserves every third M7 track over the whole outline, counted from
+# the first track at the west edge.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 follow the rows, and M5 and M6 feed them in the spine and channels.
+# M6 runs at 3.24 um so that every channel, 4.32 um at the least, holds a pair.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 3.24 -offset 0.5
+
+# M7 carries single-width straps, VSS and then VDD, on the two tracks of a group
+# of three that the sensor bus leaves free. The pitch is 168 tracks. pdngen
+# measures the offset from the core edge to the first strap's centre.
+set core_west [[$block getCoreArea] xMin]
+set index 0
+foreach x $m7_tracks {
+  if {$index % 3 == 1 && $x - [$m7 getWidth] / 2 >= $core_west} {
+    set strap_offset [ord::dbu_to_microns [expr {$x - $core_west}]]
+    break
+  }
+  incr index
+}
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 10.752 -offset $strap_offset
+
+# M8 and M9 form the mesh over the whole outline, and M9 carries the pins.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+
+# The cut pitches keep the V6 and V8 arrays at the deck's spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ENGINE PINS
+# The engines' M6 supply pins meet the M7 straps that cross them.
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells oct_engine -halo {0 0 0 0}
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+check_supplies
+
+# SENSOR BUS OBSTRUCTIONS
+# Each reserved track gets an obstruction one wire wide. They go in after the
+# grid, because pdngen keeps more than the rule's spacing from an obstruction
+# and would push the M7 straps off their tracks.
+set track_width [$m7 getWidth]
+set height [[$block getDieArea] yMax]
+set index 0
+foreach x $m7_tracks {
+  if {$index % 3 == 0} {
+    odb::dbObstruction_create $block $m7 [expr {$x - $track_width / 2}] 0 [expr {$x + $track_width / 2}] $height
+  }
+  incr index
+}
+check_sensor_tracks
+
+write_db $::env(OUTPUT)
