@@ -512,10 +512,19 @@ def build(out=sys.stdout):
     return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
 
 
+# The flow's bad inputs in flow/ are written by hand, not by the model.
+HAND_WRITTEN = ("flow",)
+
+
 def existing_files(folder):
     if not folder.exists():
         return {}
-    return {path.relative_to(folder).as_posix(): path for path in sorted(folder.rglob("*")) if path.is_file()}
+    found = {}
+    for path in sorted(folder.rglob("*")):
+        name = path.relative_to(folder).as_posix()
+        if path.is_file() and name.split("/")[0] not in HAND_WRITTEN:
+            found[name] = path
+    return found
 
 
 def check_files(files, folder):
