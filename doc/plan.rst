@@ -229,15 +229,17 @@ The 13 cycles of overhead for each multi-point node are four edges from the coun
    * - figure
      - source
      - value
-   * - single-point, 2 to 4 point and larger nodes per tile
-     - reference model
-     - to be measured
-   * - largest cycle estimate, with and without the small-node rule
-     - reference model
-     - to be measured
-   * - largest ``tile_cycles`` at the chosen ``QUEUE_DEPTH``
-     - testbench, ``+test=workload``
-     - to be measured
+   * - single-point, 2 to 4 point and larger nodes per tile (means)
+     - reference model, ``python3 model/workload.py``
+     - 816, 569 and 259
+   * - largest cycle estimate, without and with the small-node rule
+     - reference model, ``python3 model/workload.py``
+     - 21,496 and 10,096
+   * - largest ``tile_cycles`` at ``QUEUE_DEPTH`` 8, count-1 entries only in the emitter
+     - testbench, ``+test=workload``, CI run at commit a731355
+     - 14,285
+
+The estimate is over 14,745 cycles, so the small-node rule applies. Its 13-cycle overhead is pessimistic for the RTL, which measures 14,285 cycles on the same workload (87% of the budget) while it finishes only count-1 entries in the emitter. The entries of 2 to 4 points are the open part of the rule.
 
 A sustained stream loads an engine in 1,024 cycles and keeps it for at most 16,384, so the six engines take at least 6 x 1,024 / 16,384 = 0.375 points a cycle on the workload, and ``s_pts_tready`` is low for much of the time.
 
@@ -313,6 +315,8 @@ The engine is estimated at 24,000 cells at the first synthesis, at ``QUEUE_DEPTH
      - 6,037
 
 At 50% utilization the core needs 12,074 um2, which at 1.6 to 1 is 139 x 86.9 um. We take about 140 x 87 um (12,180 um2, 49.6%). In revision B the engine gives up an east strip of 10.7% of its width, about 15 um, leaving 125 x 87 um and 55.5%, the 56% of the specification. The outline is fixed from the placed area of the first full run, with scan and repair included, and ``QUEUE_DEPTH`` is set within 4 to 12 to come nearest 24,000 cells.
+
+The first synthesis gave 24,031 cells at ``QUEUE_DEPTH`` 8, against 22,575 at 7 and 25,632 at 9, so the planned depth stands (the run record Engine cell count and queue depth). The first placement held 6,131.7 um2 of cells, taps, scan flops, repair buffers and macros. At 50% that needs 12,263 um2, which at 1.6 to 1 on the site and row grid is a core of 140.076 x 87.48 um, and a die of 142.236 x 89.64 um with its 1.08 um margin. The placed utilization is 49.9%. Revision B's east strip is 14.958 um, which leaves 125.118 um and 55.8%.
 
 Engine floorplan
 ~~~~~~~~~~~~~~~~
@@ -465,7 +469,7 @@ Placed timing at SS, with scan flops, clock gates, 5% OCV and 30 ps of setup unc
 Engine port budgets
 ~~~~~~~~~~~~~~~~~~~
 
-The engine's port budgets are derived from the top's timing and are not locked. The top registers the load bus every two engines and puts a skid buffer at each end of each occupancy stream, so each load and occupancy port of an engine meets a top register with no logic between. We split the period in half at the boundary and charge the spine wire to the engine's half. That gives 600 ps of outside delay on the load and occupancy ports, and the engine registers each of those ports beside the west edge.
+The engine's port budgets are derived from the top's timing and are not locked. The top registers the load bus every two engines and puts a skid buffer at each end of each occupancy stream, so each load and occupancy port of an engine meets a top register with no logic between. We split the period in half at the boundary and charge the spine wire to the outside half. That gives 400 ps of outside delay on the load and occupancy ports, and the engine registers each of those ports beside the west edge.
 
 .. list-table:: Load and occupancy ports in ``func`` (ps, SS, estimates)
    :header-rows: 1
@@ -489,14 +493,17 @@ The engine's port budgets are derived from the top's timing and are not locked. 
      - 230
      - 150
    * - delay set at the engine port
-     - 600
-     - 600
+     - 400
+     - 400
+   * - margin outside the engine
+     - 170
+     - 250
    * - clock uncertainty
      - 30
      - 30
    * - left inside the engine, setup or clock to output included
-     - 370
-     - 370
+     - 570
+     - 570
 
 The ring ports take 5 ns each way, as at the top. Engine 5 drives ``ring_out_*`` straight from its node register, so the top's 5 ns budget on those pins keeps more than 4 ns of margin.
 
