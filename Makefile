@@ -31,7 +31,7 @@ xcheck:
 	bash scripts/xcheck.sh
 
 # CONTINUOUS INTEGRATION
-# The function checks, mutants, the engine's flow through global placement and the
+# The function checks, mutants and coverage, the engine's flow through global placement and the
 # top's synthesis run side by side; each early run judges the SDC on what its level built.
 ci:
 	$(MAKE) model-test cases-check xcheck
@@ -39,6 +39,7 @@ ci:
 
 ci-mutants:
 	$(SIGNOFF) run signoff/oland_oct.toml --only mutants -j 6 --out build/signoff/oland_oct.mutants
+	$(SIGNOFF) run signoff/oland_oct.toml --only coverage -j 4 --out build/signoff/oland_oct.coverage
 
 ci-engine:
 	$(MAKE) oct_engine-gpl
