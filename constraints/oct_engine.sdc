@@ -87,17 +87,24 @@ set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # SCAN CHAINS
-# Chains 0 to 6 shift on clk and chain 7 on ring_clk.
-set core_scan_inputs [matched get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [matched get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max $core_budget $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max $core_budget $core_scan_outputs
-set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$ring -max 5000 [matched get_ports {scan_in[7]}]
-set_input_delay {*}$ring -min 0 [matched get_ports {scan_in[7]}]
-set_output_delay {*}$ring -max 5000 [matched get_ports {scan_out[7]}]
-set_output_delay {*}$ring -min 0 [matched get_ports {scan_out[7]}]
+# Chains 0 to 6 shift on clk and chain 7 on ring_clk. Each chain leaves through a
+# lockup latch that opens half a period after the edge, so the boundary between
+# two segments is split 35% to scan_out and 65% to scan_in rather than in halves.
+foreach chain {0 1 2 3 4 5 6 7} {
+  if {$chain < 7} {
+    set clock $core
+    set period $core_period
+  } else {
+    set clock $ring
+    set period 10000
+  }
+  set scan_input [matched get_ports "scan_in\[$chain\]"]
+  set scan_output [matched get_ports "scan_out\[$chain\]"]
+  set_input_delay {*}$clock -max [expr {0.65 * $period}] $scan_input
+  set_input_delay {*}$clock -min 0 $scan_input
+  set_output_delay {*}$clock -max [expr {0.35 * $period}] $scan_output
+  set_output_delay {*}$clock -min 0 $scan_output
+}
 
 # RESETS
 if {$mode eq "shift"} {

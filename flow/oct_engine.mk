@@ -1,6 +1,6 @@
 include flow/common/stages.mk
 
-.PHONY: oct_engine-synth oct_engine-floorplan oct_engine-gpl oct_engine-place
+.PHONY: oct_engine-synth oct_engine-floorplan oct_engine-gpl oct_engine-place oct_engine-stitch oct_engine-cts oct_engine-route oct_engine-final oct_engine-signoff
 
 # Both revisions place the one netlist under OCT_ENGINE_SYNTH_BUILD, each in a
 # build folder of its own.
@@ -17,7 +17,7 @@ oct_engine_libs := $(call flow_cell_libs,LVT,SS) \
   $(flow_kit)/lib/NLDM/fakeram7_64x28.lib
 oct_engine_env := FLOW_HOME=$(FLOW_HOME) DESIGN=oct_engine \
   LEF_FILES='$(oct_engine_lefs)' LIB_FILES='$(oct_engine_libs)'
-oct_engine_common := $(sort $(wildcard flow/common/*.tcl)) $(oct_engine_lefs) $(oct_engine_libs)
+oct_engine_common := flow/common/open.tcl flow/common/checks.tcl $(oct_engine_lefs) $(oct_engine_libs)
 
 # SYNTHESIS
 # DFFHQx4 has no scan twin. The platform sets the don't-use list, so a value given
@@ -115,7 +115,7 @@ oct_engine-floorplan: $(oct_engine_pdn)
 # synchronizer.
 oct_engine_scan_settings := SYNCHRONIZERS='*_sync.*,u_core_reset.*,u_ring_reset.*' SCAN_ENABLE=scan_en
 oct_engine_scan := $(OCT_ENGINE_BUILD)/3_scan.odb
-oct_engine_scan_key := $(call flow_key,$(oct_engine_pdn_key),flow/oct_engine/scan.tcl,$(oct_engine_scan_settings))
+oct_engine_scan_key := $(call flow_key,$(oct_engine_pdn_key),flow/oct_engine/scan.tcl flow/common/scan.tcl,$(oct_engine_scan_settings))
 
 $(oct_engine_scan): $(call flow_stale,$(oct_engine_scan),$(oct_engine_scan_key)) | $(oct_engine_pdn)
 	$(call flow_openroad,flow/oct_engine/scan.tcl,$(OCT_ENGINE_BUILD)/logs/3_scan.log,$(oct_engine_env) $(oct_engine_scan_settings) INPUT=$(oct_engine_pdn) OUTPUT=$@)
@@ -128,7 +128,7 @@ oct_engine_place_settings := SDC_FILE=$(OCT_ENGINE_SDC) SIGNOFF_MODE=func \
   KEEPOUT=$(oct_engine_keepout) PLACE_DENSITY=0.55 DONT_USE=$(subst $(flow_space),$(flow_comma),$(oct_engine_dont_use)) \
   REPORTS=$(OCT_ENGINE_BUILD)/reports
 oct_engine_gpl := $(OCT_ENGINE_BUILD)/3_gpl.odb
-oct_engine_gpl_key := $(call flow_key,$(oct_engine_scan_key),flow/oct_engine/global_place.tcl $(OCT_ENGINE_SDC),$(oct_engine_place_settings))
+oct_engine_gpl_key := $(call flow_key,$(oct_engine_scan_key),flow/oct_engine/global_place.tcl flow/common/timing.tcl flow/common/match.tcl $(OCT_ENGINE_SDC),$(oct_engine_place_settings))
 
 $(oct_engine_gpl): $(call flow_stale,$(oct_engine_gpl),$(oct_engine_gpl_key)) | $(oct_engine_scan)
 	$(call flow_openroad,flow/oct_engine/global_place.tcl,$(OCT_ENGINE_BUILD)/logs/3_gpl.log,$(oct_engine_env) $(oct_engine_place_settings) INPUT=$(oct_engine_scan) OUTPUT=$@)
@@ -141,6 +141,125 @@ $(oct_engine_dpl): $(call flow_stale,$(oct_engine_dpl),$(oct_engine_dpl_key)) | 
 	$(call flow_openroad,flow/oct_engine/detail_place.tcl,$(OCT_ENGINE_BUILD)/logs/3_dpl.log,$(oct_engine_env) $(oct_engine_place_settings) INPUT=$(oct_engine_gpl) OUTPUT=$@)
 	$(call flow_openroad,flow/common/report.tcl,$(OCT_ENGINE_BUILD)/logs/3_dpl_shift.log,$(oct_engine_env) $(oct_engine_place_settings) SIGNOFF_MODE=shift INPUT=$@)
 	$(call flow_done,$@,$(oct_engine_dpl_key))
+
+# SCAN CHAINS
+# Chains 0 to 6 on clk and chain 7 on ring_clk, stitched by location once the
+# flops are legal.
+oct_engine_stitch_settings := $(oct_engine_place_settings) SCAN_CHAINS='clk 7 ring_clk 1' \
+  LOCKUP_LATCH=DLLx1_ASAP7_75t_L PORT_BUFFER=BUFx2_ASAP7_75t_L \
+  CHAIN_LIST=$(OCT_ENGINE_BUILD)/oct_engine_scan_chains.txt SCAN_NETLIST=$(OCT_ENGINE_BUILD)/oct_engine_scan.v
+oct_engine_stitch := $(OCT_ENGINE_BUILD)/3_stitch.odb
+oct_engine_stitch_key := $(call flow_key,$(oct_engine_dpl_key),flow/oct_engine/stitch.tcl flow/common/chains.tcl,$(oct_engine_stitch_settings))
+
+$(oct_engine_stitch): $(call flow_stale,$(oct_engine_stitch),$(oct_engine_stitch_key)) | $(oct_engine_dpl)
+	$(call flow_openroad,flow/oct_engine/stitch.tcl,$(OCT_ENGINE_BUILD)/logs/3_stitch.log,$(oct_engine_env) $(oct_engine_stitch_settings) INPUT=$(oct_engine_dpl) OUTPUT=$@)
+	$(call flow_done,$@,$(oct_engine_stitch_key))
+
+oct_engine-stitch: $(oct_engine_stitch)
+
+# CORNERS
+# From the clock tree on, every session loads the slow and the fast corner. The
+# SRAMs have typical views only, which serve at both.
+oct_engine_srams := $(flow_kit)/lib/NLDM/fakeram7_256x32.lib $(flow_kit)/lib/NLDM/fakeram7_64x28.lib
+oct_engine_slow_libs := $(call flow_cell_libs,LVT,SS) $(oct_engine_srams)
+oct_engine_fast_libs := $(call flow_cell_libs,LVT,FF) $(oct_engine_srams)
+oct_engine_typical_libs := $(call flow_cell_libs,LVT,TT) $(oct_engine_srams)
+oct_engine_corner_env := FLOW_HOME=$(FLOW_HOME) DESIGN=oct_engine CORNERS='slow fast' \
+  SLOW_LIB_FILES='$(oct_engine_slow_libs)' FAST_LIB_FILES='$(oct_engine_fast_libs)'
+oct_engine_corner_files := flow/common/corners.tcl flow/common/checks.tcl flow/common/match.tcl \
+  $(OCT_ENGINE_SDC) $(oct_engine_slow_libs) $(oct_engine_fast_libs)
+
+# CLOCK TREE
+oct_engine_cts_settings := $(oct_engine_place_settings) CTS_BUFFER=BUFx12_ASAP7_75t_L HOLD_MARGIN=10 \
+  MACRO_CLOCK_PIN=clk CLOCK_SLEW_SPLIT=45 LOCKUP_LATCH=DLLx1_ASAP7_75t_L
+oct_engine_cts := $(OCT_ENGINE_BUILD)/4_cts.odb
+oct_engine_cts_key := $(call flow_key,$(oct_engine_stitch_key),flow/oct_engine/cts.tcl $(oct_engine_corner_files),$(oct_engine_cts_settings))
+
+$(oct_engine_cts): $(call flow_stale,$(oct_engine_cts),$(oct_engine_cts_key)) | $(oct_engine_stitch)
+	$(call flow_openroad,flow/oct_engine/cts.tcl,$(OCT_ENGINE_BUILD)/logs/4_cts.log,$(oct_engine_corner_env) $(oct_engine_cts_settings) INPUT=$(oct_engine_stitch) OUTPUT=$@)
+	$(call flow_done,$@,$(oct_engine_cts_key))
+
+oct_engine-cts: $(oct_engine_cts)
+
+# GLOBAL ROUTE
+oct_engine_grt_settings := $(oct_engine_cts_settings) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 LAYER_ADJUSTMENT=0.25
+oct_engine_grt := $(OCT_ENGINE_BUILD)/5_1_grt.odb
+oct_engine_grt_key := $(call flow_key,$(oct_engine_cts_key),flow/oct_engine/global_route.tcl,$(oct_engine_grt_settings))
+
+$(oct_engine_grt): $(call flow_stale,$(oct_engine_grt),$(oct_engine_grt_key)) | $(oct_engine_cts)
+	$(call flow_openroad,flow/oct_engine/global_route.tcl,$(OCT_ENGINE_BUILD)/logs/5_1_grt.log,$(oct_engine_corner_env) $(oct_engine_grt_settings) INPUT=$(oct_engine_cts) OUTPUT=$@)
+	$(call flow_done,$@,$(oct_engine_grt_key))
+
+# DETAILED ROUTE
+# Routing starts only within 50 ps of setup at both corners, the margin that
+# placed timing must meet before routing.
+oct_engine_route_settings := $(oct_engine_grt_settings) SETUP_ENTRY_MARGIN=50
+oct_engine_route := $(OCT_ENGINE_BUILD)/5_2_route.odb
+oct_engine_route_key := $(call flow_key,$(oct_engine_grt_key),flow/oct_engine/detail_route.tcl,$(oct_engine_route_settings))
+
+$(oct_engine_route): $(call flow_stale,$(oct_engine_route),$(oct_engine_route_key)) | $(oct_engine_grt)
+	$(call flow_openroad,flow/oct_engine/detail_route.tcl,$(OCT_ENGINE_BUILD)/logs/5_2_route.log,$(oct_engine_corner_env) $(oct_engine_route_settings) INPUT=$(oct_engine_grt) OUTPUT=$@)
+	$(call flow_done,$@,$(oct_engine_route_key))
+
+oct_engine-route: $(oct_engine_route)
+
+# FILL AND FINAL DATABASE
+oct_engine_final_settings := FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L' \
+  DEF=$(OCT_ENGINE_BUILD)/6_final.def NETLIST=$(OCT_ENGINE_BUILD)/6_final.v
+oct_engine_final := $(OCT_ENGINE_BUILD)/6_final.odb
+oct_engine_final_key := $(call flow_key,$(oct_engine_route_key),flow/oct_engine/final.tcl,$(oct_engine_final_settings))
+
+$(oct_engine_final): $(call flow_stale,$(oct_engine_final),$(oct_engine_final_key)) | $(oct_engine_route)
+	$(call flow_openroad,flow/oct_engine/final.tcl,$(OCT_ENGINE_BUILD)/logs/6_final.log,$(oct_engine_env) $(oct_engine_final_settings) INPUT=$(oct_engine_route) OUTPUT=$@)
+	$(call flow_done,$@,$(oct_engine_final_key))
+
+# GDS
+# KLayout reads the LEF paths of its technology file relative to the DEF, so the
+# run-time technology file is written beside the DEF. The SRAMs have no layout.
+oct_engine_gds := $(OCT_ENGINE_BUILD)/6_final.gds
+oct_engine_lyt := $(OCT_ENGINE_BUILD)/oct_engine.lyt
+oct_engine_cell_gds := $(flow_kit)/gds/asap7sc7p5t_28_L_220121a.gds
+oct_engine_gds_key := $(call flow_key,$(oct_engine_final_key),$(oct_engine_cell_gds) $(flow_kit)/KLayout/asap7.lyt,)
+
+$(oct_engine_gds): $(call flow_stale,$(oct_engine_gds),$(oct_engine_gds_key)) | $(oct_engine_final)
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(flow_kit)/KLayout/asap7.lyt \
+	  --output $(oct_engine_lyt) --lef-files $(oct_engine_lefs) --reference-dir $(OCT_ENGINE_BUILD)
+	@echo "klayout def2stream > $(OCT_ENGINE_BUILD)/logs/6_gds.log"
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=oct_engine -rd in_def=$(OCT_ENGINE_BUILD)/6_final.def \
+	  -rd in_files=$(oct_engine_cell_gds) -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(oct_engine_lyt) -r $(FLOW_HOME)/util/def2stream.py > $(OCT_ENGINE_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 $(OCT_ENGINE_BUILD)/logs/6_gds.log; exit 1; }
+	$(call flow_done,$@,$(oct_engine_gds_key))
+
+# HAND-OFF VIEWS
+# One session a corner, so that each Liberty view has its own corner's delays.
+oct_engine_views_settings := $(oct_engine_place_settings) VIEWS=$(OCT_ENGINE_BUILD) RCX_RULES=$(flow_kit)/rcx_patterns.rules
+oct_engine_views := $(OCT_ENGINE_BUILD)/oct_engine_slow.lib
+oct_engine_views_key := $(call flow_key,$(oct_engine_final_key),flow/oct_engine/views.tcl $(oct_engine_corner_files) $(oct_engine_typical_libs),$(oct_engine_views_settings))
+oct_engine_view_env = FLOW_HOME=$(FLOW_HOME) DESIGN=oct_engine CORNERS=$(1) \
+  $(call flow_upper,$(1))_LIB_FILES='$(oct_engine_$(1)_libs)'
+
+$(oct_engine_views): $(call flow_stale,$(oct_engine_views),$(oct_engine_views_key)) | $(oct_engine_final)
+	$(call flow_openroad,flow/oct_engine/views.tcl,$(OCT_ENGINE_BUILD)/logs/6_views_slow.log,$(call oct_engine_view_env,slow) $(oct_engine_views_settings) INPUT=$(oct_engine_final))
+	$(call flow_openroad,flow/oct_engine/views.tcl,$(OCT_ENGINE_BUILD)/logs/6_views_fast.log,$(call oct_engine_view_env,fast) $(oct_engine_views_settings) INPUT=$(oct_engine_final))
+	$(call flow_openroad,flow/oct_engine/views.tcl,$(OCT_ENGINE_BUILD)/logs/6_views_typical.log,$(call oct_engine_view_env,typical) $(oct_engine_views_settings) INPUT=$(oct_engine_final))
+	$(call flow_done,$@,$(oct_engine_views_key))
+
+oct_engine-final: $(oct_engine_gds) $(oct_engine_views)
+
+# SIGN-OFF
+# The sign-off command, then the scan shift through every chain and the clock
+# slew at every tree pin. Each runs whatever the others gave, and the target
+# fails at the end if any failed.
+OCT_ENGINE_SIGNOFF_OUT ?= build/signoff/oct_engine
+oct_engine-signoff: oct_engine-final
+	@status=0; \
+	$(SIGNOFF) run signoff/oct_engine.toml -j $(JOBS) --out $(OCT_ENGINE_SIGNOFF_OUT) || status=1; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(OCT_ENGINE_BUILD)/6_final.v \
+	  --chains $(OCT_ENGINE_BUILD)/oct_engine_scan_chains.txt --work $(OCT_ENGINE_BUILD)/scan_shift || status=1; \
+	$(PYTHON) scripts/clock_report.py --database $(oct_engine_final) --spef $(OCT_ENGINE_BUILD)/oct_engine_CORNER.spef \
+	  --sdc $(OCT_ENGINE_SDC) --work $(OCT_ENGINE_BUILD)/clock_report --threads $(FLOW_THREADS) || status=1; \
+	exit $$status
 
 # CHECKS AND PICTURE
 oct_engine_check = $(OPENROAD) -python -exit scripts/check_floorplan.py --level oct_engine \

@@ -5,6 +5,7 @@ flow_common_stages := 1
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 YOSYS ?= yosys
+KLAYOUT ?= klayout
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_THREADS ?= 4
 flow_kit := $(FLOW_HOME)/platforms/asap7
@@ -14,6 +15,7 @@ flow_tools := $(shell $(OPENROAD) -version 2>&1; $(YOSYS) -V 2>&1)
 # $(call flow_cell_libs,VT,CORNER): the standard-cell Liberty files of one flavour
 flow_cell_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(flow_kit)/lib/NLDM/asap7sc7p5t_$(group)_$(1)_$(2)_nldm_2*.lib*))
 flow_comma := ,
+flow_upper = $(shell echo '$(1)' | tr a-z A-Z)
 flow_space := $(subst ,, )
 
 # STAGE KEYS
