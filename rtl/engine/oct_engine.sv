@@ -102,11 +102,11 @@ module oct_engine #(
   logic             job_reserve;
   logic             read_valid;
   logic             read_set;
-  logic [7:0]       read_address;
+  logic [3:0][7:0]  read_address;
   logic             write_set;
   logic             o_count;
   logic             o_move;
-  logic             o_single;
+  logic             o_small;
   logic             o_set;
   logic [3:0]       o_mask;
   logic             o_first;
@@ -154,7 +154,7 @@ module oct_engine #(
     .write_set    (write_set),
     .o_count      (o_count),
     .o_move       (o_move),
-    .o_single     (o_single),
+    .o_small      (o_small),
     .o_set        (o_set),
     .o_mask       (o_mask),
     .o_first      (o_first),
@@ -208,7 +208,7 @@ module oct_engine #(
         .test_mode  (test_mode),
         .access     (read_hit || write_hit || load_hit),
         .write      (write_hit || load_hit),
-        .address    (read_hit ? read_address : (write_hit ? queue_address[lane] : load_index[9:2])),
+        .address    (read_hit ? read_address[lane] : (write_hit ? queue_address[lane] : load_index[9:2])),
         .write_data (write_hit ? queue_point[lane] : ld_in_data),
         .read_data  (bank_data[4 * set + lane])
       );
@@ -218,10 +218,11 @@ module oct_engine #(
   // OCTANTS AND COUNTERS
 
   logic [7:0][2:0]  increments;
-  logic             chain_valid;
-  logic [29:0]      chain_point;
-  logic [3:0]       chain_level;
-  logic             chain_last;
+  logic             small_valid;
+  logic [3:0][29:0] small_points;
+  logic [3:0]       small_mask;
+  logic [3:0]       small_level;
+  logic             small_last;
   logic [3:0]       d_lanes;
   logic [3:0][2:0]  d_octant;
   logic [3:0][1:0]  d_rank;
@@ -237,7 +238,7 @@ module oct_engine #(
     .rst_n        (core_rst_n),
     .bank_data    (bank_data),
     .o_move       (o_move),
-    .o_single     (o_single),
+    .o_small      (o_small),
     .o_set        (o_set),
     .o_mask       (o_mask),
     .o_level      (o_level),
@@ -246,10 +247,11 @@ module oct_engine #(
     .o_stamp      (o_stamp),
     .squash       (squash),
     .increments   (increments),
-    .chain_valid  (chain_valid),
-    .chain_point  (chain_point),
-    .chain_level  (chain_level),
-    .chain_last   (chain_last),
+    .small_valid  (small_valid),
+    .small_points (small_points),
+    .small_mask   (small_mask),
+    .small_level  (small_level),
+    .small_last   (small_last),
     .d_valid      (d_valid),
     .d_lanes      (d_lanes),
     .d_octant     (d_octant),
@@ -347,13 +349,16 @@ module oct_engine #(
   emitter u_emitter (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .job_reserve (job_reserve),
     .job_room    (job_room),
-    .job_valid   (chain_valid || byte_valid),
-    .job_chain   (chain_valid),
-    .job_last    (chain_valid ? chain_last : byte_last),
-    .job_level   (chain_level),
-    .job_payload (chain_valid ? chain_point : {22'd0, byte_value}),
+    .job_valid   (small_valid || byte_valid),
+    .job_small   (small_valid),
+    .job_last    (small_valid ? small_last : byte_last),
+    .job_level   (small_level),
+    .job_mask    (small_mask),
+    .job_byte    (byte_value),
+    .job_points  (small_points),
     .out_valid   (out_valid),
     .out_data    (oc_data),
     .out_last    (oc_last),

@@ -6,7 +6,7 @@ module octants (
   // read group from the captures
   input  logic [7:0][29:0] bank_data,
   input  logic             o_move,
-  input  logic             o_single,
+  input  logic             o_small,
   input  logic             o_set,
   input  logic [3:0]       o_mask,
   input  logic [3:0]       o_level,
@@ -18,11 +18,12 @@ module octants (
   // counts of the group
   output logic [7:0][2:0]  increments,
 
-  // single point job
-  output logic             chain_valid,
-  output logic [29:0]      chain_point,
-  output logic [3:0]       chain_level,
-  output logic             chain_last,
+  // small node job
+  output logic             small_valid,
+  output logic [3:0][29:0] small_points,
+  output logic [3:0]       small_mask,
+  output logic [3:0]       small_level,
+  output logic             small_last,
 
   // move group at the destination stage
   output logic             d_valid,
@@ -76,20 +77,13 @@ module octants (
     end
   end
 
-  // SINGLE POINT
+  // SMALL NODE
 
-  always_comb begin
-    chain_point = point[0];
-    for (int lane = 1; lane < 4; lane++) begin
-      if (o_mask[lane]) begin
-        chain_point = point[lane];
-      end
-    end
-  end
-
-  assign chain_valid = o_single;
-  assign chain_level = o_level;
-  assign chain_last = o_tile_last;
+  assign small_valid = o_small;
+  assign small_points = point;
+  assign small_mask = o_mask;
+  assign small_level = o_level;
+  assign small_last = o_tile_last;
 
   // DESTINATION STAGE REGISTERS
 

@@ -37,13 +37,13 @@ module sequencer (
   // bank reads
   output logic             read_valid,
   output logic             read_set,
-  output logic [7:0]       read_address,
+  output logic [3:0][7:0]  read_address,
   output logic             write_set,
 
   // read groups at the octant stage
   output logic             o_count,
   output logic             o_move,
-  output logic             o_single,
+  output logic             o_small,
   output logic             o_set,
   output logic [3:0]       o_mask,
   output logic             o_first,
@@ -63,7 +63,7 @@ module sequencer (
 );
 
   typedef enum logic [2:0] {
-    SINGLE,
+    SMALL,
     COUNT,
     GAP,
     MOVE,
@@ -78,7 +78,9 @@ module sequencer (
   logic [10:0] select_count;
   logic [3:0]  select_level;
   logic [9:0]  select_end;
-  logic        select_single;
+  logic        select_small;
+  logic [3:0]  select_lanes;
+  logic [3:0]  select_wrap;
   logic        select_leaf;
   logic        select_tile_last;
   logic        candidate;
@@ -131,6 +133,7 @@ module sequencer (
   logic [7:0] last_address;
   logic [3:0] first_mask;
   logic [3:0] last_mask;
+  logic [3:0] lane_wrap;      // lanes of a small node that read the next word
   logic [7:0] issue_address;
   logic       node_done;
   logic       node_free;
@@ -196,13 +199,21 @@ module sequencer (
   end
 
   assign select_end = select_base + select_count[9:0] - 10'd1;
-  assign select_single = select_count == 11'd1;
-  assign select_leaf = select_single || select_level == 4'd9;
+  assign select_small = select_count <= 11'd4;
+  assign select_leaf = select_small || select_level == 4'd9;
+
+  // Lanes of a small node
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      select_lanes[lane] = {1'b0, 2'(lane) - select_base[1:0]} < select_count[2:0];
+      select_wrap[lane] = select_small && 2'(lane) < select_base[1:0];
+    end
+  end
 
   // The last job of a tile is known at selection, because only a leaf can end the walk.
   always_comb begin
     if (root_pending) begin
-      select_tile_last = select_single;
+      select_tile_last = select_small;
     end else if (!frame_empty) begin
       select_tile_last = select_leaf && frame_single && stack_empty;
     end else begin
@@ -224,16 +235,16 @@ module sequencer (
   logic       r_move;
   logic       c_move;
 
-  // Count and single reads never wait for each other, only for the writes of a move.
+  // Count and small-node reads never wait for each other, only for the writes of a move.
   assign reads_pending = (r_valid && r_move) || (c_valid && c_move) || o_move || d_valid;
   assign move_busy = reads_pending || x_valid || !queues_empty;
 
   // A node that will build a frame waits until the old frame is nearly pushed out.
-  assign hazard_clear = !move_busy && (frame_size <= 4'd4 || node_level == 4'd9 || phase == SINGLE);
+  assign hazard_clear = !move_busy && (frame_size <= 4'd4 || node_level == 4'd9 || phase == SMALL);
 
   always_comb begin
     case (phase)
-      SINGLE, COUNT: issue = node_valid && (!node_fresh || hazard_clear);
+      SMALL, COUNT: issue = node_valid && (!node_fresh || hazard_clear);
       MOVE: issue = node_valid;
       default: issue = 1'b0;
     endcase
@@ -246,11 +257,17 @@ module sequencer (
   // A read dropped by a squash still reaches the bank, where it does no harm.
   assign read_valid = issue;
   assign read_set = node_level[0];
-  assign read_address = issue_address;
+
+  // The points of a small node lie in four different banks, so one read cycle fetches them all.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      read_address[lane] = lane_wrap[lane] ? last_address : issue_address;
+    end
+  end
 
   always_comb begin
     case (phase)
-      SINGLE: node_done = node_valid && issue;
+      SMALL: node_done = node_valid && issue;
       COUNT: node_done = node_valid && issue && group_last && node_level == 4'd9;
       DRAIN: node_done = node_valid && !reads_pending;
       default: node_done = 1'b0;
@@ -262,7 +279,7 @@ module sequencer (
       node_valid <= 1'b0;
       node_fresh <= 1'b0;
       node_root <= 1'b0;
-      phase <= SINGLE;
+      phase <= SMALL;
       node_base <= 10'd0;
       node_level <= 4'd0;
       node_tile_last <= 1'b0;
@@ -270,6 +287,7 @@ module sequencer (
       last_address <= 8'd0;
       first_mask <= 4'd0;
       last_mask <= 4'd0;
+      lane_wrap <= 4'd0;
       issue_address <= 8'd0;
       write_set <= 1'b1;
     end else begin
@@ -282,11 +300,12 @@ module sequencer (
         node_tile_last <= select_tile_last;
         first_address <= select_base[9:2];
         last_address <= select_end[9:2];
-        first_mask <= 4'b1111 << select_base[1:0];
-        last_mask <= 4'b1111 >> (2'd3 - select_end[1:0]);
+        first_mask <= select_small ? select_lanes : 4'b1111 << select_base[1:0];
+        last_mask <= select_small ? 4'b1111 : 4'b1111 >> (2'd3 - select_end[1:0]);
+        lane_wrap <= select_wrap;
         issue_address <= select_base[9:2];
-        if (select_single) begin
-          phase <= SINGLE;
+        if (select_small) begin
+          phase <= SMALL;
         end else if (select_root) begin
           phase <= MOVE;
         end else begin
@@ -375,7 +394,7 @@ module sequencer (
   // READ GROUP TAGS
 
   logic       r_count;
-  logic       r_single;
+  logic       r_small;
   logic       r_set;
   logic [3:0] r_mask;
   logic       r_first;
@@ -385,7 +404,7 @@ module sequencer (
   logic       r_tile_last;
   logic [4:0] r_stamp;
   logic       c_count;
-  logic       c_single;
+  logic       c_small;
   logic       c_set;
   logic [3:0] c_mask;
   logic       c_first;
@@ -401,20 +420,20 @@ module sequencer (
       c_valid <= 1'b0;
       o_count <= 1'b0;
       o_move <= 1'b0;
-      o_single <= 1'b0;
+      o_small <= 1'b0;
     end else begin
       r_valid <= issue && !squash;
       c_valid <= r_valid && !squash;
       o_count <= c_count && c_valid;
       o_move <= c_move && c_valid && !squash;
-      o_single <= c_single && c_valid;
+      o_small <= c_small && c_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     r_count <= phase == COUNT;
     r_move <= phase == MOVE;
-    r_single <= phase == SINGLE;
+    r_small <= phase == SMALL;
     r_set <= read_set;
     r_mask <= group_mask;
     r_first <= group_first;
@@ -425,7 +444,7 @@ module sequencer (
     r_stamp <= now + 5'd1;
     c_count <= r_count;
     c_move <= r_move;
-    c_single <= r_single;
+    c_small <= r_small;
     c_set <= r_set;
     c_mask <= r_mask;
     c_first <= r_first;
@@ -447,7 +466,7 @@ module sequencer (
   // TILE STATE
 
   assign done = busy && !loading && !root_pending && !node_valid && frame_empty && stack_empty
-             && !move_busy && !prefix_busy && !r_valid && !c_valid && !o_count && !o_single;
+             && !move_busy && !prefix_busy && !r_valid && !c_valid && !o_count && !o_small;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
