@@ -112,6 +112,7 @@ module oct_engine #(
   logic             o_first;
   logic             o_last;
   logic [3:0]       o_level;
+  logic [9:0]       o_select;
   logic [7:0]       o_address;
   logic             o_tile_last;
   logic [4:0]       o_stamp;
@@ -160,6 +161,7 @@ module oct_engine #(
     .o_first      (o_first),
     .o_last       (o_last),
     .o_level      (o_level),
+    .o_select     (o_select),
     .o_address    (o_address),
     .o_tile_last  (o_tile_last),
     .o_stamp      (o_stamp),
@@ -242,6 +244,7 @@ module oct_engine #(
     .o_set        (o_set),
     .o_mask       (o_mask),
     .o_level      (o_level),
+    .o_select     (o_select),
     .o_address    (o_address),
     .o_tile_last  (o_tile_last),
     .o_stamp      (o_stamp),

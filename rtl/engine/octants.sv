@@ -10,6 +10,7 @@ module octants (
   input  logic             o_set,
   input  logic [3:0]       o_mask,
   input  logic [3:0]       o_level,
+  input  logic [9:0]       o_select,
   input  logic [7:0]       o_address,
   input  logic             o_tile_last,
   input  logic [4:0]       o_stamp,
@@ -41,16 +42,12 @@ module octants (
   logic [3:0][29:0] point;
   logic [3:0][2:0]  octant;
   logic [3:0][1:0]  rank;
-  logic [4:0]       bit_index;
-
-  assign bit_index = 5'd9 - {1'b0, o_level};
-
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [29:0] lane_point;
 
     assign lane_point = o_set ? bank_data[4 + lane] : bank_data[lane];
     assign point[lane] = lane_point;
-    assign octant[lane] = {lane_point[20 + bit_index], lane_point[10 + bit_index], lane_point[bit_index]};
+    assign octant[lane] = {|(lane_point[29:20] & o_select), |(lane_point[19:10] & o_select), |(lane_point[9:0] & o_select)};
   end
 
   // RANKS AND COUNTS

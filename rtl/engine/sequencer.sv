@@ -49,6 +49,7 @@ module sequencer (
   output logic             o_first,
   output logic             o_last,
   output logic [3:0]       o_level,
+  output logic [9:0]       o_select,                 // one-hot coordinate bit of o_level
   output logic [7:0]       o_address,
   output logic             o_tile_last,
   output logic [4:0]       o_stamp,
@@ -458,6 +459,7 @@ module sequencer (
     o_first <= c_first;
     o_last <= c_last;
     o_level <= c_level;
+    o_select <= 10'd1 << (4'd9 - c_level);
     o_address <= c_address;
     o_tile_last <= c_tile_last;
     o_stamp <= c_stamp;
