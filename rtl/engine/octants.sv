@@ -6,10 +6,11 @@ module octants (
   // read group from the captures
   input  logic [7:0][29:0] bank_data,
   input  logic             o_move,
-  input  logic             o_single,
+  input  logic             o_small,
   input  logic             o_set,
   input  logic [3:0]       o_mask,
   input  logic [3:0]       o_level,
+  input  logic [9:0]       o_select,
   input  logic [7:0]       o_address,
   input  logic             o_tile_last,
   input  logic [4:0]       o_stamp,
@@ -18,11 +19,12 @@ module octants (
   // counts of the group
   output logic [7:0][2:0]  increments,
 
-  // single point job
-  output logic             chain_valid,
-  output logic [29:0]      chain_point,
-  output logic [3:0]       chain_level,
-  output logic             chain_last,
+  // small node job
+  output logic             small_valid,
+  output logic [3:0][29:0] small_points,
+  output logic [3:0]       small_mask,
+  output logic [3:0]       small_level,
+  output logic             small_last,
 
   // move group at the destination stage
   output logic             d_valid,
@@ -40,16 +42,12 @@ module octants (
   logic [3:0][29:0] point;
   logic [3:0][2:0]  octant;
   logic [3:0][1:0]  rank;
-  logic [4:0]       bit_index;
-
-  assign bit_index = 5'd9 - {1'b0, o_level};
-
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [29:0] lane_point;
 
     assign lane_point = o_set ? bank_data[4 + lane] : bank_data[lane];
     assign point[lane] = lane_point;
-    assign octant[lane] = {lane_point[20 + bit_index], lane_point[10 + bit_index], lane_point[bit_index]};
+    assign octant[lane] = {|(lane_point[29:20] & o_select), |(lane_point[19:10] & o_select), |(lane_point[9:0] & o_select)};
   end
 
   // RANKS AND COUNTS
@@ -76,20 +74,13 @@ module octants (
     end
   end
 
-  // SINGLE POINT
+  // SMALL NODE
 
-  always_comb begin
-    chain_point = point[0];
-    for (int lane = 1; lane < 4; lane++) begin
-      if (o_mask[lane]) begin
-        chain_point = point[lane];
-      end
-    end
-  end
-
-  assign chain_valid = o_single;
-  assign chain_level = o_level;
-  assign chain_last = o_tile_last;
+  assign small_valid = o_small;
+  assign small_points = point;
+  assign small_mask = o_mask;
+  assign small_level = o_level;
+  assign small_last = o_tile_last;
 
   // DESTINATION STAGE REGISTERS
 
