@@ -86,9 +86,9 @@ The formats at the ports are given once in the Oland-OCT interface: the point be
    * - emitter byte job
      - 8
      - one occupancy byte
-   * - emitter chain job
-     - 34
-     - [29:0] the point, [33:30] its level
+   * - emitter small-node job
+     - 120 and 18
+     - up to four points (4 x 30 bits) in a four-entry point queue, and the lane mask, level and last-job flag in the main job queue
    * - settings word, top
      - 51
      - ``ORIGIN_X``, ``ORIGIN_Y``, ``ORIGIN_Z`` (16 bits each) and ``SHIFT`` (3 bits)
@@ -118,7 +118,7 @@ The root is not popped. The load leaves its points in set 0 and the root's eight
 4. Prefix sums. Cursor k = base + the sum of counters 0 to k-1, computed in two cycles.
 5. Move pass. The range is read again. Each lane's destination is cursor[octant] + its rank among earlier lanes of the same group with the same octant, and each cursor then advances by its octant's count in the group. The 4x4 crossbar sends each point to the conflict queue of bank (destination mod 4), and each queue writes one point a cycle at address destination / 4.
 6. Push each non-empty child as {cursor start, counter, L+1}, in reverse octant order (7 first), so that child 0 pops first. Children of one point are pushed as well. The pushes run during the move pass, since the children's bases and counts are known after step 4.
-7. A count-1 entry reads its one point and hands (point, level) to the emitter as a chain job. The emitter writes one byte for each level from L to 9, the byte of level j having only bit octant(point, j) set. A one-point tile is a chain from level 0 (ten bytes).
+7. An entry of 1 to 4 points reads its points in one cycle, each bank at its own address, and hands them with their level to the emitter as a small-node job. The emitter writes that subtree's bytes in pre-order from registers. For one point this is a chain of one byte for each level from L to 9, the byte of level j having only bit octant(point, j) set, so a one-point tile is a chain from level 0 (ten bytes).
 
 Children are popped in ascending octant order and a node's byte is queued before any byte of its children, so the stream is the depth-first pre-order that the interface specifies. A chain gives the same bytes, in the same place, as recursion would. Duplicate points fall into one voxel at level 9. Note that a group of duplicates is not a one-point node, so it is carried down all levels as a full node.
 
@@ -189,12 +189,12 @@ A pop is always served from the flops. When a push finds the cache full, the old
 Emitter
 ~~~~~~~
 
-The emitter executes byte and chain jobs from one in-order queue, so the sequencer can run ahead of it. It sends at most one byte a cycle on ``oc_*`` and marks the tile's last byte with ``oc_last``. The sequencer holds while the queue is full.
+The emitter executes byte and small-node jobs in the order they were issued, from an eight-entry job queue and a four-entry queue for the small-node jobs' points, so the sequencer can run ahead of it. Every issue reserves room in both queues. It sends at most one byte a cycle on ``oc_*`` and marks the tile's last byte with ``oc_last``. The sequencer holds while either queue is full.
 
 Small nodes
 ~~~~~~~~~~~
 
-The reference model estimates each workload tile's cycles before the sequencer is written. If its largest estimate exceeds 90% of the budget (14,745 cycles), entries of up to four points are handed to the emitter as well. The sequencer reads the one or two words of such an entry into the job, and the emitter produces the bytes of that subtree in pre-order from registers, without recursion and without touching the banks. The rule for count-1 entries above is the special case of one point.
+The reference model's largest workload estimate, 21,496 cycles, exceeds 90% of the budget (14,745 cycles), so entries of up to four points are finished by the emitter. The four points of such an entry lie in four different banks, so one read cycle with a per-bank address fetches them. When the emitter takes the job it registers, for each of the six pairs of points, the level at which their paths part and which of the two comes first. It then walks the points in that order and, for each, emits the nodes of its path from the level where it leaves the previous point down to level 9. Each node's byte is the OR of the one-hot octants, at that level, of the points that share its prefix. A duplicate adds no node. The walk gives exactly the bytes of the recursion, in the same place in the stream.
 
 Throughput
 ----------
@@ -217,7 +217,7 @@ We estimate an engine's cycles for a tile as the load plus the larger of the seq
    * - multi-point node at level 9
      - count w + 13
    * - entry finished by the emitter
-     - 2 + w - 1 (pop and read)
+     - 1 (pop and one read cycle)
    * - emitter
      - one cycle for each byte, in parallel with the sequencer
 
@@ -238,8 +238,11 @@ The 13 cycles of overhead for each multi-point node are four edges from the coun
    * - largest ``tile_cycles`` at ``QUEUE_DEPTH`` 8, count-1 entries only in the emitter
      - testbench, ``+test=workload``, CI run at commit a731355
      - 14,285
+   * - largest ``tile_cycles`` at ``QUEUE_DEPTH`` 8, entries of 1 to 4 points in the emitter
+     - testbench, ``+test=workload``, sign-off bench run on the small-node RTL
+     - 7,687
 
-The estimate is over 14,745 cycles, so the small-node rule applies. Its 13-cycle overhead is pessimistic for the RTL, which measures 14,285 cycles on the same workload (87% of the budget) while it finishes only count-1 entries in the emitter. The entries of 2 to 4 points are the open part of the rule.
+The estimate is over 14,745 cycles, so the small-node rule applies. The measured figure with it is 47% of the budget.
 
 A sustained stream loads an engine in 1,024 cycles and keeps it for at most 16,384, so the six engines take at least 6 x 1,024 / 16,384 = 0.375 points a cycle on the workload, and ``s_pts_tready`` is low for much of the time.
 

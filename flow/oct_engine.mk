@@ -50,14 +50,17 @@ $(oct_engine_synth): $(call flow_stale,$(oct_engine_synth),$(oct_engine_synth_ke
 oct_engine-synth: $(oct_engine_synth)
 
 # FLOORPLAN
-# The outline is the revision A core. The first placement held 6,132 um2 of cells,
-# taps, scan flops, repair buffers and macros, so 50% needs 12,263 um2, which at
-# 1.6 to 1 is 140.076 x 87.48 um on the site and row grid. Revision B gives up an
-# east strip of 14.958 um (10.7% of the width) for 56%, and keeps everything west of it.
+# The outline is the revision A core, sized for 50% in the routed layout. On the
+# first core (140.076 x 87.48 um) the routed layout held 1.045 times the placed
+# area. With the small-node path the engine placed at 6,397 um2 of cells, taps,
+# scan flops, repair buffers and macros, so the routed layout needs about 6,681
+# um2, and 50% of it 13,362 um2: at 1.6 to 1 on the site and row grid that is
+# 146.232 x 91.53 um. Revision B gives up an east strip of 15.66 um (10.7% of the
+# width) for 56%, and keeps everything west of it.
 OCT_ENGINE_REVISION ?= A
-OCT_ENGINE_CORE_WIDTH ?= 140.076
-OCT_ENGINE_CORE_HEIGHT ?= 87.48
-OCT_ENGINE_EAST_STRIP ?= 14.958
+OCT_ENGINE_CORE_WIDTH ?= 146.232
+OCT_ENGINE_CORE_HEIGHT ?= 91.53
+OCT_ENGINE_EAST_STRIP ?= 15.66
 oct_engine_floorplan_settings := REVISION=$(OCT_ENGINE_REVISION) \
   CORE_WIDTH=$(OCT_ENGINE_CORE_WIDTH) CORE_HEIGHT=$(OCT_ENGINE_CORE_HEIGHT) \
   EAST_STRIP=$(OCT_ENGINE_EAST_STRIP) DIE_MARGIN=1.08 \
