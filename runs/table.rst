@@ -1,0 +1,100 @@
+Run table
+=========
+
+Each row is one run of a level's flow, with the commit of its RTL and flow. Setup and hold are the worst slack in ``func`` mode (setup at SS, hold at FF once the tree is built; before it, hold at SS with ideal clocks). Placed figures use estimated parasitics, routed ones the sign-off extraction. Area is the core, and utilization counts cells, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - core area (um2), utilization
+   * - engine, first placement
+     - e68dc84
+     - detailed placement
+     - -6.9
+     - -14.9
+     - +19.3
+     - not routed
+     - not run
+     - 12,254, 49.9%
+   * - top, first placement (engine placed view)
+     - 88646e9
+     - detailed placement
+     - +48.8
+     - 0
+     - +36.7
+     - not routed
+     - not run
+     - 166.86 x 582.12 um die
+   * - engine, whole sign-off 1
+     - a731355 RTL
+     - sign-off
+     - -11.5
+     - not kept
+     - +1.7
+     - 0
+     - 0
+     - 12,254, 52.1%
+   * - engine, whole sign-off 2
+     - a731355 RTL, flow of 60a2371
+     - sign-off
+     - +1.2
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 12,254, 51.8%
+   * - engine, small-node RTL on the first core
+     - 1e89346
+     - detailed placement
+     - -13.1
+     - -13.1
+     - +9.0
+     - not routed
+     - not run
+     - 12,254, 52.2%
+   * - engine, small-node RTL on the 146.232 x 91.53 um core
+     - 1e89346
+     - detailed placement
+     - -40.1
+     - -417.3
+     - +11.5
+     - not routed
+     - not run
+     - 13,385, 47.8%
+   * - engine, one-hot level select
+     - 8e2e32d
+     - detailed placement
+     - -6.2
+     - -8.8
+     - +9.4
+     - not routed
+     - not run
+     - 13,385, 47.8%
+   * - top on the larger engine (engine placed view)
+     - 8e2e32d, top flow of 8e1fe0d
+     - detailed placement
+     - +32.3
+     - 0
+     - +36.7
+     - not routed
+     - not run
+     - 173.016 x 606.42 um die
+   * - engine, whole sign-off 3
+     - 8e2e32d, flow of 60d9295
+     - sign-off
+     - -30.6
+     - -209.2
+     - -12.0
+     - 0
+     - 0
+     - 13,385, 50.5%
+
+The runs that decided something each have a record in this folder.
