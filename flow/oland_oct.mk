@@ -77,14 +77,16 @@ $(oland_oct_synth): $(call flow_stale,$(oland_oct_synth),$(oland_oct_synth_key))
 oland_oct-synth: $(oland_oct_synth)
 
 # FLOORPLAN
-# With the engine die at 142.236 x 89.64 um, the width is the 1.08 um margin, the
+# With the engine die at 148.392 x 93.69 um, the width is the 1.08 um margin, the
 # 20 um spine, a 1.08 um keep-out rounded up to the 0.432 um macro grid (engines
-# at x = 22.464), the engine, and again keep-out and margin: 166.86 um. The
-# height is the margin, a 5.4 um south channel, six engines, channels of 5.4,
-# 5.4, 9.72, 5.4 and 5.4 um on the 2.16 um grid, a 5.4 um north channel and the
-# margin: 582.12 um. Revision B gives up the engine's east strip.
+# at x = 22.464), the engine, and again keep-out and margin: 173.016 um. The
+# height is the margin, a 5.4 um south channel, six engines with channels of
+# about 5.4 um and one of about 9.7 um between engines 2 and 3, each engine
+# snapped to the 2.16 um grid, a 5.4 um north channel and the margin: 606.42 um.
+# The snapped channels come out at 5.67 and 9.99 um. Revision B gives up the
+# engine's east strip.
 OLAND_OCT_REVISION ?= A
-OLAND_OCT_OUTLINE ?= 166.86 582.12
+OLAND_OCT_OUTLINE ?= 173.016 606.42
 OLAND_OCT_EAST_STRIP ?= $(OCT_ENGINE_EAST_STRIP)
 OLAND_OCT_SDC ?= constraints/oland_oct.sdc
 oland_oct_keepout := 1.08
