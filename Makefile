@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all ci ci-mutants ci-engine ci-top model-test cases cases-check function xcheck clean
+.PHONY: all ci ci-mutants ci-engine ci-top model-test cases cases-check function xcheck script-tests signoff clean
 
 all: oct_engine-place oland_oct-place
 
@@ -30,11 +30,33 @@ function:
 xcheck:
 	bash scripts/xcheck.sh
 
+# PROJECT SCRIPTS ON BAD AND GOOD INPUTS
+# $(call expect,fail|pass,command)
+expect = if $(2) > /dev/null; then result=pass; else result=fail; fi; \
+  if [ $$result = $(1) ]; then echo "PASS expected $(1): $(2)"; else echo "FAIL expected $(1), got $$result: $(2)"; exit 1; fi
+
+script-tests:
+	@$(call expect,fail,$(PYTHON) scripts/sram_power.py --instances tests/cases/scripts/sram_over_budget.tsv --expect 3)
+	@$(call expect,pass,$(PYTHON) scripts/sram_power.py --instances tests/cases/scripts/sram_within_budget.tsv --expect 3)
+	@$(call expect,fail,$(PYTHON) scripts/sram_power.py --instances tests/cases/scripts/sram_within_budget.tsv --expect 9)
+	@$(call expect,fail,$(PYTHON) scripts/vt_share.py tests/cases/scripts/vt_slvt_heavy.v)
+	@$(call expect,pass,$(PYTHON) scripts/vt_share.py tests/cases/scripts/vt_slvt_light.v)
+	@$(call expect,fail,$(PYTHON) scripts/vt_share.py tests/cases/scripts/missing.v)
+
+# WHOLE SIGN-OFF
+# Every level from its committed files to GDS, then each level's sign-off run
+# and the project's own scripts. Both levels run whatever the other gave.
+signoff:
+	@status=0; \
+	$(MAKE) oct_engine-signoff || status=1; \
+	$(MAKE) oland_oct-signoff || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # The function checks, mutants and coverage, the engine's flow through global placement and the
 # top's synthesis run side by side; each early run judges the SDC on what its level built.
 ci:
-	$(MAKE) model-test cases-check xcheck
+	$(MAKE) model-test cases-check xcheck script-tests
 	$(MAKE) -j 4 --output-sync=target function ci-mutants ci-engine ci-top JOBS=2
 
 ci-mutants:

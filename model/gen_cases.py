@@ -513,7 +513,7 @@ def build(out=sys.stdout):
 
 
 # The flow's bad inputs in flow/ are written by hand, not by the model.
-HAND_WRITTEN = ("flow",)
+HAND_WRITTEN = ("flow", "scripts")
 
 
 def existing_files(folder):

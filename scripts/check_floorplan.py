@@ -90,6 +90,8 @@ def rule_utilization(design, level, args):
     used = 0
     for inst in design.insts:
         master = inst.getMaster()
+        if master.getType() == "CORE_SPACER":
+            continue
         used += master.getWidth() * master.getHeight()
     figure = 100.0 * used / core_area
     target = level["utilization"][args.revision]
@@ -252,8 +254,10 @@ def rule_layers(design, level, args):
         wire = net.getWire()
         if wire is None or net.getSigType() in ("POWER", "GROUND"):
             continue
-        for box in wire.getGeometry():
-            layer = box.getTechLayer()
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while decoder.next() != odb.dbWireDecoder.END_DECODE:
+            layer = decoder.getLayer()
             if layer is not None and layer.getRoutingLevel() > limit:
                 faults.append(f"net {net.getName()} routed on {layer.getName()}")
                 break
@@ -337,7 +341,7 @@ RULES = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Floorplan and scan rules on a placed database, run under openroad -python.")
+    parser = argparse.ArgumentParser(description="Floorplan and scan rules on a placed or final database, run under openroad -python.")
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--revision", default="A", choices=["A", "B"])
     parser.add_argument("database")
