@@ -590,3 +590,14 @@ Scan is full, with eight chains at each level that do not mix clocks. Chains 0 t
 At the top, chain k runs from ``scan_in[k]`` on the south edge through the spine's segment k, then through engines 0 to 5, and then through one rising-edge flop on the chain's clock at the north end of the spine to ``scan_out[k]``. The flop is needed because engine 5's lockup latch opens 5 ns after the edge, so a latch-driven port would present its bit 5 ns plus the insertion delay after the edge, against the 4.97 ns that the 5 ns output budget and the 30 ps uncertainty allow. From the flop the bit reaches the pin within about 0.2 ns. The flop adds one bit to each top-level chain.
 
 Scan is inserted after synthesis.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8e2e32d, the engine's small-node path with the one-hot level select. Every later change to either level is made on its database by a scripted stage of the flow, and make still rebuilds each database from the frozen RTL and the committed scripts. The engine's first such stage (``flow/oct_engine/eco.tcl``) runs on the routed database and mends the misses of its first whole sign-off run on this RTL:
+
+- The work clock gate is upsized from ICGx1 to ICGx2, because its output edge was 69.6 ps at SS against the 60 ps limit.
+- Each lockup latch of a ``clk`` chain moves to the nearest clock leaf whose falling edge comes within 30 ps of the port registers' mean arrival. On the register tree the latches opened 65 ps after that mean, which broke the port skew limit and left ``scan_out`` 30.6 ps short in ``func`` mode.
+- Hold is repaired with a 20 ps margin on the input paths and 8 ps elsewhere. The upsized gate brings the work tree a few picoseconds earlier, which takes that much hold from scan links into the register tree.
+
+The stage then routes the whole engine again on its guides, because the detailed router reads no wire from the database.

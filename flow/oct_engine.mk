@@ -1,6 +1,6 @@
 include flow/common/stages.mk
 
-.PHONY: oct_engine-synth oct_engine-floorplan oct_engine-gpl oct_engine-place oct_engine-stitch oct_engine-cts oct_engine-route oct_engine-final oct_engine-signoff
+.PHONY: oct_engine-synth oct_engine-floorplan oct_engine-gpl oct_engine-place oct_engine-stitch oct_engine-cts oct_engine-route oct_engine-final oct_engine-eco oct_engine-signoff
 
 # Both revisions place the one netlist under OCT_ENGINE_SYNTH_BUILD, each in a
 # build folder of its own.
@@ -206,14 +206,35 @@ $(oct_engine_route): $(call flow_stale,$(oct_engine_route),$(oct_engine_route_ke
 
 oct_engine-route: $(oct_engine_route)
 
+# ENGINEERING CHANGE
+# A scripted change on the routed database for the misses that sign-off found
+# there: the work clock gate upsized for the clock slew limit at SS, the clk
+# chains' lockup latches moved to clock leaves whose falling edge comes within
+# 30 ps of the port registers' mean arrival, and hold repaired on extracted
+# wires with a 20 ps margin on input paths and 8 ps elsewhere. The detailed
+# router then routes the whole engine again on the guides, at a pinned eight
+# threads.
+oct_engine_eco_settings := $(oct_engine_grt_settings) HOLD_MARGIN=20 REGISTER_HOLD_MARGIN=8 RCX_RULES=$(flow_kit)/rcx_patterns.rules \
+  ECO_CLOCK_GATES='u_work_gate.u_cell ICGx2_ASAP7_75t_L' ECO_LATCH_WINDOW=30 ECO_LATCHES_PER_LEAF=4
+oct_engine_eco := $(OCT_ENGINE_BUILD)/5_3_eco.odb
+oct_engine_eco_key := $(call flow_key,$(oct_engine_route_key),flow/oct_engine/eco.tcl,$(oct_engine_eco_settings))
+
+$(oct_engine_eco): $(call flow_stale,$(oct_engine_eco),$(oct_engine_eco_key)) | $(oct_engine_route)
+	$(call flow_openroad,flow/oct_engine/eco.tcl,$(OCT_ENGINE_BUILD)/logs/5_3_eco.log,$(oct_engine_corner_env) $(oct_engine_eco_settings) INPUT=$(oct_engine_route) OUTPUT=$@)
+	$(call flow_done,$@,$(oct_engine_eco_key))
+
+$(oct_engine_eco): FLOW_THREADS := 8
+
+oct_engine-eco: $(oct_engine_eco)
+
 # FILL AND FINAL DATABASE
 oct_engine_final_settings := FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L' \
   DEF=$(OCT_ENGINE_BUILD)/6_final.def NETLIST=$(OCT_ENGINE_BUILD)/6_final.v
 oct_engine_final := $(OCT_ENGINE_BUILD)/6_final.odb
-oct_engine_final_key := $(call flow_key,$(oct_engine_route_key),flow/oct_engine/final.tcl,$(oct_engine_final_settings))
+oct_engine_final_key := $(call flow_key,$(oct_engine_eco_key),flow/oct_engine/final.tcl,$(oct_engine_final_settings))
 
-$(oct_engine_final): $(call flow_stale,$(oct_engine_final),$(oct_engine_final_key)) | $(oct_engine_route)
-	$(call flow_openroad,flow/oct_engine/final.tcl,$(OCT_ENGINE_BUILD)/logs/6_final.log,$(oct_engine_env) $(oct_engine_final_settings) INPUT=$(oct_engine_route) OUTPUT=$@)
+$(oct_engine_final): $(call flow_stale,$(oct_engine_final),$(oct_engine_final_key)) | $(oct_engine_eco)
+	$(call flow_openroad,flow/oct_engine/final.tcl,$(OCT_ENGINE_BUILD)/logs/6_final.log,$(oct_engine_env) $(oct_engine_final_settings) INPUT=$(oct_engine_eco) OUTPUT=$@)
 	$(call flow_done,$@,$(oct_engine_final_key))
 
 # GDS
@@ -251,9 +272,10 @@ $(oct_engine_views): $(call flow_stale,$(oct_engine_views),$(oct_engine_views_ke
 oct_engine-final: $(oct_engine_gds) $(oct_engine_views)
 
 # SIGN-OFF
-# The sign-off command, then the scan shift through every chain and the clock
-# slew at every tree pin. Each runs whatever the others gave, and the target
-# fails at the end if any failed.
+# The sign-off command, then the scan shift through every chain, the clock
+# slew at every tree pin, each SRAM's power in the sign-off power run, the SLVT
+# share and the floorplan rules on the final layout. Each runs whatever the
+# others gave, and the target fails at the end if any failed.
 OCT_ENGINE_SIGNOFF_OUT ?= build/signoff/oct_engine
 oct_engine-signoff: oct_engine-final
 	@status=0; \
@@ -262,6 +284,9 @@ oct_engine-signoff: oct_engine-final
 	  --chains $(OCT_ENGINE_BUILD)/oct_engine_scan_chains.txt --work $(OCT_ENGINE_BUILD)/scan_shift || status=1; \
 	$(PYTHON) scripts/clock_report.py --database $(oct_engine_final) --spef $(OCT_ENGINE_BUILD)/oct_engine_CORNER.spef \
 	  --sdc $(OCT_ENGINE_SDC) --work $(OCT_ENGINE_BUILD)/clock_report --threads $(FLOW_THREADS) || status=1; \
+	$(PYTHON) scripts/sram_power.py --instances $(OCT_ENGINE_SIGNOFF_OUT)/power/instances.tsv --expect 9 || status=1; \
+	$(PYTHON) scripts/vt_share.py $(OCT_ENGINE_BUILD)/6_final.v || status=1; \
+	$(call oct_engine_check,$(oct_engine_final)) || status=1; \
 	exit $$status
 
 # CHECKS AND PICTURE

@@ -97,4 +97,23 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
      - 0
      - 13,385, 50.5%
 
+   * - engine, sign-off 4, first ECO try (hold on input paths only)
+     - 8e2e32d RTL, ECO stage of this commit's parent
+     - sign-off
+     - +2.4
+     - 0
+     - -5.6
+     - 0
+     - 0
+     - 13,385, 50.5%
+   * - engine, sign-off 5, ECO stage
+     - 8e2e32d RTL, flow of this commit
+     - sign-off, SIGNOFF PASS
+     - +12.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 13,385, 50.6%
+
 The runs that decided something each have a record in this folder.

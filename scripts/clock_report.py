@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--limit", type=float, default=60.0, help="clock slew limit in ps")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--macro-lib", action="append", default=[],
+                        help="a hardened block's Liberty, with CORNER standing for slow, fast and typical")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -68,7 +70,11 @@ def main():
     print(f"{'corner':8} {'mode':6} {'clock':9} {'worst slew ps':>13} {'sinks':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>6} {'no arrival':>10}")
     for corner in CORNERS:
         for mode in MODES:
-            text = measure(args, flow_home, corner, mode, memories)
+            blocks = [path.replace("CORNER", corner) for path in args.macro_lib]
+            for path in blocks:
+                if not os.path.isfile(path):
+                    fail(f"no {path}")
+            text = measure(args, flow_home, corner, mode, memories + blocks)
             try:
                 worst = {port: (float(value), pin) for port, value, pin in re.findall(r"^worst (\S+) (\S+) ?(\S*)$", text, re.M)}
                 latency = {port: rest for port, rest in re.findall(r"^latency (\S+) (.*)$", text, re.M)}

@@ -7,12 +7,14 @@ import re
 import subprocess
 import sys
 
-CLOCK_GATE = """module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+# The clock gates in every drive strength that the flow may use
+CLOCK_GATE = """module {name} (input CLK, input ENA, input SE, output GCLK);
   reg enabled;
   always @* if (!CLK) enabled = ENA | SE;
   assign GCLK = CLK & enabled;
 endmodule
 """
+CLOCK_GATES = ("ICGx1_ASAP7_75t_L", "ICGx2_ASAP7_75t_L", "ICGx3_ASAP7_75t_L", "ICGx4_ASAP7_75t_L", "ICGx5_ASAP7_75t_L")
 
 HELD_HIGH = {"rst_n", "ring_rst_n", "scan_en", "test_mode"}
 CLOCKS = {"clk", "ring_clk"}
@@ -61,7 +63,7 @@ def read_ports(netlist, top):
 
 
 def cell_models(work, flow_home):
-    """Cell modules from the kit's typical LVT Liberty, and the clock gate that read_liberty leaves out."""
+    """Cell modules from the kit's typical LVT Liberty, and the clock gates that read_liberty leaves out."""
     libraries = []
     for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
         found = sorted(glob.glob(f"{flow_home}/platforms/asap7/lib/NLDM/asap7sc7p5t_{group}_LVT_TT_nldm_2*.lib*"))
@@ -76,7 +78,7 @@ def cell_models(work, flow_home):
         fail(f"yosys could not turn the Liberty files into models: {result.stderr.strip()[-400:]}")
     gate = os.path.join(work, "clock_gate.v")
     with open(gate, "w") as file:
-        file.write(CLOCK_GATE)
+        file.write("".join(CLOCK_GATE.format(name=name) for name in CLOCK_GATES))
     return [models, gate]
 
 

@@ -24,9 +24,9 @@ if {$corner eq "slow"} {
 
 # TIMING MODEL
 # The top derates the model by 5% itself, so the model carries raw delays, and
-# the SRAMs keep only the part of their 10% that the top does not apply. The
-# clock ports are given no driver, because write_timing_model would add the
-# driving cell's delay to every arc.
+# the SRAMs keep only the part of their 10% that the top does not apply. No
+# port keeps a driver, because write_timing_model adds the driving cell's delay
+# to the arcs, which would make hold at the top look easier than it is.
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
@@ -34,7 +34,7 @@ set_timing_derate -late 1.0 -net_delay
 set srams [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
 set_timing_derate -early [expr {0.90 / 0.95}] -cell_delay $srams
 set_timing_derate -late [expr {1.10 / 1.05}] -cell_delay $srams
-set_drive 0 [get_ports {clk ring_clk}]
+set_drive 0 [all_inputs]
 write_timing_model -library_name oct_engine_$corner $views/oct_engine_$corner.lib
 
 # ABSTRACT
