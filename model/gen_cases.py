@@ -403,6 +403,11 @@ Each case is a folder that the testbench reads with ``$readmemh``. Files hold
 one value a line in hexadecimal, and a list whose length varies ends with a
 line whose first digit is F.
 
+The ``flow`` and ``scripts`` folders are written by hand and the generator
+leaves them alone. They hold bad and good inputs for the flow's own checks
+and for the project's scripts (``make oland_oct-faults`` and ``make
+script-tests``), each of which must stop on its bad input.
+
 .. list-table::
    :header-rows: 1
 
