@@ -42,6 +42,9 @@ script-tests:
 	@$(call expect,fail,$(PYTHON) scripts/vt_share.py tests/cases/scripts/vt_slvt_heavy.v)
 	@$(call expect,pass,$(PYTHON) scripts/vt_share.py tests/cases/scripts/vt_slvt_light.v)
 	@$(call expect,fail,$(PYTHON) scripts/vt_share.py tests/cases/scripts/missing.v)
+	@$(call expect,fail,$(PYTHON) scripts/flat_timing.py --top-netlist tests/cases/scripts/vt_slvt_light.v \
+	  --top-spef tests/cases/scripts/missing_CORNER.spef --block slvt_light --block-netlist tests/cases/scripts/vt_slvt_light.v \
+	  --block-spef tests/cases/scripts/missing_CORNER.spef --instances u1 --sdc constraints/oland_oct.sdc --work build/script-tests)
 
 # WHOLE SIGN-OFF
 # Every level from its committed files to GDS, then each level's sign-off run

@@ -85,25 +85,29 @@ set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # SCAN
-# Scan data moves only in shift mode, at 100 MHz, against the clock of its
-# chain. The scan outputs have no budget in functional mode.
-set core_scan_inputs [matched get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [matched get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set ring_scan_inputs [matched get_ports {scan_in[7]}]
-set ring_scan_outputs [matched get_ports {scan_out[7]}]
-if {$mode eq "shift"} {
-  set_input_delay {*}$core -max 5000 $core_scan_inputs
-  set_input_delay {*}$core -min 0 $core_scan_inputs
-  set_output_delay {*}$core -max 5000 $core_scan_outputs
-  set_output_delay {*}$core -min 0 $core_scan_outputs
-  set_input_delay {*}$ring -max 5000 $ring_scan_inputs
-  set_input_delay {*}$ring -min 0 $ring_scan_inputs
-  set_output_delay {*}$ring -max 5000 $ring_scan_outputs
-  set_output_delay {*}$ring -min 0 $ring_scan_outputs
-} else {
-  # scan_en keeps every flop on its functional input, so the scan inputs carry
-  # nothing and are held at 0.
-  set_case_analysis 0 [concat $core_scan_inputs $ring_scan_inputs]
+# Scan data moves in shift mode, at 100 MHz, against the clock of its chain.
+# Each chain leaves the top through a rising-edge flop, so in functional mode
+# the scan outputs still toggle and keep half a period of output delay. The
+# scan inputs then carry nothing and are held at 0.
+foreach chain {0 1 2 3 4 5 6 7} {
+  if {$chain < 7} {
+    set clock $core
+    set period $core_period
+  } else {
+    set clock $ring
+    set period 10000
+  }
+  set scan_input [matched get_ports "scan_in\[$chain\]"]
+  set scan_output [matched get_ports "scan_out\[$chain\]"]
+  if {$mode eq "shift"} {
+    set_input_delay {*}$clock -max 5000 $scan_input
+    set_input_delay {*}$clock -min 0 $scan_input
+    set_output_delay {*}$clock -max 5000 $scan_output
+  } else {
+    set_case_analysis 0 $scan_input
+    set_output_delay {*}$clock -max [expr {0.5 * $period}] $scan_output
+  }
+  set_output_delay {*}$clock -min 0 $scan_output
 }
 
 # RESETS

@@ -1,7 +1,7 @@
 Oland-OCT integration notes
 ===========================
 
-Oland-OCT is delivered as one hardened block, ``oland_oct``, that contains six placed copies of the hardened engine ``oct_engine``. The preprocessor adjoins it on the south edge and the entropy coder on the east edge, and the register ring passes through it from south to north. It comes in two revisions with the same netlist. Revision B is 15 um narrower, and only its east-edge pins move.
+Oland-OCT is delivered as one hardened block, ``oland_oct``, that contains six placed copies of the hardened engine ``oct_engine``. The preprocessor adjoins it on the south edge and the entropy coder on the east edge, and the register ring passes through it from south to north. It comes in two revisions with the same netlist. Revision B is 15.66 um narrower, and only its east-edge pins move.
 
 Outline and pins
 ----------------
@@ -13,13 +13,13 @@ Outline and pins
      - revision A
      - revision B
    * - ``oland_oct``
-     - 160 x 570
-     - 145 x 570
+     - 185.112 x 608.04
+     - 169.452 x 608.04
    * - ``oct_engine``
-     - 140 x 87
-     - 125 x 87
+     - 148.392 x 93.69
+     - 132.732 x 93.69
 
-The origin is the south-west corner in both revisions, so the strip that revision B gives up is the east 15 um of each level.
+The origin is the south-west corner in both revisions, so the strip that revision B gives up is the east 15.66 um of each level. Revision A's outlines are those of the routed layouts. Revision B's follow from the strip and have not been built on the frozen RTL.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -72,12 +72,12 @@ The origin is the south-west corner in both revisions, so the strip that revisio
 Revision B
 ----------
 
-In revision B the west, north and south pins of both levels keep their coordinates, and so do the supply pins. The top's 43 east pins move with the east edge from x = 160 um to x = 145 um and keep their y. The engine has no east pins, so none of its pins move. A script in the repository compares the pin coordinates of the two revisions, supply pins included, and reports any pin that moved off the east edge.
+In revision B the west, north and south pins of both levels keep their coordinates, and so do the supply pins. The top's 43 east pins move with the east edge from x = 185.112 um to x = 169.452 um and keep their y. The engine has no east pins, so none of its pins move. The comparison of the two revisions' pin coordinates is still open, because revision B has not been built on the frozen RTL.
 
 Power
 -----
 
-The top's supply pins are its M9 straps, which run south to north over the full height. They are placed only within x = 0 to 145 um, so the supply pins are identical in both revisions. Inside, an M8 and M9 mesh feeds the spine's grid and lands on the engines' M6 supply pin segments, which lie within the 125 um that both engine outlines have in common.
+The top's supply pins are its M9 straps, which run south to north over the full height at a 21.6 um pitch. Inside, an M8 and M9 mesh feeds the spine's grid and lands through M7 on the engines' M6 supply pin segments, which lie within the 132.7 um that both engine outlines have in common.
 
 The static IR drop is limited to 3% per rail, split as 2.0% in the top and 1.0% in each engine, because the drops of the two levels add. The chip's own drop from the bumps to our M9 pins is outside that figure.
 

@@ -1,6 +1,7 @@
 include flow/common/stages.mk
 
-.PHONY: oland_oct-synth oland_oct-views oland_oct-floorplan oland_oct-gpl oland_oct-place
+.PHONY: oland_oct-synth oland_oct-views oland_oct-floorplan oland_oct-gpl oland_oct-place oland_oct-stitch \
+  oland_oct-cts oland_oct-route oland_oct-final oland_oct-flat oland_oct-signoff
 
 # Both revisions place the one netlist under OLAND_OCT_SYNTH_BUILD, each in a
 # build folder of its own.
@@ -8,13 +9,34 @@ OLAND_OCT_SYNTH_BUILD ?= build/oland_oct
 OLAND_OCT_BUILD ?= build/oland_oct
 
 # ENGINE VIEWS
-# The abstract and one timing model a corner come from the engine's placed
-# database, whose clocks are still ideal. Each corner has a session of its own.
-OLAND_OCT_ENGINE_ODB ?= $(oct_engine_dpl)
-OLAND_OCT_ENGINE_CLOCKS ?= ideal
-OLAND_OCT_ENGINE_SDC ?= constraints/oct_engine.sdc
+# The top is built on the engine's hand-off views: its abstract, one timing
+# model a corner and the chain list of its stitching stage. With
+# OLAND_OCT_ENGINE_VIEWS = placed the abstract and models come instead from the
+# engine's placed database, whose clocks are still ideal, so that the floorplan
+# can be tried before the engine is routed; a top balanced to those models
+# misses hold on the final ones. OLAND_OCT_ENGINE_TARGETS is what make brings up
+# to date in the engine first; set it empty to take the engine's files as they
+# stand.
+OLAND_OCT_ENGINE_VIEWS ?= final
 oland_oct_views := $(OLAND_OCT_BUILD)/views
+oland_oct_engine_chains := $(OCT_ENGINE_BUILD)/oct_engine_scan_chains.txt
+oland_oct_engine_netlist := $(OCT_ENGINE_BUILD)/6_final.v
+oland_oct_engine_gds := $(OCT_ENGINE_BUILD)/6_final.gds
+oland_oct_engine_spef = $(OCT_ENGINE_BUILD)/oct_engine_$(1).spef
+
+ifeq ($(OLAND_OCT_ENGINE_VIEWS),final)
+oland_oct_engine_lef := $(OCT_ENGINE_BUILD)/oct_engine.lef
+oland_oct_engine_lib = $(OCT_ENGINE_BUILD)/oct_engine_$(1).lib
+oland_oct_views_key := $(oct_engine_views_key)
+OLAND_OCT_ENGINE_TARGETS ?= $(oct_engine_views) $(oct_engine_gds)
+oland_oct_engine_ready := $(OLAND_OCT_ENGINE_TARGETS)
+else
+OLAND_OCT_ENGINE_ODB ?= $(oct_engine_dpl)
+OLAND_OCT_ENGINE_SDC ?= constraints/oct_engine.sdc
+OLAND_OCT_ENGINE_CLOCKS ?= ideal
+OLAND_OCT_ENGINE_TARGETS ?= $(OLAND_OCT_ENGINE_ODB)
 oland_oct_engine_lef := $(oland_oct_views)/oct_engine.lef
+oland_oct_engine_lib = $(oland_oct_views)/oct_engine_$(1).lib
 oland_oct_view_libs = $(call flow_cell_libs,LVT,$(1)) \
   $(flow_kit)/lib/NLDM/fakeram7_256x32.lib \
   $(flow_kit)/lib/NLDM/fakeram7_64x28.lib
@@ -22,25 +44,33 @@ oland_oct_engine_key := $(if $(filter $(oct_engine_dpl),$(OLAND_OCT_ENGINE_ODB))
 oland_oct_views_key := $(call flow_key,$(oland_oct_engine_key),flow/oland_oct/engine_views.tcl flow/common/open.tcl flow/common/match.tcl $(OLAND_OCT_ENGINE_SDC),$(OLAND_OCT_ENGINE_ODB) $(OLAND_OCT_ENGINE_CLOCKS))
 oland_oct_views_env = FLOW_HOME=$(FLOW_HOME) INPUT=$(OLAND_OCT_ENGINE_ODB) ENGINE_SDC=$(OLAND_OCT_ENGINE_SDC) \
   SIGNOFF_MODE=func ENGINE_CLOCKS=$(OLAND_OCT_ENGINE_CLOCKS) VIEWS=$(oland_oct_views) CORNER=$(1) \
-  LIB_FILES='$(call oland_oct_view_libs,$(1))'
+  LIB_FILES='$(call oland_oct_view_libs,$(2))'
 
-$(oland_oct_engine_lef): $(call flow_stale,$(oland_oct_engine_lef),$(oland_oct_views_key)) | $(OLAND_OCT_ENGINE_ODB)
-	$(call flow_openroad,flow/oland_oct/engine_views.tcl,$(OLAND_OCT_BUILD)/logs/1_views_SS.log,$(call oland_oct_views_env,SS))
-	$(call flow_openroad,flow/oland_oct/engine_views.tcl,$(OLAND_OCT_BUILD)/logs/1_views_TT.log,$(call oland_oct_views_env,TT))
-	$(call flow_openroad,flow/oland_oct/engine_views.tcl,$(OLAND_OCT_BUILD)/logs/1_views_FF.log,$(call oland_oct_views_env,FF))
+$(oland_oct_engine_lef): $(call flow_stale,$(oland_oct_engine_lef),$(oland_oct_views_key)) | $(OLAND_OCT_ENGINE_TARGETS)
+	$(call flow_openroad,flow/oland_oct/engine_views.tcl,$(OLAND_OCT_BUILD)/logs/1_views_slow.log,$(call oland_oct_views_env,slow,SS))
+	$(call flow_openroad,flow/oland_oct/engine_views.tcl,$(OLAND_OCT_BUILD)/logs/1_views_typical.log,$(call oland_oct_views_env,typical,TT))
+	$(call flow_openroad,flow/oland_oct/engine_views.tcl,$(OLAND_OCT_BUILD)/logs/1_views_fast.log,$(call oland_oct_views_env,fast,FF))
 	$(call flow_done,$@,$(oland_oct_views_key))
 
 oland_oct-views: $(oland_oct_engine_lef)
+oland_oct_engine_ready := $(oland_oct_engine_lef)
+endif
 
 # KIT
 # The port drivers of the constraints are RVT buffers. Their Liberty is read for
-# timing only: with no LEF loaded, no RVT cell is ever placed.
+# timing only: with no LEF loaded, no RVT cell is ever placed. Up to detailed
+# placement the top is timed at SS alone, and from the scan chains on at SS and
+# FF together.
 oland_oct_lefs := $(flow_kit)/lef/asap7_tech_1x_201209.lef \
   $(flow_kit)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(oland_oct_engine_lef)
-oland_oct_libs := $(call flow_cell_libs,LVT,SS) \
-  $(wildcard $(flow_kit)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_2*.lib*) \
-  $(oland_oct_views)/oct_engine_SS.lib
+oland_oct_corner_libs = $(call flow_cell_libs,LVT,$(2)) \
+  $(wildcard $(flow_kit)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_2*.lib*) \
+  $(call oland_oct_engine_lib,$(1))
+oland_oct_slow_libs := $(call oland_oct_corner_libs,slow,SS)
+oland_oct_fast_libs := $(call oland_oct_corner_libs,fast,FF)
+oland_oct_typical_libs := $(call oland_oct_corner_libs,typical,TT)
+oland_oct_libs := $(oland_oct_slow_libs)
 oland_oct_env := FLOW_HOME=$(FLOW_HOME) DESIGN=oland_oct \
   LEF_FILES='$(oland_oct_lefs)' LIB_FILES='$(oland_oct_libs)'
 oland_oct_common := $(sort $(wildcard flow/common/*.tcl)) flow/oland_oct/constraints.tcl flow/oland_oct/checks.tcl
@@ -77,26 +107,33 @@ $(oland_oct_synth): $(call flow_stale,$(oland_oct_synth),$(oland_oct_synth_key))
 oland_oct-synth: $(oland_oct_synth)
 
 # FLOORPLAN
-# With the engine die at 148.392 x 93.69 um, the width is the 1.08 um margin, the
-# 20 um spine, a 1.08 um keep-out rounded up to the 0.432 um macro grid (engines
-# at x = 22.464), the engine, and again keep-out and margin: 173.016 um. The
-# height is the margin, a 5.4 um south channel, six engines with channels of
-# about 5.4 um and one of about 9.7 um between engines 2 and 3, each engine
-# snapped to the 2.16 um grid, a 5.4 um north channel and the margin: 606.42 um.
-# The snapped channels come out at 5.67 and 9.99 um. Revision B gives up the
-# engine's east strip.
+# The outline follows the engine's die. The width is the 1.08 um margin, the
+# spine, a 1.08 um keep-out rounded up to the 0.432 um macro grid, the engine,
+# and again keep-out and margin. The height is the margin, a 5.4 um south
+# channel, six engines with channels of about 5 and 10 um on the 2.16 um grid,
+# a north channel and the margin. With the engine at 148.392 x 93.69 um this
+# gives 185.112 x 608.04 um, with channels of 5.67 and 9.99 um. Revision B
+# gives up the engine's east strip. OLAND_OCT_OUTLINE can name a fixed width
+# and height instead.
+#
+# The spine is 32 um wide, not the plan's 20 um. At 20 um the south group and
+# the merger packed to 75% once the tree and hold buffers were in, and global
+# routing ended with 75,800 of overflow, mostly on M3 across the whole width.
+# A spine of 30 um is avoided, because pdngen then adds an M7 strap on a
+# reserved track at the east edge.
 OLAND_OCT_REVISION ?= A
-OLAND_OCT_OUTLINE ?= 173.016 606.42
+OLAND_OCT_OUTLINE ?= auto
+OLAND_OCT_SPINE_WIDTH ?= 32
 OLAND_OCT_EAST_STRIP ?= $(OCT_ENGINE_EAST_STRIP)
 OLAND_OCT_SDC ?= constraints/oland_oct.sdc
 oland_oct_keepout := 1.08
-oland_oct_floorplan_settings := REVISION=$(OLAND_OCT_REVISION) OUTLINE='$(OLAND_OCT_OUTLINE)' \
+oland_oct_floorplan_settings := REVISION=$(OLAND_OCT_REVISION) OUTLINE='$(OLAND_OCT_OUTLINE)' SPINE_WIDTH=$(OLAND_OCT_SPINE_WIDTH) \
   EAST_STRIP=$(OLAND_OCT_EAST_STRIP) DIE_MARGIN=1.08 KEEPOUT=$(oland_oct_keepout) \
   SDC_FILE=$(OLAND_OCT_SDC) SIGNOFF_MODE=func DONT_USE=$(subst $(flow_space),$(flow_comma),$(oland_oct_dont_use))
 oland_oct_floorplan := $(OLAND_OCT_BUILD)/2_floorplan.odb
 oland_oct_floorplan_key := $(call flow_key,$(oland_oct_synth_key)$(oland_oct_views_key),flow/oland_oct/floorplan.tcl $(OLAND_OCT_SDC) $(oland_oct_common),$(oland_oct_floorplan_settings))
 
-$(oland_oct_floorplan): $(call flow_stale,$(oland_oct_floorplan),$(oland_oct_floorplan_key)) | $(oland_oct_synth) $(oland_oct_engine_lef)
+$(oland_oct_floorplan): $(call flow_stale,$(oland_oct_floorplan),$(oland_oct_floorplan_key)) | $(oland_oct_synth) $(oland_oct_engine_ready)
 	$(call flow_openroad,flow/oland_oct/floorplan.tcl,$(OLAND_OCT_BUILD)/logs/2_floorplan.log,$(oland_oct_env) $(oland_oct_floorplan_settings) INPUT=$(oland_oct_synth) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_floorplan_key))
 
@@ -148,9 +185,12 @@ $(oland_oct_scan): $(call flow_stale,$(oland_oct_scan),$(oland_oct_scan_key)) | 
 
 # PLACEMENT
 # Placement is timed in functional mode at SS with estimated parasitics and the
-# engine's SS model. Each placed stage is then timed again in shift mode.
+# engine's SS model. Each placed stage is then timed again in shift mode. The
+# spine's groups are fenced at 45% and the rest placed at 50%, because the
+# tree's delay chains and the hold buffers later fill the busiest parts to
+# about 75%.
 oland_oct_place_settings := SDC_FILE=$(OLAND_OCT_SDC) SIGNOFF_MODE=func KEEPOUT=$(oland_oct_keepout) \
-  PLACE_DENSITY=0.55 DONT_USE=$(subst $(flow_space),$(flow_comma),$(oland_oct_dont_use)) \
+  PLACE_DENSITY=0.5 FENCE_DENSITY=0.45 DONT_USE=$(subst $(flow_space),$(flow_comma),$(oland_oct_dont_use)) \
   REPORTS=$(OLAND_OCT_BUILD)/reports
 oland_oct_gpl := $(OLAND_OCT_BUILD)/3_gpl.odb
 oland_oct_gpl_key := $(call flow_key,$(oland_oct_scan_key),flow/oland_oct/gpl.tcl flow/oland_oct/report.tcl,$(oland_oct_place_settings))
@@ -167,6 +207,168 @@ $(oland_oct_dpl): $(call flow_stale,$(oland_oct_dpl),$(oland_oct_dpl_key)) | $(o
 	$(call flow_openroad,flow/oland_oct/dpl.tcl,$(OLAND_OCT_BUILD)/logs/3_dpl.log,$(oland_oct_env) $(oland_oct_place_settings) INPUT=$(oland_oct_gpl) OUTPUT=$@)
 	$(call flow_openroad,flow/oland_oct/report.tcl,$(OLAND_OCT_BUILD)/logs/3_dpl_shift.log,$(oland_oct_env) $(oland_oct_place_settings) SIGNOFF_MODE=shift INPUT=$@)
 	$(call flow_done,$@,$(oland_oct_dpl_key))
+
+# SCAN CHAINS
+# Chains 0 to 6 on clk and chain 7 on ring_clk, stitched through the spine and
+# the six engines once the flops are legal.
+oland_oct_chains := $(OLAND_OCT_BUILD)/oland_oct_scan_chains.txt
+oland_oct_stitch_settings := $(oland_oct_place_settings) SCAN_CHAINS='clk 7 ring_clk 1' \
+  LOCKUP_LATCH=DLLx1_ASAP7_75t_L END_FLOP=DFFHQNx1_ASAP7_75t_L PORT_BUFFER=BUFx2_ASAP7_75t_L \
+  ENGINE_CHAINS=$(oland_oct_engine_chains) CHAIN_LIST=$(oland_oct_chains) SCAN_NETLIST=$(OLAND_OCT_BUILD)/oland_oct_scan.v
+oland_oct_stitch := $(OLAND_OCT_BUILD)/3_stitch.odb
+oland_oct_stitch_key := $(call flow_key,$(oland_oct_dpl_key),flow/oland_oct/stitch.tcl flow/common/chains.tcl $(oland_oct_engine_chains),$(oland_oct_stitch_settings))
+
+$(oland_oct_stitch): $(call flow_stale,$(oland_oct_stitch),$(oland_oct_stitch_key)) | $(oland_oct_dpl)
+	$(call flow_openroad,flow/oland_oct/stitch.tcl,$(OLAND_OCT_BUILD)/logs/3_stitch.log,$(oland_oct_env) $(oland_oct_stitch_settings) INPUT=$(oland_oct_dpl) OUTPUT=$@)
+	$(call flow_openroad,flow/oland_oct/report.tcl,$(OLAND_OCT_BUILD)/logs/3_stitch_shift.log,$(oland_oct_env) $(oland_oct_place_settings) SIGNOFF_MODE=shift INPUT=$@)
+	$(call flow_done,$@,$(oland_oct_stitch_key))
+
+oland_oct-stitch: $(oland_oct_stitch)
+
+# CORNERS
+# From the clock tree on, every session loads SS and FF, each with the
+# engine's model of that corner.
+oland_oct_corner_env := FLOW_HOME=$(FLOW_HOME) DESIGN=oland_oct CORNERS='slow fast' \
+  SLOW_LIB_FILES='$(oland_oct_slow_libs)' FAST_LIB_FILES='$(oland_oct_fast_libs)'
+oland_oct_corner_files := flow/common/corners.tcl flow/common/checks.tcl flow/common/match.tcl \
+  flow/oland_oct/checks.tcl flow/oland_oct/clocks.tcl flow/oland_oct/constraints.tcl $(OLAND_OCT_SDC)
+
+# CLOCK TREE
+# The spine's tree and the engine taps are built apart, and every leaf and tap
+# is then delayed until all registers, the engines' included, see the edge
+# together. Hold is then repaired in shift mode too, where the chains' short
+# links are.
+oland_oct_cts_settings := $(oland_oct_place_settings) CTS_BUFFER=BUFx12_ASAP7_75t_L DELAY_BUFFER=BUFx2_ASAP7_75t_L \
+  COARSE_DELAY_BUFFER=HB4xp67_ASAP7_75t_L COARSE_DELAY_STEP=60 HOLD_BUFFERS='HB*xp67_ASAP7*' \
+  BALANCE_ROUNDS=8 BALANCE_TOLERANCE=8 BALANCE_FRACTION=0.7 DELAY_STEP=20 HOLD_MARGIN=10 PARASITICS=placement
+oland_oct_cts := $(OLAND_OCT_BUILD)/4_cts.odb
+oland_oct_cts_key := $(call flow_key,$(oland_oct_stitch_key),flow/oland_oct/cts.tcl flow/oland_oct/balance.tcl flow/oland_oct/hold_shift.tcl flow/oland_oct/report_corners.tcl $(oland_oct_corner_files),$(oland_oct_cts_settings))
+
+$(oland_oct_cts): $(call flow_stale,$(oland_oct_cts),$(oland_oct_cts_key)) | $(oland_oct_stitch)
+	$(call flow_openroad,flow/oland_oct/cts.tcl,$(OLAND_OCT_BUILD)/logs/4_cts_spine.log,$(oland_oct_corner_env) $(oland_oct_cts_settings) INPUT=$(oland_oct_stitch) OUTPUT=$(OLAND_OCT_BUILD)/4_cts_spine.odb)
+	$(call flow_openroad,flow/oland_oct/balance.tcl,$(OLAND_OCT_BUILD)/logs/4_cts_balance.log,$(oland_oct_corner_env) $(oland_oct_cts_settings) INPUT=$(OLAND_OCT_BUILD)/4_cts_spine.odb OUTPUT=$(OLAND_OCT_BUILD)/4_cts_func.odb)
+	$(call flow_openroad,flow/oland_oct/hold_shift.tcl,$(OLAND_OCT_BUILD)/logs/4_cts_shift.log,$(oland_oct_corner_env) $(oland_oct_cts_settings) SIGNOFF_MODE=shift LABEL=4_cts INPUT=$(OLAND_OCT_BUILD)/4_cts_func.odb OUTPUT=$@)
+	$(call flow_openroad,flow/oland_oct/report_corners.tcl,$(OLAND_OCT_BUILD)/logs/4_cts_report.log,$(oland_oct_corner_env) $(oland_oct_cts_settings) LABEL=4_cts_final INPUT=$@)
+	$(call flow_done,$@,$(oland_oct_cts_key))
+
+oland_oct-cts: $(oland_oct_cts)
+
+# GLOBAL ROUTE
+# Hold is repaired again in shift mode on the routed parasitics. Only 5% of
+# each layer is held back for the detailed router: with 25% the spine's south
+# group and merger overflowed, while the top as a whole uses under 7% of its
+# tracks.
+oland_oct_grt_settings := $(oland_oct_cts_settings) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 LAYER_ADJUSTMENT=0.0 \
+  PARASITICS=global_routing
+oland_oct_grt := $(OLAND_OCT_BUILD)/5_1_grt.odb
+oland_oct_grt_key := $(call flow_key,$(oland_oct_cts_key),flow/oland_oct/global_route.tcl,$(oland_oct_grt_settings))
+
+$(oland_oct_grt): $(call flow_stale,$(oland_oct_grt),$(oland_oct_grt_key)) | $(oland_oct_cts)
+	$(call flow_openroad,flow/oland_oct/global_route.tcl,$(OLAND_OCT_BUILD)/logs/5_1_grt.log,$(oland_oct_corner_env) $(oland_oct_grt_settings) INPUT=$(oland_oct_cts) OUTPUT=$(OLAND_OCT_BUILD)/5_1_grt_func.odb)
+	$(call flow_openroad,flow/oland_oct/hold_shift.tcl,$(OLAND_OCT_BUILD)/logs/5_1_grt_shift.log,$(oland_oct_corner_env) $(oland_oct_grt_settings) SIGNOFF_MODE=shift LABEL=5_1_grt INPUT=$(OLAND_OCT_BUILD)/5_1_grt_func.odb OUTPUT=$@)
+	$(call flow_openroad,flow/oland_oct/report_corners.tcl,$(OLAND_OCT_BUILD)/logs/5_1_grt_report.log,$(oland_oct_corner_env) $(oland_oct_grt_settings) LABEL=5_1_grt_final INPUT=$@)
+	$(call flow_done,$@,$(oland_oct_grt_key))
+
+# DETAILED ROUTE
+# Routing starts only within 50 ps of setup at both corners, the margin that
+# placed timing must meet before routing. The router runs at a pinned eight
+# threads and stops after 20 iterations. Markers that it leaves fail make
+# signoff, after the layout has been built and judged.
+oland_oct_route_settings := $(oland_oct_grt_settings) SETUP_ENTRY_MARGIN=50 ROUTE_ITERATIONS=20
+oland_oct_route := $(OLAND_OCT_BUILD)/5_2_route.odb
+oland_oct_route_key := $(call flow_key,$(oland_oct_grt_key),flow/oland_oct/detail_route.tcl,$(oland_oct_route_settings))
+
+$(oland_oct_route): $(call flow_stale,$(oland_oct_route),$(oland_oct_route_key)) | $(oland_oct_grt)
+	$(call flow_openroad,flow/oland_oct/detail_route.tcl,$(OLAND_OCT_BUILD)/logs/5_2_route.log,$(oland_oct_corner_env) $(oland_oct_route_settings) INPUT=$(oland_oct_grt) OUTPUT=$@)
+	$(call flow_done,$@,$(oland_oct_route_key))
+
+$(oland_oct_route): FLOW_THREADS := 8
+
+oland_oct-route: $(oland_oct_route)
+
+# FILL AND FINAL DATABASE
+oland_oct_final_settings := FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L' KEEPOUT=$(oland_oct_keepout) \
+  DEF=$(OLAND_OCT_BUILD)/6_final.def NETLIST=$(OLAND_OCT_BUILD)/6_final.v
+oland_oct_final := $(OLAND_OCT_BUILD)/6_final.odb
+oland_oct_final_key := $(call flow_key,$(oland_oct_route_key),flow/oland_oct/final.tcl,$(oland_oct_final_settings))
+
+$(oland_oct_final): $(call flow_stale,$(oland_oct_final),$(oland_oct_final_key)) | $(oland_oct_route)
+	$(call flow_openroad,flow/oland_oct/final.tcl,$(OLAND_OCT_BUILD)/logs/6_final.log,$(oland_oct_env) $(oland_oct_final_settings) INPUT=$(oland_oct_route) OUTPUT=$@)
+	$(call flow_done,$@,$(oland_oct_final_key))
+
+# GDS
+# The engine's GDS is merged as its cell, and its SRAMs stay empty as they are
+# in the engine's own GDS. KLayout reads the LEF paths of its technology file
+# relative to the DEF, so the run-time technology file is written beside the
+# DEF.
+oland_oct_gds := $(OLAND_OCT_BUILD)/6_final.gds
+oland_oct_lyt := $(OLAND_OCT_BUILD)/oland_oct.lyt
+oland_oct_cell_gds := $(flow_kit)/gds/asap7sc7p5t_28_L_220121a.gds
+oland_oct_gds_key := $(call flow_key,$(oland_oct_final_key)$(oct_engine_gds_key),flow/oland_oct/gds.py $(oland_oct_cell_gds) $(flow_kit)/KLayout/asap7.lyt,)
+
+$(oland_oct_gds): $(call flow_stale,$(oland_oct_gds),$(oland_oct_gds_key)) | $(oland_oct_final)
+	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(flow_kit)/KLayout/asap7.lyt \
+	  --output $(oland_oct_lyt) --lef-files $(oland_oct_lefs) --reference-dir $(OLAND_OCT_BUILD)
+	@echo "klayout gds.py > $(OLAND_OCT_BUILD)/logs/6_gds.log"
+	$(KLAYOUT) -zz -rd design_name=oland_oct -rd in_def=$(OLAND_OCT_BUILD)/6_final.def \
+	  -rd cell_gds=$(oland_oct_cell_gds) -rd block_gds=$(oland_oct_engine_gds) -rd block_name=oct_engine \
+	  -rd allow_empty='fakeram7_.*' -rd tech_file=$(oland_oct_lyt) -rd out_file=$@ \
+	  -r flow/oland_oct/gds.py > $(OLAND_OCT_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 $(OLAND_OCT_BUILD)/logs/6_gds.log; exit 1; }
+	$(call flow_done,$@,$(oland_oct_gds_key))
+
+# HAND-OFF VIEWS
+# One session a corner, so that each Liberty view has its own corner's delays.
+oland_oct_views_settings := $(oland_oct_place_settings) VIEWS=$(OLAND_OCT_BUILD) RCX_RULES=$(flow_kit)/rcx_patterns.rules
+oland_oct_handoff := $(OLAND_OCT_BUILD)/oland_oct_slow.lib
+oland_oct_handoff_key := $(call flow_key,$(oland_oct_final_key),flow/oland_oct/views.tcl $(oland_oct_corner_files),$(oland_oct_views_settings))
+oland_oct_view_env = FLOW_HOME=$(FLOW_HOME) DESIGN=oland_oct CORNERS=$(1) \
+  $(call flow_upper,$(1))_LIB_FILES='$(oland_oct_$(1)_libs)'
+
+$(oland_oct_handoff): $(call flow_stale,$(oland_oct_handoff),$(oland_oct_handoff_key)) | $(oland_oct_final)
+	$(call flow_openroad,flow/oland_oct/views.tcl,$(OLAND_OCT_BUILD)/logs/6_views_slow.log,$(call oland_oct_view_env,slow) $(oland_oct_views_settings) INPUT=$(oland_oct_final))
+	$(call flow_openroad,flow/oland_oct/views.tcl,$(OLAND_OCT_BUILD)/logs/6_views_fast.log,$(call oland_oct_view_env,fast) $(oland_oct_views_settings) INPUT=$(oland_oct_final))
+	$(call flow_openroad,flow/oland_oct/views.tcl,$(OLAND_OCT_BUILD)/logs/6_views_typical.log,$(call oland_oct_view_env,typical) $(oland_oct_views_settings) INPUT=$(oland_oct_final))
+	$(call flow_done,$@,$(oland_oct_handoff_key))
+
+oland_oct-final: $(oland_oct_gds) $(oland_oct_handoff)
+
+# SIGN-OFF
+# The sign-off command, then flat timing through every engine at SS and FF in
+# both modes, the scan shift through every chain of the whole netlist, the
+# clock slew at every tree pin of the top, the SLVT share of both levels and
+# the floorplan rules on the final layout. Each
+# runs whatever the others gave, and the target fails at the end if any
+# failed.
+OLAND_OCT_SIGNOFF_OUT ?= build/signoff/oland_oct
+oland_oct_flat = $(FLOW_PYTHON) scripts/flat_timing.py --top-netlist $(OLAND_OCT_BUILD)/6_final.v \
+  --top-spef '$(OLAND_OCT_BUILD)/oland_oct_CORNER.spef' --block-netlist $(oland_oct_engine_netlist) \
+  --block-spef '$(OCT_ENGINE_BUILD)/oct_engine_CORNER.spef' --block oct_engine \
+  --instances u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5 \
+  --sdc $(OLAND_OCT_SDC) --work $(1) --threads $(FLOW_THREADS)
+
+oland_oct-flat: oland_oct-final
+	$(call oland_oct_flat,$(OLAND_OCT_BUILD)/flat_timing)
+
+# The scan shift runs on both levels' final netlists in one file, against the
+# chain list of the top's stitching stage, which names every engine flop too.
+oland_oct_scan_shift = cat $(OLAND_OCT_BUILD)/6_final.v $(oland_oct_engine_netlist) > $(OLAND_OCT_BUILD)/scan_shift_netlist.v && \
+  $(PYTHON) scripts/scan_shift.py --top oland_oct --netlist $(OLAND_OCT_BUILD)/scan_shift_netlist.v \
+  --chains $(oland_oct_chains) --work $(OLAND_OCT_BUILD)/scan_shift
+
+oland_oct-signoff: oland_oct-final
+	@status=0; \
+	markers=$$(sed -n 's/^markers //p' $(OLAND_OCT_BUILD)/reports/5_2_route_markers.txt 2>/dev/null); \
+	if [ "$$markers" != 0 ]; then echo "ROUTE FAIL: $${markers:-an unknown number of} markers left by the detailed router"; status=1; fi; \
+	$(SIGNOFF) run signoff/oland_oct.toml -j $(JOBS) --out $(OLAND_OCT_SIGNOFF_OUT) || status=1; \
+	$(call oland_oct_flat,$(OLAND_OCT_BUILD)/flat_timing) || status=1; \
+	$(oland_oct_scan_shift) || status=1; \
+	$(PYTHON) scripts/clock_report.py --database $(oland_oct_final) --spef $(OLAND_OCT_BUILD)/oland_oct_CORNER.spef \
+	  --sdc $(OLAND_OCT_SDC) --macro-lib '$(call oland_oct_engine_lib,CORNER)' --work $(OLAND_OCT_BUILD)/clock_report \
+	  --threads $(FLOW_THREADS) || status=1; \
+	$(PYTHON) scripts/vt_share.py $(OLAND_OCT_BUILD)/6_final.v $(oland_oct_engine_netlist):6 || status=1; \
+	$(call oland_oct_check,$(oland_oct_final)) || status=1; \
+	exit $$status
 
 # CHECKS AND PICTURE
 oland_oct_check = $(OPENROAD) -python -exit scripts/check_floorplan.py --level oland_oct \

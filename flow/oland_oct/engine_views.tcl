@@ -7,6 +7,9 @@ source flow/common/open.tcl
 # resets straight through the synchronizer bypass in every mode. The top derates
 # the model itself by 5%, so the view carries raw delays, and only the SRAMs keep
 # the part of their 10% that the top does not apply.
+if {$::env(ENGINE_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ENGINE_SDC)
 unset_case_analysis [get_ports scan_en]
 set_timing_derate -early 1.0 -cell_delay
@@ -30,10 +33,10 @@ set corner $::env(CORNER)
 set view $::env(VIEWS)/oct_engine_$corner.lib
 write_timing_model -library_name oct_engine_$corner $view
 
-# A placed engine has no clock tree yet, so the model's clock tree paths come
-# from bare clock nets and clock gates with hundreds of loads (0.2 to 5.3 ns).
-# They are set to zero while the engine's clocks are ideal, as the top's own
-# are before its tree. Views from an engine with its tree keep them.
+# An engine without its tree gives clock tree paths from bare clock nets and
+# clock gates with hundreds of loads (0.2 to 5.3 ns). They are set to zero
+# while the engine's clocks are ideal, as the top's own are before its tree.
+# Views from an engine with its tree keep them.
 if {$::env(ENGINE_CLOCKS) eq "ideal"} {
   set file [open $view]
   set text [read $file]
@@ -47,6 +50,6 @@ if {$::env(ENGINE_CLOCKS) eq "ideal"} {
   puts -nonewline $file $text
   close $file
 }
-if {$corner eq "SS"} {
+if {$corner eq "slow"} {
   write_abstract_lef $::env(VIEWS)/oct_engine.lef
 }

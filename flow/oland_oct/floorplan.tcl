@@ -5,25 +5,8 @@ source flow/oland_oct/constraints.tcl
 check_constrained
 check_unconstrained_outputs
 
-# OUTLINE
-# Revision B gives up a strip along the east edge. Everything else is measured
-# from the south-west corner, so west, south and north pins keep their places.
-lassign $::env(OUTLINE) width height
-if {$::env(REVISION) eq "B"} {
-  set width [expr {$width - $::env(EAST_STRIP)}]
-}
-set margin $::env(DIE_MARGIN)
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $width $height] \
-  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# SYNTHESIS BUFFERS
-remove_buffers
-
 # ENGINE COLUMN
-# The spine takes the west 20 um of the core. The engines stand east of it,
+# The spine takes the west SPINE_WIDTH of the core. The engines stand east of it,
 # engine 0 at the south, on the 0.432 um by 2.16 um grid where sites, rows and
 # the M4 and M5 tracks meet. Each channel takes the nearest grid step that keeps
 # it within 10 um.
@@ -34,8 +17,9 @@ proc snap_up {value step} {
 set engine [[ord::get_db] findMaster oct_engine]
 set engine_width [ord::dbu_to_microns [$engine getWidth]]
 set engine_height [ord::dbu_to_microns [$engine getHeight]]
+set margin $::env(DIE_MARGIN)
 set spine_west $margin
-set spine_east [expr {$margin + 20.0}]
+set spine_east [expr {$margin + $::env(SPINE_WIDTH)}]
 set halo $::env(KEEPOUT)
 set engine_x [snap_up [expr {$spine_east + $halo}] 0.432]
 set channels {5 5 10 5 5}
@@ -51,11 +35,37 @@ for {set index 0} {$index < 6} {incr index} {
     }
   }
 }
+
+# OUTLINE
+# The outline follows the engine: the column and its keep-out east of the
+# spine, and a north channel like the south one. Revision B gives up a strip
+# along the east edge, which a revision B engine already lacks; a fixed outline
+# loses it here. Everything else is measured from the south-west corner, so
+# west, south and north pins keep their places.
+if {$::env(OUTLINE) eq "auto"} {
+  set width [format %.3f [expr {$engine_x + $engine_width + $halo + $margin}]]
+  set height [format %.3f [expr {[snap_up [expr {$y + $engine_height + 5.0}] 2.16] + $margin}]]
+} else {
+  lassign $::env(OUTLINE) width height
+  if {$::env(REVISION) eq "B"} {
+    set width [expr {$width - $::env(EAST_STRIP)}]
+  }
+}
 set east_room [expr {$width - $margin - $engine_x - $engine_width}]
 set north_room [expr {$height - $margin - $y - $engine_height}]
 if {$east_room < $halo - 0.001 || $north_room < 4.0} {
   error "floorplan: the outline $width x $height leaves $east_room um east and $north_room um north of the engines"
 }
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+puts "floorplan: outline $width x $height um"
+
+# SYNTHESIS BUFFERS
+remove_buffers
+
 set middle_channel [list [expr {[lindex $slots 2 1] + $engine_height}] [lindex $slots 3 1]]
 odb::dbStringProperty_create $block engine_slots $slots
 odb::dbStringProperty_create $block spine [list $spine_west $spine_east]

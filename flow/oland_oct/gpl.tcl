@@ -10,9 +10,11 @@ set spine [[odb::dbStringProperty_find $block spine] getValue]
 set middle_channel [[odb::dbStringProperty_find $block middle_channel] getValue]
 
 # Fences the cells under the named top-level instances into a box across the
-# spine, either growing north from a height or centred on it. The box is just
-# tall enough to hold them at 60%, because the detailed placer keeps every other
-# cell out of it. A name that matches no cell stops the flow.
+# spine, either growing north from a height or centred on it. The box is tall
+# enough to hold them at FENCE_DENSITY. Other cells may share it: an exclusive
+# box pushed every cell that talks to the group into a band along its edge,
+# where global routing overflowed on M2 and M3 across the whole spine. A name
+# that matches no cell stops the flow.
 proc fence {name instances spine anchor y} {
   set block [ord::get_db_block]
   set members {}
@@ -31,13 +33,13 @@ proc fence {name instances spine anchor y} {
     }
   }
   lassign $spine west east
-  set height [expr {max(10.0, ceil($area / ($east - $west) / 0.6 / 2.16) * 2.16)}]
+  set height [expr {max(10.0, ceil($area / ($east - $west) / $::env(FENCE_DENSITY) / 2.16) * 2.16)}]
   switch $anchor {
     north {set box [list $west $y $east [expr {$y + $height}]]}
     middle {set box [list $west [expr {$y - $height / 2}] $east [expr {$y + $height / 2}]]}
   }
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]

@@ -35,7 +35,13 @@ foreach x $m7_tracks {
   }
   incr index
 }
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 10.752 -offset $strap_offset
+# Only whole pairs are drawn, since pdngen pulls a pair that would cross the
+# east edge of the core back onto a reserved track.
+set core_east [[$block getCoreArea] xMax]
+set strap_pairs [expr {int(floor(($core_east - $core_west - [ord::microns_to_dbu $strap_offset]
+  - [ord::microns_to_dbu 0.096]) / double([ord::microns_to_dbu 10.752]))) + 1}]
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 10.752 -offset $strap_offset \
+  -number_of_straps $strap_pairs
 
 # M8 and M9 form the mesh over the whole outline, and M9 carries the pins.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0

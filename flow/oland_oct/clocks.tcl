@@ -1,0 +1,383 @@
+# The engine's own insertion delay at one of its clock pins, in ps: the mean of
+# the minimum and maximum clock tree paths that its timing model gives.
+proc engine_insertion {lib pin} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "$lib has no pin $pin"
+  }
+  set text [string range $text $start [string first "pin(" $text [expr {$start + 4}]]]
+  set values {}
+  foreach type {min max} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "$lib gives no $type clock tree path at $pin"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# The engine timing model among one corner's Liberty files.
+proc engine_library {corner} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *oct_engine* [file tail $lib]]} {
+      return $lib
+    }
+  }
+  error "no engine timing model among the $corner Liberty files"
+}
+
+# Rising clock arrival at a pin at one corner, in ps, midway between the
+# earliest and the latest, as the port budgets count it. The arrivals must be
+# up to date, which a slack query brings about.
+proc pin_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set found ""
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $corner && [string match "*clock prop*" [$path tag]]} {
+        set time [$path arrival]
+        if {$found eq "" || ($side eq "min" && $time < $found) || ($side eq "max" && $time > $found)} {
+          set found $time
+        }
+      }
+    }
+    $paths finish
+    if {$found eq ""} {
+      error "no clock reaches [get_full_name $pin] at $corner"
+    }
+    lappend times $found
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2 * 1e12}]
+}
+
+# The sinks of one clock's tree, grouped by the net that they hang on: a
+# register or latch clock pin belongs to the group of its net, and an engine
+# clock pin makes a group of its own. Buffers and clock gates are walked
+# through. Returns a list of {kind net sinks}, with kind spine or engine and
+# the sinks as odb pins.
+proc clock_groups {clock} {
+  set block [ord::get_db_block]
+  set groups {}
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set cell [$master getName]
+      if {[$master isBlock]} {
+        lappend groups [list engine $net [list $iterm]]
+      } elseif {[string match ICG* $cell]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|HB)} $cell]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$master findMTerm CLK] ne "NULL"} {
+        lappend sinks $iterm
+      } else {
+        error "[$inst getName] ($cell) lies on the $clock tree"
+      }
+    }
+    if {[llength $sinks]} {
+      lappend groups [list spine $net $sinks]
+    }
+  }
+  return $groups
+}
+
+# A group's name that stays put while buffers go in above it.
+proc group_key {group} {
+  set iterm [lindex $group 2 0]
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Mean arrival at a group's registers at one corner: the clock pins' own, or
+# for an engine its pin's plus the insertion delay of its tree.
+proc group_latency {group corner insertion} {
+  lassign $group kind net sinks
+  set total 0.0
+  foreach iterm $sinks {
+    set total [expr {$total + [pin_arrival [sta_pin $iterm] $corner]}]
+  }
+  set latency [expr {$total / [llength $sinks]}]
+  if {$kind eq "engine"} {
+    set latency [expr {$latency + $insertion}]
+  }
+  return $latency
+}
+
+# Puts COUNT buffers of the Liberty cell MASTER in series ahead of the given
+# load pins on NET, beside the driver or else beside the first load, and
+# returns the input pin of the first.
+proc insert_delay {net loads master count name {beside driver}} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$beside eq "load"} {
+    set box [[lindex $loads 0] getBBox]
+  } elseif {$driver ne ""} {
+    set box [[$driver getInst] getBBox]
+  } else {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  }
+  set x [ord::dbu_to_microns [$box xMin]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  set first [lindex $loads 0]
+  for {set index 0} {$index < $count} {incr index} {
+    set pins [lmap iterm $loads {sta_pin $iterm}]
+    insert_buffer -buffer_cell $master -net [[$first getNet] getName] -load_pins $pins \
+      -location [list [expr {$x + 0.6 * $index}] $y] -buffer_name ${name}_$index -net_name ${name}_net_$index
+    set buffer ""
+    foreach iterm [[$first getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    set first [$buffer findITerm A]
+    set loads [list $first]
+  }
+  return $first
+}
+
+# Balances one clock's tree at one corner so that every group of sinks, and
+# every engine's registers, see the edge together. Long delays are made of a
+# slow hold buffer (about 60 ps at SS), and the rest of plain buffers, because
+# some thousand plain buffers crowded the spine's busiest parts. The first
+# round puts the delay common to every spine group, or every engine, in once
+# at its root.
+# The latest group then sets the target, and each later round delays every
+# group that is still early, just above its leaf buffer where that drives the
+# group alone and under a buffer of its own beside the sinks otherwise. Delay
+# buffers beside the parent would drive the long wire to the leaf themselves.
+# Each round measures again, since a buffer's delay depends on where it lands,
+# and the target stays put, so that legalization cannot make it creep.
+proc balance_clock {clock corner insertion settings} {
+  dict with settings {}
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+  set target ""
+  set placed {}
+  for {set round 0} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set groups [clock_groups $clock]
+    set latencies [lmap group $groups {group_latency $group $corner $insertion}]
+    set early [tcl::mathfunc::min {*}$latencies]
+    set late [tcl::mathfunc::max {*}$latencies]
+    set latest [lindex $groups [lsearch -exact $latencies $late]]
+    puts [format "balance %s round %d: %d groups from %.1f to %.1f ps at %s, latest %s on %s" \
+      $clock $round [llength $groups] $early $late $corner [lindex $latest 0] [[lindex $latest 1] getName]]
+    if {$round == $rounds || ($target ne "" && $target - $early <= $tolerance)} {
+      break
+    }
+
+    # COMMON DELAY AT THE ROOTS
+    if {$round == 0} {
+      set common {spine "" engine ""}
+      foreach group $groups latency $latencies {
+        set kind [lindex $group 0]
+        set deficit [expr {$late - $latency}]
+        if {[dict get $common $kind] eq "" || $deficit < [dict get $common $kind]} {
+          dict set common $kind $deficit
+        }
+      }
+      set loads {spine {} engine {}}
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[string match ${clock}_engine_root* [[$iterm getInst] getName]]} {
+          dict lappend loads engine $iterm
+        } else {
+          dict lappend loads spine $iterm
+        }
+      }
+      foreach kind {spine engine} {
+        set count [expr {int(floor([dict get $common $kind] / $coarse_step))}]
+        if {$count > 0} {
+          insert_delay $port_net [dict get $loads $kind] $coarse_cell $count ${clock}_${kind}_root_delay
+        }
+      }
+      detailed_placement
+      continue
+    }
+    if {$target eq ""} {
+      set target $late
+    }
+
+    # A buffer's delay as it came out in the last round, which sets how many
+    # go in this time. Only a fraction of the deficit is taken in a round,
+    # since a group that overshoots can't be made early again.
+    set moves {}
+    foreach group $groups latency $latencies {
+      set key [group_key $group]
+      if {[dict exists $placed $key]} {
+        lassign [dict get $placed $key] before count
+        lappend moves [expr {($latency - $before) / $count}]
+      }
+    }
+    if {[llength $moves]} {
+      set step [expr {max(10.0, min(40.0, [tcl::mathop::+ {*}$moves] / [llength $moves]))}]
+    }
+    set placed {}
+
+    # DELAY AT EACH GROUP
+    set index 0
+    foreach group $groups latency $latencies {
+      lassign $group kind net sinks
+      set cell $coarse_cell
+      set count [expr {int(floor($fraction * ($target - $latency) / $coarse_step))}]
+      if {$count < 1} {
+        set cell $delay_cell
+        set count [expr {int(floor($fraction * ($target - $latency) / $step + 0.5))}]
+      }
+      if {$count < 1 || $target - $latency <= $tolerance} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set alone [expr {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]
+        && [llength [$net getITerms]] == [llength $sinks] + 1}]
+      set name ${clock}_group_delay_${round}_$index
+      if {$cell eq $delay_cell} {
+        dict set placed [group_key $group] [list $latency $count]
+      }
+      if {$alone} {
+        set input [$driver findITerm A]
+        insert_delay [$input getNet] [list $input] $cell $count $name load
+      } else {
+        set input [insert_delay $net $sinks $drive_cell 1 ${name}_drive load]
+        if {$count > 1} {
+          insert_delay [$input getNet] [list $input] $cell [expr {$count - 1}] $name load
+        }
+      }
+      incr index
+    }
+    puts [format "balance %s round %d: %d groups delayed toward %.1f ps, %.1f ps a buffer" $clock $round $index $target $step]
+    detailed_placement
+  }
+}
+
+# Clock pins of the top's registers on port paths of one clock: those reached
+# from a data input through logic, and those that reach an output through
+# logic. Engines are left out, since their registers lie behind their own
+# trees, and so are the scan inputs, which functional mode holds at 0.
+proc port_registers {clock} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|test_mode|scan_in.*)$} $name]
+        || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] == $forward} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set type [[$other getMTerm] getSigType]
+          if {[$other isOutputSignal] == $forward && $type ni {POWER GROUND} && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach name [dict keys $found] {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {[llength $clock_pin] != 1} {
+      error "no clock pin found for register $name"
+    }
+    if {$clock in [lmap item [get_property $clock_pin clocks] {get_full_name $item}]} {
+      lappend pins $clock_pin
+    }
+  }
+  return $pins
+}
+
+# Spread of the port registers' clock arrivals and of the engines' registers
+# (clock pin arrival plus the model's insertion) around the mean of the top's
+# registers, at every corner. Returns the widest port register spread in ps.
+proc report_clock_balance {clock label} {
+  sta::worst_slack_cmd max
+  set registers [port_registers $clock]
+  set widest 0
+  foreach corner $::env(CORNERS) {
+    set mean [mean_clock_arrival $clock $corner]
+    set times [lmap pin $registers {pin_arrival $pin $corner}]
+    set early [tcl::mathfunc::min {*}$times]
+    set late [tcl::mathfunc::max {*}$times]
+    set insertion [engine_insertion [engine_library $corner] $clock]
+    set engines {}
+    for {set index 0} {$index < 6} {incr index} {
+      lappend engines [format %.1f [expr {[pin_arrival [get_pins u_engine$index/$clock] $corner] + $insertion - $mean}]]
+    }
+    puts [format "clock %s %s %s: register mean %.1f ps, %d port registers %+.1f to %+.1f ps (spread %.1f), engine registers %s ps, engine insertion %.1f ps" \
+      $label $clock $corner $mean [llength $times] [expr {$early - $mean}] [expr {$late - $mean}] [expr {$late - $early}] $engines $insertion]
+    set widest [expr {max($widest, $late - $early)}]
+  }
+  return $widest
+}
+
+# Worst setup slack at each corner among path ends that are not latches. A
+# lockup latch that borrows time reports a slack of exactly zero, which hides
+# the worst flop path in the plain summary.
+proc report_flop_setup {label} {
+  foreach corner $::env(CORNERS) {
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -sort_by_slack -scenes $corner] {
+      if {![$path_end is_latch_check]} {
+        set worst $path_end
+        break
+      }
+    }
+    if {$worst eq ""} {
+      error "no flop path end among the worst 100 at $corner"
+    }
+    puts [format "timing %s %s %s: setup wns %.1f ps without latch borrowing, at %s" $label $::env(SIGNOFF_MODE) \
+      $corner [expr {[$worst slack] * 1e12}] [get_full_name [$worst pin]]]
+  }
+}

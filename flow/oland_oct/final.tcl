@@ -1,0 +1,36 @@
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/oland_oct/checks.tcl
+
+# FILL
+# Every free site of every row is filled, so that wells and rails run unbroken
+# between taps. Decap cells are left out, since after routing they can break
+# spacing to the wires.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_supplies
+check_macros $::env(KEEPOUT)
+check_sensor_tracks
+
+# MESH RESISTANCE
+# The platform gives M8 and M9 no resistance, which stops any drop analysis on
+# the mesh. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# DATABASE, DEF AND NETLIST
+# The database and the DEF are written before any extraction, which would drop
+# the router's patches.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_db $::env(OUTPUT)
+write_def $::env(DEF)
+write_verilog -remove_cells $physical $::env(NETLIST)
+report_design_area
