@@ -8,23 +8,26 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 ## Status
 
-The RTL is that of commit 8e2e32d (the engine's small-node path and one-hot level select). The function figures come from the CI run of commit 60d9295, the engine's layout figures from its third whole sign-off run on commit 8e2e32d with the flow of 60d9295, and the top's from its placement on that engine. Neither level is signed off.
+The RTL is frozen at commit 8e2e32d (the engine's small-node path and one-hot level select); later changes are scripted stages on the databases. The engine is signed off: `make oct_engine-signoff` gave SIGNOFF PASS and passed every project script on the layout built with the flow of commit 14a65e4 (engine sign-off run 5). The top's figures come from its flow logs at global routing on that engine (flow of commit 1176520), because its first detailed route was still running when these figures were written. The function figures come from the CI run of commit 60d9295, whose RTL and testbench are unchanged since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | engine routed: -30.6 ps, only where the lockup latches drive `scan_out`; top placed: +32.3 ps (estimate, engine placed view) | engine sign-off run 3; top placement |
-| hold at FF | slack >= 0 | engine routed: -12.0 ps on a few input paths | engine sign-off run 3 |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | engine: +12.5 ps; top at global route: -31.5 ps at `u_point_input.discard` | engine run 5; top flow log |
+| hold at FF | slack >= 0 | engine: +7.5 ps; top at global route: +10.0 ps | engine run 5; top flow log |
+| flat timing across both levels | slack >= 0 | not run yet | `make oland_oct-signoff` |
 | throughput, `tile_cycles` on the workload | at most 16,384 cycles | 7,687 | testbench `+test=workload` |
-| engine size | about 24,000 cells, 9 macros | 24,031 at the first synthesis (`QUEUE_DEPTH` 8), 25,255 with the small-node path; 9 macros | first synthesis; sign-off run 3 |
-| top size | about 14,000 cells | 9,093 cells with the six engines as black boxes, at the first synthesis | top synthesis |
+| engine size | about 24,000 cells, 9 macros | 25,255 synthesized cells, 9 macros | engine run 5 |
+| top size | about 14,000 cells | 9,093 cells at synthesis, with the six engines as black boxes | top synthesis |
 | macros | 54 | 54 (six engines of nine) | RTL |
-| engine utilization, revision A | 50% | 50.5% routed, on a 146.232 x 91.53 um core | engine sign-off run 3 |
-| engine utilization, revision B | 56% | not run on this RTL | |
-| channels between engines | at most 10 um | 5.67 and 9.99 um | top placement, floorplan check |
-| reserved M7 tracks | every third track free | 901 of 2,703 M7 tracks blocked over the outline | top placement, floorplan check |
-| static IR drop, engine share | at most 1.0% | 0.44% | engine sign-off run 3 |
-| SLVT share | at most 25% of cells | 0% (LVT only) | synthesis |
-| SRAM power | 2 mW and 0.5 mW an instance | not checked per instance; 6.65 mW for the engine's nine macros | engine sign-off run 3 |
+| engine outline, revision A | about 1.6 to 1, 50% utilization | 148.392 x 93.69 um die (13,903 um2), 50.6% of the 146.232 x 91.53 um core | engine run 5, floorplan check on the final layout |
+| top outline, revision A | | 185.112 x 608.04 um die (112,556 um2), 77% of the core with the engines, at global route | top flow log |
+| engine utilization, revision B | 56% | not built on the frozen RTL | |
+| channels between engines | at most 10 um | 5.67 and 9.99 um | floorplan check |
+| reserved M7 tracks | every third track free | blocked over the outline by the floorplan stage | floorplan check at placement |
+| static IR drop | 1.0% engine, 2.0% top | engine 0.44%; top not run yet | engine run 5 |
+| SLVT share | at most 25% of cells | 0% of the engine (LVT only); the top's synthesis maps to LVT alone | `scripts/vt_share.py` |
+| SRAM power | 2 mW and 0.5 mW an instance | 0.84 mW at most (256x32), 0.15 mW (64x28) | `scripts/sram_power.py` on engine run 5 |
+| clock slew | at most 60 ps | engine 48.7 ps at SS; top not run yet | `scripts/clock_report.py` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI |
 | coverage | 90% of lines and branches | 100% and 99.7% | CI |
 
@@ -34,14 +37,14 @@ The layout figures rest on the SRAMs' typical-only views and are estimates where
 
 Closed:
 - The specification (the plan, the interface, the review table with R1 to R10 and six later cases, the integration notes) and the Python reference model with its lidar workload generator and generated cases.
-- The RTL of both levels at full size, and a self-checking testbench of twelve runs from the specification, which passes at both levels, with mutants and coverage in CI.
-- The engine's flow from synthesis to GDS and views, and the top's flow through detailed placement on the engine's outline; both levels are placed within 5% of the period.
+- The RTL of both levels at full size, frozen, and a self-checking testbench of twelve runs from the specification, which passes at both levels, with mutants and coverage in CI.
+- The engine from synthesis to GDS and hand-off views, with a scripted ECO stage on the routed database, signed off with every project script passing (scan shift through all eight chains, clock slew at every tree pin, each SRAM's power, SLVT share, floorplan rules on the final layout).
+- The top's flow from synthesis through global routing on the signed-off engine, with scan stitching, balanced trees and shift-mode hold repair.
 
 Open (each stands in `signoff/pending` with its figure):
-- The engine's sign-off misses: setup and hold slack and the port skew of the lockup latches, with no ECO stage yet; six clock-tree pins over 60 ps at SS in the project's clock report.
-- The top's clock tree, routing and whole sign-off run on the current RTL, with the scan output flops of each chain and the flat timing across levels.
-- Revision B of both levels on the current RTL, the pin comparison, the SRAM power script and the SLVT count.
-- RTL freeze has not been declared.
+- The top's detailed route, GDS, views and first whole sign-off run with its scripts (flat timing, scan shift, clock report, SLVT share, floorplan rules). In a trial on the engine before its ECO stage, the router stood at 16 markers on M3 in the spine from its 25th iteration on, so the flow now stops it after 20 iterations and `make signoff` fails on any marker left.
+- The top's setup at SS (-31.5 ps at global route) and its clock balance: at global route the engines' registers see `clk` up to 26.5 ps after the spine's port registers at FF, against 20 ps.
+- Revision B of both levels on the frozen RTL, and the comparison of the two revisions' pins.
 
 ## Tools
 
@@ -51,9 +54,10 @@ The project needs these installed tools, and installs nothing else but pytest:
 |---|---|
 | `signoff` (1.6d) | the project's sign-off; only SIGNOFF PASS is signed off |
 | OpenROAD (26Q2) and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform | synthesis (through ORFS), floorplan to GDS (the project's own stages) |
-| Yosys 0.69 with read_slang | synthesis, and the four-state run's RTL conversion |
+| OpenSTA (`sta`) | flat timing across both levels |
+| Yosys 0.69 with read_slang | synthesis, the four-state run's RTL conversion, cell models for the scan shift |
 | Verilator 5.046 | the testbench, through `signoff` |
-| Icarus Verilog 13 | the four-state reset run |
+| Icarus Verilog 13 | the four-state reset run and the scan shift |
 | KLayout 0.30 | GDS and layout pictures |
 | Python 3.11 with pytest | reference model, case generator and the project's checks |
 
@@ -62,13 +66,15 @@ The project needs these installed tools, and installs nothing else but pytest:
 | command | what it does |
 |---|---|
 | `bash .ci/run` | continuous integration: runs `make ci` |
-| `make ci` | model tests, case check, four-state run, function checks of both levels, mutants and coverage, the engine through global placement with its floorplan check, the top's synthesis, and `signoff run --early` on both levels |
+| `make ci` | model tests, case check, four-state run, the project scripts on bad and good inputs, function checks of both levels, mutants and coverage, the engine through global placement with its floorplan check, the top's synthesis, and `signoff run --early` on both levels |
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make oct_engine-place`, `make oland_oct-place` | each level through detailed placement, with the floorplan check and a picture |
-| `make oct_engine-final` | the engine to GDS and its hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC) |
-| `make oct_engine-signoff` | the engine's whole sign-off run, then the project's scan shift and clock scripts |
+| `make oct_engine-final`, `make oland_oct-final` | each level to GDS and its hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC) |
+| `make oct_engine-signoff`, `make oland_oct-signoff` | a level's whole sign-off run, then the project's scripts on its final layout |
+| `make signoff` | both levels from the committed files to GDS, and both sign-off targets |
+| `make script-tests` | the project's own scripts on bad and good inputs from tests/cases/scripts |
 
-Build results go to build/, which is never committed.
+Build results go to build/, which is never committed. A whole `make signoff` from a clean checkout takes about four hours on this machine, most of it in the two levels' detailed routing.
 
 ## Repository
 
@@ -77,9 +83,9 @@ Build results go to build/, which is never committed.
 | rtl/ | SystemVerilog: common wrappers, engine, top |
 | tb/ | the top-level testbench and simulation models |
 | model/ | the Python reference model, workload generator and case generator, with its tests |
-| tests/cases/ | generated test cases, and hand-written bad inputs for the flow under flow/ |
+| tests/cases/ | generated test cases, and hand-written inputs for the flow's checks and the project's scripts |
 | constraints/ | SDC of each level, both modes |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
-| scripts/ | the project's own checks: floorplan, four-state run, scan shift, clocks, flat timing |
+| scripts/ | the project's own checks: floorplan, four-state run, scan shift, clocks, flat timing, SRAM power, SLVT share |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | runs/ | the run table, run records, layout pictures |
