@@ -46,7 +46,7 @@ The detailed router does not read the wires of a routed database. Started on the
    * - worst clock edge, SS (limit 60 ps)
      - 69.6 ps
      - not measured
-     - see below
+     - 48.7 ps
    * - cell area
      - 3,790.8 um2
      - 3,790.8 um2
@@ -56,4 +56,16 @@ The detailed router does not read the wires of a routed database. Started on the
      - slack (hold)
      - none beyond the pending rows
 
-The first try and the ECO stage are whole sign-off runs on the database that ``make oct_engine-final`` built with each version of the stage. The ECO stage's run was made with ``--record``, so runs/signoff.csv holds its figures.
+The first try and the ECO stage are whole sign-off runs on the database that ``make oct_engine-final`` built with each version of the stage (the stage as committed in 14a65e4). The ECO stage's run was made with ``--record``, so runs/signoff.csv holds its figures. ``make oct_engine-signoff`` then gave, after the scan shift script had learnt the ICGx2 (its first run stopped on the missing model):
+
+::
+
+    SIGNOFF PASS oct_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SCAN SHIFT PASS: 8 chains of build/oct_engine/6_final.v
+    CLOCK REPORT PASS: every clock tree pin at or under 60 ps at slow, fast, typical in func, shift
+    SRAM POWER PASS: 9 instances within budget
+    VT SHARE PASS: SLVT 0.0% of cells (at most 25%)
+    PASS utilization: 50.6% of the 146.232 x 91.530 um core (target 50 +/- 3)
+    7 passed, 0 failed
+
+The worst clock edge is 48.7 ps at SS, and the largest SRAM figure 0.836 mW (a 256x32 bank) against 2 mW.

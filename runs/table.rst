@@ -98,7 +98,7 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
      - 13,385, 50.5%
 
    * - engine, sign-off 4, first ECO try (hold on input paths only)
-     - 8e2e32d RTL, ECO stage of this commit's parent
+     - 8e2e32d RTL, first version of the ECO stage in 14a65e4
      - sign-off
      - +2.4
      - 0
@@ -107,7 +107,7 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
      - 0
      - 13,385, 50.5%
    * - engine, sign-off 5, ECO stage
-     - 8e2e32d RTL, flow of this commit
+     - 8e2e32d RTL, flow of 14a65e4
      - sign-off, SIGNOFF PASS
      - +12.5
      - 0
