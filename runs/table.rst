@@ -115,5 +115,14 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
      - 0
      - 0
      - 13,385, 50.6%
+   * - top, whole sign-off 1
+     - 8e2e32d RTL, flow of 1176520, engine of sign-off 5
+     - sign-off
+     - -46.9
+     - -162.9
+     - -31.4
+     - 0
+     - 173 markers after 20 iterations
+     - 185.112 x 608.04 um die, 77%
 
 The runs that decided something each have a record in this folder.

@@ -28,6 +28,7 @@ TOP = {
     "max_layer": "M7",
     "supply_layer": "M9",
     "synchronizers": ["*_sync.*"],
+    "scan_outputs": ["scan_end_*"],
     "sides": [
         ("south", ["s_pts_*", "ring_in_*", "scan_in*"]),
         ("east", ["m_occ_*"]),
@@ -220,6 +221,7 @@ def rule_scan(design, level, args):
     plain = []
     scan = 0
     kept = 0
+    ends = 0
     for inst in design.insts:
         master = inst.getMaster().getName()
         if master.startswith("SDF"):
@@ -227,11 +229,13 @@ def rule_scan(design, level, args):
         elif master.startswith("DFF"):
             if any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in level["synchronizers"]):
                 kept += 1
+            elif any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in level.get("scan_outputs", [])):
+                ends += 1
             else:
                 plain.append(inst.getName())
     if scan == 0:
         return False, "no scan flop"
-    text = f"{scan} scan flops, {kept} synchronizer flops"
+    text = f"{scan} scan flops, {kept} synchronizer flops, {ends} chain output flops"
     return not plain, text if not plain else f"{len(plain)} plain flops outside synchronizers, first: {plain[0]}"
 
 

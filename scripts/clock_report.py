@@ -21,6 +21,8 @@ def liberty(flow_home, corner, memories):
         if len(found) != 1:
             fail(f"expected one {corner} LVT Liberty file of group {group}, found {len(found)}")
         files += found
+    # The RVT buffers that the top's constraints name as port drivers
+    files += glob.glob(f"{flow_home}/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_{CORNERS[corner]}_nldm_2*.lib*")
     return files + memories
 
 

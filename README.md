@@ -2,32 +2,33 @@
 
 Oland-OCT is the geometry front end of a point-cloud encoder for automotive lidar recorders. It voxelizes a 64-bit AXI4-Stream of points into 10-bit tile coordinates, deals each tile of up to 1,024 points to one of six identical octree engines, and merges the engines' occupancy bytes, with a header for each tile, onto a 32-bit AXI4-Stream to the entropy coder. It is built in ASAP7 at 1.0 GHz as two levels: the engine `oct_engine`, hardened once and placed six times, and the top `oland_oct`, which holds the spine logic west of the engine column.
 
-![Placed top level: spine on the west, six engines in a column, engine 0 at the south](runs/oland_oct_placed.png)
+![Routed top level: spine on the west, six engines in a column, engine 0 at the south](runs/oland_oct_routed.png)
 
 The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every port and register), the design review table and the integration notes.
 
 ## Status
 
-The RTL is frozen at commit 8e2e32d (the engine's small-node path and one-hot level select); later changes are scripted stages on the databases. The engine is signed off: `make oct_engine-signoff` gave SIGNOFF PASS and passed every project script on the layout built with the flow of commit 14a65e4 (engine sign-off run 5). The top's figures come from its flow logs at global routing on that engine (flow of commit 1176520), because its first detailed route was still running when these figures were written. The function figures come from the CI run of commit 60d9295, whose RTL and testbench are unchanged since.
+The RTL is frozen at commit 8e2e32d (the engine's small-node path and one-hot level select); later changes are scripted stages on the databases. The engine is signed off: `make oct_engine-signoff` gave SIGNOFF PASS and passed every project script on the layout built with the flow of commit 14a65e4 (engine sign-off run 5). The top's figures come from its first whole sign-off run and the project's scripts on its layout, built on that engine with the flow of commit 1176520 (record: runs/oland_oct_signoff_1.rst). The sign-off command and the scripts of `make oland_oct-signoff` were run side by side by hand with the target's own commands; the clock report and the floorplan check were run again after two fixes to those scripts (the top's RVT port drivers, and the chains' output flops). The top's detailed route was run from its global route by the committed stage and then installed in the build. The top is not signed off, and the scan shift through all eight chains of both levels is its only script that passes besides the SLVT share and the floorplan rules. The function figures come from the CI run of commit 60d9295, whose RTL and testbench are unchanged since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | engine: +12.5 ps; top at global route: -31.5 ps at `u_point_input.discard` | engine run 5; top flow log |
-| hold at FF | slack >= 0 | engine: +7.5 ps; top at global route: +10.0 ps | engine run 5; top flow log |
-| flat timing across both levels | slack >= 0 | not run yet | `make oland_oct-signoff` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | engine: +12.5 ps; top: -46.9 ps (8 endpoints) | engine run 5; top run 1 |
+| hold at FF | slack >= 0 | engine: +7.5 ps; top: -31.4 ps (14 endpoints) | engine run 5; top run 1 |
+| flat timing across both levels | slack >= 0 | setup -115.8 ps at SS (from `rst_n` into engine 0), hold -31.4 ps at FF | `scripts/flat_timing.py` on top run 1 |
 | throughput, `tile_cycles` on the workload | at most 16,384 cycles | 7,687 | testbench `+test=workload` |
 | engine size | about 24,000 cells, 9 macros | 25,255 synthesized cells, 9 macros | engine run 5 |
 | top size | about 14,000 cells | 9,093 cells at synthesis, with the six engines as black boxes | top synthesis |
+| detailed routing | no marker | engine 0; top 173 markers after 20 iterations, 160 of them in one spot of the spine's south group | top run 1 |
 | macros | 54 | 54 (six engines of nine) | RTL |
 | engine outline, revision A | about 1.6 to 1, 50% utilization | 148.392 x 93.69 um die (13,903 um2), 50.6% of the 146.232 x 91.53 um core | engine run 5, floorplan check on the final layout |
-| top outline, revision A | | 185.112 x 608.04 um die (112,556 um2), 77% of the core with the engines, at global route | top flow log |
+| top outline, revision A | | 185.112 x 608.04 um die (112,556 um2), 77% of the core with the engines | top run 1 |
 | engine utilization, revision B | 56% | not built on the frozen RTL | |
 | channels between engines | at most 10 um | 5.67 and 9.99 um | floorplan check |
-| reserved M7 tracks | every third track free | blocked over the outline by the floorplan stage | floorplan check at placement |
-| static IR drop | 1.0% engine, 2.0% top | engine 0.44%; top not run yet | engine run 5 |
-| SLVT share | at most 25% of cells | 0% of the engine (LVT only); the top's synthesis maps to LVT alone | `scripts/vt_share.py` |
+| reserved M7 tracks | every third track free | 964 of 2,892 M7 tracks blocked over the outline | floorplan check on the final layout |
+| static IR drop | 1.0% engine, 2.0% top | engine 0.44%; top 4.85% (VSS) and 3.56% (VDD) | engine run 5; top run 1 |
+| SLVT share | at most 25% of cells | 0% of 175,237 cells across both levels (LVT only) | `scripts/vt_share.py` on top run 1 |
 | SRAM power | 2 mW and 0.5 mW an instance | 0.84 mW at most (256x32), 0.15 mW (64x28) | `scripts/sram_power.py` on engine run 5 |
-| clock slew | at most 60 ps | engine 48.7 ps at SS; top not run yet | `scripts/clock_report.py` |
+| clock slew | at most 60 ps | engine 48.7 ps at SS; top 610 pins over, up to 88.5 ps at SS | `scripts/clock_report.py` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI |
 | coverage | 90% of lines and branches | 100% and 99.7% | CI |
 
@@ -39,11 +40,11 @@ Closed:
 - The specification (the plan, the interface, the review table with R1 to R10 and six later cases, the integration notes) and the Python reference model with its lidar workload generator and generated cases.
 - The RTL of both levels at full size, frozen, and a self-checking testbench of twelve runs from the specification, which passes at both levels, with mutants and coverage in CI.
 - The engine from synthesis to GDS and hand-off views, with a scripted ECO stage on the routed database, signed off with every project script passing (scan shift through all eight chains, clock slew at every tree pin, each SRAM's power, SLVT share, floorplan rules on the final layout).
-- The top's flow from synthesis through global routing on the signed-off engine, with scan stitching, balanced trees and shift-mode hold repair.
+- The top's flow from synthesis to GDS and views on the signed-off engine, with scan stitching through both levels and an output flop a chain, a first whole sign-off run and the project's scripts on its layout.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top's detailed route, GDS, views and first whole sign-off run with its scripts (flat timing, scan shift, clock report, SLVT share, floorplan rules). In a trial on the engine before its ECO stage, the router stood at 16 markers on M3 in the spine from its 25th iteration on, so the flow now stops it after 20 iterations and `make signoff` fails on any marker left.
-- The top's setup at SS (-31.5 ps at global route) and its clock balance: at global route the engines' registers see `clk` up to 26.5 ps after the spine's port registers at FF, against 20 ps.
+- The top's sign-off. Its first run passed 18 checks (among them bench, coverage, mutants, gatesim, power, grid, macros and levels) and failed equiv, rtl, crossings, routing, ir, drc, lvs, slack, clocks, electrical and sdc. The causes are in the run record: 173 route markers in the spine's south group (and 30 shorts), trees balanced on estimated wires that drift 27 to 63 ps apart once routed, scan inputs of the engines not yet listed as inserted, two output-buffer registers that differ from the RTL, and missing configuration entries.
+- The top's static drop (4.85% on VSS, 3.56% on VDD, against 2.0%), flat timing (setup -115.8 ps, hold -31.4 ps), the flat script's count of unloaded drivers as unannotated, and the top's clock slew (610 pins over 60 ps).
 - Revision B of both levels on the frozen RTL, and the comparison of the two revisions' pins.
 
 ## Tools
