@@ -75,7 +75,7 @@ The project needs these installed tools, and installs nothing else but pytest:
 | `make signoff` | both levels from the committed files to GDS, and both sign-off targets |
 | `make script-tests` | the project's own scripts on bad and good inputs from tests/cases/scripts |
 
-Build results go to build/, which is never committed. A whole `make signoff` from a clean checkout takes about four hours on this machine, most of it in the two levels' detailed routing.
+Build results go to build/, which is never committed. Most of a whole `make signoff` from a clean checkout goes to detailed routing: on this machine the engine's route took 58 minutes at four threads and its ECO stage's 33 minutes at eight, and the top's route 118 minutes at eight.
 
 ## Repository
 
