@@ -77,11 +77,11 @@ In revision B the west, north and south pins of both levels keep their coordinat
 Power
 -----
 
-The top's supply pins are its M9 straps, which run south to north over the full height at a 21.6 um pitch. Inside, an M8 and M9 mesh feeds the spine's grid and lands through M7 on the engines' M6 supply pin segments, which lie within the 132.7 um that both engine outlines have in common.
+The top's supply pins are its M9 straps, which run south to north over the full height at a 21.6 um pitch. Inside, M8 straps at a 5.4 um pitch and single-width M7 straps at a 5.376 um pitch (84 tracks) feed the spine's grid and land on the engines' M6 supply pin segments, which lie within the 132.7 um that both engine outlines have in common. The M7 straps are thin, because they share M7 with the sensor bus and the top's buses, so the M8 pitch is kept short enough that no M7 strap runs more than 2.7 um from an M8 crossing.
 
 The static IR drop is limited to 3% per rail, split as 2.0% in the top and 1.0% in each engine, because the drops of the two levels add. The chip's own drop from the bumps to our M9 pins is outside that figure.
 
-We assume the chip feeds each rail from bumps on a 50 um pitch. The IR analysis of the top places one M9 feed point per rail in each 50 x 50 um square of the outline, the VSS points offset by 25 um in x and y from the VDD points. If the chip's bumps are sparser, the top's drop must be analysed again with the chip's feed points.
+We assume the chip feeds each rail from bumps on a 50 um square lattice that lines up with the block's origin: VSS bumps at (50i, 50j) um and VDD bumps at (25 + 50i, 25 + 50j) um. The IR analysis of the top places a feed point for each bump that falls on the outline, on the nearest M9 strap of its rail, which gives 52 VSS and 48 VDD points. If the chip's bumps are sparser or placed otherwise, the top's drop must be analysed again with the chip's feed points.
 
 Routing over the block
 ----------------------

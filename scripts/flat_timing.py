@@ -6,7 +6,7 @@ import subprocess
 import sys
 
 CORNERS = {"slow": "SS", "fast": "FF"}
-FIGURES = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps")
+FIGURES = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "unannotated_loaded", "unannotated_unloaded")
 
 
 def fail(message):
@@ -76,6 +76,9 @@ def run(args, flow_home, mode, corner):
     if missing:
         fail(f"{mode} {corner}: {output} lacks {', '.join(missing)}")
     figures["unannotated"] = unannotated(f"{stem}_annotation.rpt")
+    if figures["unannotated_loaded"] + figures["unannotated_unloaded"] != figures["unannotated"]:
+        fail(f"{mode} {corner}: {figures['unannotated']} unannotated drivers, of which only "
+             f"{figures['unannotated_loaded'] + figures['unannotated_unloaded']:.0f} were sorted by their loads")
     return figures
 
 
@@ -115,16 +118,18 @@ def main():
     # REPORT
     lines = [f"Flat timing of {args.top} with {len(args.instances)} copies of {args.block}",
              f"top {args.top_netlist}, block {args.block_netlist}", "",
-             f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10} {'unannotated':>11}"]
+             f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10} "
+             f"{'unannotated':>11} {'of them loaded':>14}"]
     faults = []
     for mode, corner, figures in rows:
         lines.append(f"{mode:6} {corner:6} {figures['setup_wns_ps']:10.1f} {figures['setup_tns_ps']:10.1f} "
-                     f"{figures['hold_wns_ps']:10.1f} {figures['hold_tns_ps']:10.1f} {figures['unannotated']:11d}")
+                     f"{figures['hold_wns_ps']:10.1f} {figures['hold_tns_ps']:10.1f} {figures['unannotated']:11d} "
+                     f"{figures['unannotated_loaded']:14.0f}")
         for check in ("setup", "hold"):
             if figures[f"{check}_wns_ps"] < 0:
                 faults.append(f"{check} {figures[f'{check}_wns_ps']:.1f} ps in {mode} at {corner}")
-        if figures["unannotated"]:
-            faults.append(f"{figures['unannotated']} drivers without parasitics in {mode} at {corner}")
+        if figures["unannotated_loaded"]:
+            faults.append(f"{figures['unannotated_loaded']:.0f} loaded drivers without parasitics in {mode} at {corner}")
     lines.append("")
     lines.append("verdict: " + ("; ".join(faults) if faults else "no negative slack"))
     report = os.path.join(args.work, "flat_timing.rpt")

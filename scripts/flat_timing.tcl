@@ -26,9 +26,50 @@ if {[llength $srams]} {
   set_timing_derate -late 1.10 -cell_delay $srams
 }
 
+# RESETS INTO THE ENGINES
+# Each level bounds its resets to one core period from its own pins, the top up
+# to each engine's pins and the engine from its pins to its synchronizers. So a
+# reset path through both levels is bounded to two periods here.
+if {$::env(MODE) eq "func"} {
+  foreach instance $::env(INSTANCES) {
+    foreach reset {rst_n ring_rst_n} {
+      set_max_delay 2000 -ignore_clock_latency -from [get_ports $reset] -through [get_pins $instance/$reset]
+    }
+  }
+}
+
 # FIGURES
+# A driver without parasitics counts only where it has loads. An unread SRAM
+# output bit or a tie cell's unused output has no net in the SPEF, and a pin
+# that can't be looked up counts as loaded.
 report_parasitic_annotation -report_unannotated > $::env(ANNOTATION)
+set loaded 0
+set unloaded 0
+set file [open $::env(ANNOTATION)]
+foreach line [split [read $file] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set loads {}
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      set loads [concat $loads [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {[llength $net] == 0 || [llength $loads] == 0} {
+      incr unloaded
+      continue
+    }
+  }
+  incr loaded
+}
+close $file
 set out [open $::env(OUTPUT) w]
+puts $out "unannotated_loaded $loaded"
+puts $out "unannotated_unloaded $unloaded"
 puts $out [format "setup_wns_ps %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 puts $out [format "setup_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 puts $out [format "hold_wns_ps %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
