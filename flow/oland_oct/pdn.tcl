@@ -24,8 +24,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 3.24 -offset 0.5
 
 # M7 carries single-width straps, VSS and then VDD, on the two tracks of a group
-# of three that the sensor bus leaves free. The pitch is 168 tracks. pdngen
-# measures the offset from the core edge to the first strap's centre.
+# of three that the sensor bus leaves free. The pitch is 84 tracks, because at
+# 168 the thin straps between the M8 crossings and the engines' M6 pins carried
+# most of the static drop. pdngen measures the offset from the core edge to the
+# first strap's centre.
+set m7_pitch 5.376
 set core_west [[$block getCoreArea] xMin]
 set index 0
 foreach x $m7_tracks {
@@ -39,12 +42,14 @@ foreach x $m7_tracks {
 # east edge of the core back onto a reserved track.
 set core_east [[$block getCoreArea] xMax]
 set strap_pairs [expr {int(floor(($core_east - $core_west - [ord::microns_to_dbu $strap_offset]
-  - [ord::microns_to_dbu 0.096]) / double([ord::microns_to_dbu 10.752]))) + 1}]
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 10.752 -offset $strap_offset \
+  - [ord::microns_to_dbu 0.096]) / double([ord::microns_to_dbu $m7_pitch]))) + 1}]
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_pitch -offset $strap_offset \
   -number_of_straps $strap_pairs
 
-# M8 and M9 form the mesh over the whole outline, and M9 carries the pins.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+# M8 and M9 form the mesh over the whole outline, and M9 carries the pins. M8
+# runs at a quarter of the M9 pitch for the same reason, so that no M7 strap
+# runs more than 2.7 um from an M8 crossing.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
 
 # The cut pitches keep the V6 and V8 arrays at the deck's spacing.
