@@ -186,11 +186,11 @@ $(oland_oct_scan): $(call flow_stale,$(oland_oct_scan),$(oland_oct_scan_key)) | 
 # PLACEMENT
 # Placement is timed in functional mode at SS with estimated parasitics and the
 # engine's SS model. Each placed stage is then timed again in shift mode. The
-# spine's groups are fenced at 45% and the rest placed at 50%, because the
-# tree's delay chains and the hold buffers later fill the busiest parts to
-# about 75%.
+# spine's groups are fenced at 30% and placed at 40%. At 45% and 50% the tree's
+# delay chains and the hold buffers filled the south half of the spine's south
+# group to 60-65%, and the detailed router left 173 markers there.
 oland_oct_place_settings := SDC_FILE=$(OLAND_OCT_SDC) SIGNOFF_MODE=func KEEPOUT=$(oland_oct_keepout) \
-  PLACE_DENSITY=0.5 FENCE_DENSITY=0.45 DONT_USE=$(subst $(flow_space),$(flow_comma),$(oland_oct_dont_use)) \
+  PLACE_DENSITY=0.4 FENCE_DENSITY=0.3 DONT_USE=$(subst $(flow_space),$(flow_comma),$(oland_oct_dont_use)) \
   REPORTS=$(OLAND_OCT_BUILD)/reports
 oland_oct_gpl := $(OLAND_OCT_BUILD)/3_gpl.odb
 oland_oct_gpl_key := $(call flow_key,$(oland_oct_scan_key),flow/oland_oct/gpl.tcl flow/oland_oct/report.tcl,$(oland_oct_place_settings))
@@ -237,9 +237,10 @@ oland_oct_corner_files := flow/common/corners.tcl flow/common/checks.tcl flow/co
 # The spine's tree and the engine taps are built apart, and every leaf and tap
 # is then delayed until all registers, the engines' included, see the edge
 # together. Hold is then repaired in shift mode too, where the chains' short
-# links are.
+# links are. Every delay in the tree is a plain BUFx2, because the slow hold
+# buffers used there before gave clock edges of up to 115 ps at SS.
 oland_oct_cts_settings := $(oland_oct_place_settings) CTS_BUFFER=BUFx12_ASAP7_75t_L DELAY_BUFFER=BUFx2_ASAP7_75t_L \
-  COARSE_DELAY_BUFFER=HB4xp67_ASAP7_75t_L COARSE_DELAY_STEP=60 HOLD_BUFFERS='HB*xp67_ASAP7*' \
+  COARSE_DELAY_BUFFER=BUFx2_ASAP7_75t_L COARSE_DELAY_STEP=20 ENGINE_BIAS=10 HOLD_BUFFERS='HB*xp67_ASAP7*' \
   BALANCE_ROUNDS=8 BALANCE_TOLERANCE=8 BALANCE_FRACTION=0.7 DELAY_STEP=20 HOLD_MARGIN=10 PARASITICS=placement
 oland_oct_cts := $(OLAND_OCT_BUILD)/4_cts.odb
 oland_oct_cts_key := $(call flow_key,$(oland_oct_stitch_key),flow/oland_oct/cts.tcl flow/oland_oct/balance.tcl flow/oland_oct/hold_shift.tcl flow/oland_oct/report_corners.tcl $(oland_oct_corner_files),$(oland_oct_cts_settings))

@@ -26,7 +26,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set settings [dict create rounds $::env(BALANCE_ROUNDS) tolerance $::env(BALANCE_TOLERANCE) \
   step $::env(DELAY_STEP) fraction $::env(BALANCE_FRACTION) delay_cell $::env(DELAY_BUFFER) drive_cell $::env(CTS_BUFFER) \
-  coarse_cell $::env(COARSE_DELAY_BUFFER) coarse_step $::env(COARSE_DELAY_STEP)]
+  coarse_cell $::env(COARSE_DELAY_BUFFER) coarse_step $::env(COARSE_DELAY_STEP) engine_bias $::env(ENGINE_BIAS)]
 foreach clock {clk ring_clk} {
   balance_clock $clock slow [engine_insertion [engine_library slow] $clock] $settings
 }

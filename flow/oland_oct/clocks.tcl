@@ -108,7 +108,7 @@ proc sta_pin {iterm} {
 
 # Mean arrival at a group's registers at one corner: the clock pins' own, or
 # for an engine its pin's plus the insertion delay of its tree.
-proc group_latency {group corner insertion} {
+proc group_latency {group corner insertion {bias 0.0}} {
   lassign $group kind net sinks
   set total 0.0
   foreach iterm $sinks {
@@ -116,7 +116,7 @@ proc group_latency {group corner insertion} {
   }
   set latency [expr {$total / [llength $sinks]}]
   if {$kind eq "engine"} {
-    set latency [expr {$latency + $insertion}]
+    set latency [expr {$latency + $insertion + $bias}]
   }
   return $latency
 }
@@ -158,17 +158,19 @@ proc insert_delay {net loads master count name {beside driver}} {
 }
 
 # Balances one clock's tree at one corner so that every group of sinks, and
-# every engine's registers, see the edge together. Long delays are made of a
-# slow hold buffer (about 60 ps at SS), and the rest of plain buffers, because
-# some thousand plain buffers crowded the spine's busiest parts. The first
-# round puts the delay common to every spine group, or every engine, in once
+# every engine's registers, see the edge together. Long delays are made of
+# coarse_cell and the rest of delay_cell. The first round puts the delay common to every spine group, or every engine, in once
 # at its root.
 # The latest group then sets the target, and each later round delays every
 # group that is still early, just above its leaf buffer where that drives the
 # group alone and under a buffer of its own beside the sinks otherwise. Delay
 # buffers beside the parent would drive the long wire to the leaf themselves.
-# Each round measures again, since a buffer's delay depends on where it lands,
-# and the target stays put, so that legalization cannot make it creep.
+# Each round measures again, since a buffer's delay depends on where it lands.
+# The target stays put unless a group overshoots it by more than the
+# tolerance, so that legalization cannot make it creep.
+# An engine counts as engine_bias later than it is. Its own tree speeds up
+# less than the top's from SS to FF, so an engine balanced exactly at SS came
+# 19 ps late at FF, and the bias shares that out between the two corners.
 proc balance_clock {clock corner insertion settings} {
   dict with settings {}
   set block [ord::get_db_block]
@@ -179,7 +181,7 @@ proc balance_clock {clock corner insertion settings} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set groups [clock_groups $clock]
-    set latencies [lmap group $groups {group_latency $group $corner $insertion}]
+    set latencies [lmap group $groups {group_latency $group $corner $insertion $engine_bias}]
     set early [tcl::mathfunc::min {*}$latencies]
     set late [tcl::mathfunc::max {*}$latencies]
     set latest [lindex $groups [lsearch -exact $latencies $late]]
@@ -219,7 +221,7 @@ proc balance_clock {clock corner insertion settings} {
       detailed_placement
       continue
     }
-    if {$target eq ""} {
+    if {$target eq "" || $late - $target > $tolerance} {
       set target $late
     }
 

@@ -11,10 +11,10 @@ set middle_channel [[odb::dbStringProperty_find $block middle_channel] getValue]
 
 # Fences the cells under the named top-level instances into a box across the
 # spine, either growing north from a height or centred on it. The box is tall
-# enough to hold them at FENCE_DENSITY. Other cells may share it: an exclusive
-# box pushed every cell that talks to the group into a band along its edge,
-# where global routing overflowed on M2 and M3 across the whole spine. A name
-# that matches no cell stops the flow.
+# enough to hold them at FENCE_DENSITY. The box is inclusive, because an
+# exclusive box pushed every cell that talks to the group into a band along
+# its edge, where global routing overflowed on M2 and M3 across the whole
+# spine. A name that matches no cell stops the flow.
 proc fence {name instances spine anchor y} {
   set block [ord::get_db_block]
   set members {}
@@ -69,11 +69,39 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 estimate_parasitics -placement
 set test_control [get_ports {scan_en test_mode}]
 unset_case_analysis $test_control
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
 buffer_ports
 repair_design
 set_case_analysis [expr {$::env(SIGNOFF_MODE) eq "shift"}] $test_control
 global_connect
 puts "repair: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+
+# NEW CELLS IN THE FENCES
+# The detailed placer keeps cells outside a group out of its box. So every cell
+# that the repair put inside a box, or at the pins along the die edge below it,
+# joins that group. Left outside, the south group's input buffers went north of
+# the box, and their wires from the pins and back to the skid buffer made a
+# band that the detailed router could not clear.
+set edge_margin [expr {[[$block getCoreArea] yMin] - [[$block getDieArea] yMin]}]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set group [$block findGroup [$region getName]]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $names_before [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y < [$box yMax] && $y >= [$box yMin] - $edge_margin} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "fence [$region getName]: $joined repair cells joined"
+}
 
 # CHECKS
 check_macros $::env(KEEPOUT)
