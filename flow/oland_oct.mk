@@ -186,11 +186,9 @@ $(oland_oct_scan): $(call flow_stale,$(oland_oct_scan),$(oland_oct_scan_key)) | 
 # PLACEMENT
 # Placement is timed in functional mode at SS with estimated parasitics and the
 # engine's SS model. Each placed stage is then timed again in shift mode. The
-# spine's groups are fenced at 30% and placed at 40%. At 45% and 50% the tree's
-# delay chains and the hold buffers filled the south half of the spine's south
-# group to 60-65%, and the detailed router left 173 markers there.
+# spine is placed at 40%, without fences.
 oland_oct_place_settings := SDC_FILE=$(OLAND_OCT_SDC) SIGNOFF_MODE=func KEEPOUT=$(oland_oct_keepout) \
-  PLACE_DENSITY=0.4 FENCE_DENSITY=0.3 DONT_USE=$(subst $(flow_space),$(flow_comma),$(oland_oct_dont_use)) \
+  PLACE_DENSITY=0.4 DONT_USE=$(subst $(flow_space),$(flow_comma),$(oland_oct_dont_use)) \
   REPORTS=$(OLAND_OCT_BUILD)/reports
 oland_oct_gpl := $(OLAND_OCT_BUILD)/3_gpl.odb
 oland_oct_gpl_key := $(call flow_key,$(oland_oct_scan_key),flow/oland_oct/gpl.tcl flow/oland_oct/report.tcl,$(oland_oct_place_settings))

@@ -20,16 +20,6 @@ set file [open $::env(ENGINE_CHAINS)]
 set engine_chains [split [string trim [read $file]] \n]
 close $file
 
-# FENCES
-# The spine's fences served global placement. Without them the cells that
-# later stages add can sit beside the cells they serve.
-foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
-}
-
 # SPINE FLOPS BY CLOCK
 set plan $::env(SCAN_CHAINS)
 set flops {}
