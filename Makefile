@@ -45,6 +45,14 @@ script-tests:
 	@$(call expect,fail,$(PYTHON) scripts/flat_timing.py --top-netlist tests/cases/scripts/vt_slvt_light.v \
 	  --top-spef tests/cases/scripts/missing_CORNER.spef --block slvt_light --block-netlist tests/cases/scripts/vt_slvt_light.v \
 	  --block-spef tests/cases/scripts/missing_CORNER.spef --instances u1 --sdc constraints/oland_oct.sdc --work build/script-tests)
+	@$(call expect,fail,$(PYTHON) scripts/flat_timing.py --top flat_top --top-netlist tests/cases/scripts/flat_top.v \
+	  --top-spef tests/cases/scripts/flat_top_bad_CORNER.spef --block flat_block --block-netlist tests/cases/scripts/flat_block.v \
+	  --block-spef tests/cases/scripts/flat_block_CORNER.spef --instances u_block0 u_block1 --sdc tests/cases/scripts/flat_tiny.sdc \
+	  --modes func --threads 2 --work build/script-tests/flat_bad)
+	@$(call expect,pass,$(PYTHON) scripts/flat_timing.py --top flat_top --top-netlist tests/cases/scripts/flat_top.v \
+	  --top-spef tests/cases/scripts/flat_top_good_CORNER.spef --block flat_block --block-netlist tests/cases/scripts/flat_block.v \
+	  --block-spef tests/cases/scripts/flat_block_CORNER.spef --instances u_block0 u_block1 --sdc tests/cases/scripts/flat_tiny.sdc \
+	  --modes func --threads 2 --work build/script-tests/flat_good)
 
 # WHOLE SIGN-OFF
 # Every level from its committed files to GDS, then each level's sign-off run

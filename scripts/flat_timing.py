@@ -30,10 +30,10 @@ def liberty(flow_home, corner):
 
 
 def unannotated(path):
-    """Nets left without parasitics, from report_parasitic_annotation."""
+    """Drivers left without parasitics, wholly or partly, from report_parasitic_annotation."""
     with open(path) as file:
         text = file.read()
-    counts = re.findall(r"Found (\d+) unannotated drivers", text)
+    counts = re.findall(r"Found (\d+) (?:partially )?unannotated drivers", text)
     if not counts:
         fail(f"{path} has no annotation summary")
     return sum(int(count) for count in counts)

@@ -47,19 +47,32 @@ set loaded 0
 set unloaded 0
 set file [open $::env(ANNOTATION)]
 foreach line [split [read $file] "\n"] {
+  # Skip the indented load lines under a partially annotated driver, since the
+  # driver itself counts. A top net missing from the top SPEF shows up this way
+  # when the engine's side of the net is annotated.
+  if {[string match "  *" $line]} {
+    continue
+  }
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
   set pin [get_pins -quiet $name]
-  set loads {}
+  set loads 0
   if {[llength $pin] == 1} {
     set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] == 1} {
-      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-      set loads [concat $loads [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      # Walk the net across the hierarchy, because get_pins -of_objects stops
+      # at the engine boundary and would find no load on an engine output.
+      set iterator [$net connected_pin_iterator]
+      while {[$iterator has_next]} {
+        if {[[$iterator next] is_load]} {
+          incr loads
+        }
+      }
+      $iterator finish
     }
-    if {[llength $net] == 0 || [llength $loads] == 0} {
+    if {$loads == 0} {
       incr unloaded
       continue
     }
