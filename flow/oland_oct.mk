@@ -1,7 +1,7 @@
 include flow/common/stages.mk
 
 .PHONY: oland_oct-synth oland_oct-views oland_oct-floorplan oland_oct-gpl oland_oct-place oland_oct-stitch \
-  oland_oct-cts oland_oct-route oland_oct-final oland_oct-flat oland_oct-signoff
+  oland_oct-cts oland_oct-route oland_oct-eco oland_oct-final oland_oct-flat oland_oct-signoff
 
 # Both revisions place the one netlist under OLAND_OCT_SYNTH_BUILD, each in a
 # build folder of its own.
@@ -285,14 +285,43 @@ $(oland_oct_route): FLOW_THREADS := 8
 
 oland_oct-route: $(oland_oct_route)
 
+# ENGINEERING CHANGES
+# On the routed top, timed on its extracted wires, in two stages that each
+# route the whole top again, at eight threads and for 20 iterations as
+# before. The clock stage delays the engine taps and the spine's or the
+# engines' root to balance the trees, and moves the chains' output flops to
+# clock nets at the port registers' arrival. The repair stage then repairs
+# slew and hold on the wires routed after the clock stage.
+oland_oct_eco_settings := $(oland_oct_route_settings) RCX_RULES=$(flow_kit)/rcx_patterns.rules \
+  ECO_MAX_BUFFERS=12 ECO_MAX_CHAIN=24 ECO_LEAF_WINDOW=15 ECO_LEAF_DISTANCE=60
+oland_oct_clock := $(OLAND_OCT_BUILD)/5_3_clock.odb
+oland_oct_clock_key := $(call flow_key,$(oland_oct_route_key),flow/oland_oct/eco.tcl,$(oland_oct_eco_settings) clock)
+
+$(oland_oct_clock): $(call flow_stale,$(oland_oct_clock),$(oland_oct_clock_key)) | $(oland_oct_route)
+	$(call flow_openroad,flow/oland_oct/eco.tcl,$(OLAND_OCT_BUILD)/logs/5_3_clock.log,$(oland_oct_corner_env) $(oland_oct_eco_settings) \
+	  ECO_STEPS=clock LABEL=5_3_clock INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_2_route_markers.txt INPUT=$(oland_oct_route) OUTPUT=$@)
+	$(call flow_done,$@,$(oland_oct_clock_key))
+
+oland_oct_repair := $(OLAND_OCT_BUILD)/5_4_repair.odb
+oland_oct_repair_key := $(call flow_key,$(oland_oct_clock_key),flow/oland_oct/eco.tcl,$(oland_oct_eco_settings) repair)
+
+$(oland_oct_repair): $(call flow_stale,$(oland_oct_repair),$(oland_oct_repair_key)) | $(oland_oct_clock)
+	$(call flow_openroad,flow/oland_oct/eco.tcl,$(OLAND_OCT_BUILD)/logs/5_4_repair.log,$(oland_oct_corner_env) $(oland_oct_eco_settings) \
+	  ECO_STEPS=repair LABEL=5_4_repair INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_3_clock_markers.txt INPUT=$(oland_oct_clock) OUTPUT=$@)
+	$(call flow_done,$@,$(oland_oct_repair_key))
+
+$(oland_oct_clock) $(oland_oct_repair): FLOW_THREADS := 8
+
+oland_oct-eco: $(oland_oct_repair)
+
 # FILL AND FINAL DATABASE
 oland_oct_final_settings := FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L' KEEPOUT=$(oland_oct_keepout) \
   DEF=$(OLAND_OCT_BUILD)/6_final.def NETLIST=$(OLAND_OCT_BUILD)/6_final.v
 oland_oct_final := $(OLAND_OCT_BUILD)/6_final.odb
-oland_oct_final_key := $(call flow_key,$(oland_oct_route_key),flow/oland_oct/final.tcl,$(oland_oct_final_settings))
+oland_oct_final_key := $(call flow_key,$(oland_oct_repair_key),flow/oland_oct/final.tcl,$(oland_oct_final_settings))
 
-$(oland_oct_final): $(call flow_stale,$(oland_oct_final),$(oland_oct_final_key)) | $(oland_oct_route)
-	$(call flow_openroad,flow/oland_oct/final.tcl,$(OLAND_OCT_BUILD)/logs/6_final.log,$(oland_oct_env) $(oland_oct_final_settings) INPUT=$(oland_oct_route) OUTPUT=$@)
+$(oland_oct_final): $(call flow_stale,$(oland_oct_final),$(oland_oct_final_key)) | $(oland_oct_repair)
+	$(call flow_openroad,flow/oland_oct/final.tcl,$(OLAND_OCT_BUILD)/logs/6_final.log,$(oland_oct_env) $(oland_oct_final_settings) INPUT=$(oland_oct_repair) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_final_key))
 
 # GDS
@@ -357,7 +386,7 @@ oland_oct_scan_shift = cat $(OLAND_OCT_BUILD)/6_final.v $(oland_oct_engine_netli
 
 oland_oct-signoff: oland_oct-final
 	@status=0; \
-	markers=$$(sed -n 's/^markers //p' $(OLAND_OCT_BUILD)/reports/5_2_route_markers.txt 2>/dev/null); \
+	markers=$$(sed -n 's/^markers //p' $(OLAND_OCT_BUILD)/reports/5_4_repair_markers.txt 2>/dev/null); \
 	if [ "$$markers" != 0 ]; then echo "ROUTE FAIL: $${markers:-an unknown number of} markers left by the detailed router"; status=1; fi; \
 	$(SIGNOFF) run signoff/oland_oct.toml -j $(JOBS) --out $(OLAND_OCT_SIGNOFF_OUT) || status=1; \
 	$(call oland_oct_flat,$(OLAND_OCT_BUILD)/flat_timing) || status=1; \
