@@ -3,6 +3,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 4
+# Extra options of a level's whole sign-off run, for example --record to write
+# its figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci ci-mutants ci-engine ci-top model-test cases cases-check function xcheck script-tests signoff clean
 

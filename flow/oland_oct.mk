@@ -290,10 +290,12 @@ oland_oct-route: $(oland_oct_route)
 # route the whole top again, at eight threads and for 20 iterations as
 # before. The clock stage delays the engine taps and the spine's or the
 # engines' root to balance the trees, and moves the chains' output flops to
-# clock nets at the port registers' arrival. The repair stage then repairs
-# slew and hold on the wires routed after the clock stage.
+# clock nets at the port registers' arrival. The repair stage then gives far
+# clock pins repeaters and repairs slew and hold in both modes on the wires
+# routed after the clock stage.
 oland_oct_eco_settings := $(oland_oct_route_settings) RCX_RULES=$(flow_kit)/rcx_patterns.rules \
-  ECO_MAX_BUFFERS=12 ECO_MAX_CHAIN=24 ECO_LEAF_WINDOW=15 ECO_LEAF_DISTANCE=60
+  ECO_MAX_BUFFERS=12 ECO_MAX_CHAIN=24 ECO_LEAF_WINDOW=15 ECO_LEAF_DISTANCE=60 ECO_CLOCK_REACH=40 \
+  ECO_REPEATER_STEP=80 REPEATER=BUFx4_ASAP7_75t_L
 oland_oct_clock := $(OLAND_OCT_BUILD)/5_3_clock.odb
 oland_oct_clock_key := $(call flow_key,$(oland_oct_route_key),flow/oland_oct/eco.tcl,$(oland_oct_eco_settings) clock)
 
@@ -388,7 +390,7 @@ oland_oct-signoff: oland_oct-final
 	@status=0; \
 	markers=$$(sed -n 's/^markers //p' $(OLAND_OCT_BUILD)/reports/5_4_repair_markers.txt 2>/dev/null); \
 	if [ "$$markers" != 0 ]; then echo "ROUTE FAIL: $${markers:-an unknown number of} markers left by the detailed router"; status=1; fi; \
-	$(SIGNOFF) run signoff/oland_oct.toml -j $(JOBS) --out $(OLAND_OCT_SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/oland_oct.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(OLAND_OCT_SIGNOFF_OUT) || status=1; \
 	$(call oland_oct_flat,$(OLAND_OCT_BUILD)/flat_timing) || status=1; \
 	$(oland_oct_scan_shift) || status=1; \
 	$(PYTHON) scripts/clock_report.py --database $(oland_oct_final) --spef $(OLAND_OCT_BUILD)/oland_oct_CORNER.spef \

@@ -15,9 +15,9 @@ set units [$block getDbUnitsPerMicron]
 #    63 ps after the spine's. Each chain's output flop moves to a clock net at
 #    the port registers' arrival, because on its own leaf it broke the port
 #    skew limit;
-#  - repair: slew is repaired in functional mode, and hold in both modes, on
-#    the extracted wires, because a few scan inputs broke the slew limit and
-#    chain links missed hold.
+#  - repair: far clock pins get repeaters, and slew and hold are repaired in
+#    both modes on the extracted wires, because a lockup latch's clock and a
+#    few scan inputs broke the slew limits and chain links missed hold.
 # The clock step runs in a stage of its own, so that the repairs see the wires
 # routed after it. The changed nets get new guides, and the top is then
 # routed again.
@@ -267,6 +267,58 @@ proc chain_buffers {load count} {
   return $buffers
 }
 
+# Repeaters every ECO_REPEATER_STEP along each signal net whose load still
+# breaks the slew limit once repair_design has run. repair_design passed the
+# nets from the scan_in pins to the chains' first flops, up to 300 um long and
+# with edges of up to 831 ps at SS, as within the limit.
+proc repeat_slow_nets {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set done [dict create]
+  set count 0
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [dict exists $done [$net getName]]} {
+      continue
+    }
+    dict set done [$net getName] 1
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || [$iterm isOutputSignal]} {
+      continue
+    }
+    set from [$driver getBBox]
+    set to [$iterm getBBox]
+    set distance [ord::dbu_to_microns [expr {abs([$to xMin] - [$from xMin]) + abs([$to yMin] - [$from yMin])}]]
+    set repeaters [expr {int($distance / $::env(ECO_REPEATER_STEP))}]
+    set load $iterm
+    for {set index 1} {$index <= $repeaters} {incr index} {
+      set share [expr {double($index) / ($repeaters + 1)}]
+      set x [ord::dbu_to_microns [expr {round([$to xMin] + ([$from xMin] - [$to xMin]) * $share)}]]
+      set y [ord::dbu_to_microns [expr {round([$to yMin] + ([$from yMin] - [$to yMin]) * $share)}]]
+      insert_buffer -buffer_cell $::env(REPEATER) -net [[$load getNet] getName] -load_pins [list [sta_pin $load]] \
+        -location [list $x $y] -buffer_name [$net getName]_repeater_$index -net_name [$net getName]_repeated_$index
+      foreach other [[$load getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set load [[$other getInst] findITerm A]
+        }
+      }
+      incr count
+    }
+    puts [format "eco: %s gets %d repeaters over %.1f um to %s" [$net getName] $repeaters $distance $pin]
+  }
+  puts "eco: $count slew repeaters"
+}
+
 if {"clock" in $::env(ECO_STEPS)} {
   # ENGINE TAPS AND SPINE ROOT
   # Each engine first gets buffers ahead of its clock pin until it sees the
@@ -473,20 +525,67 @@ if {"clock" in $::env(ECO_STEPS)} {
   report_clock_balance ring_clk $::env(LABEL)_clocks
 }
 
-# SLEW AND HOLD
-# Slew is repaired in functional mode first, and then hold in both modes, so
-# that hold buffers do not go in ahead of a new slew buffer. Setup repair is
-# left out: inside the incremental global route it stopped with GRT-0703 on
-# a net that it had buffered.
+# REPAIRS
+# Far clock pins get repeaters first. Slew and then hold are repaired in each
+# mode, so that hold buffers do not go in ahead of a new slew buffer. Shift
+# mode has its own slew repair, because functional mode holds the scan inputs
+# at 0, and the first flop of each chain, up to 100 um from its scan_in pin,
+# saw edges of up to 841 ps at SS. Setup repair is left out: inside the
+# incremental global route it stopped with GRT-0703 on a net that it had
+# buffered.
 if {"repair" in $::env(ECO_STEPS)} {
-  parasitics $block $before
-  repair_design
-  unset_dont_use [get_lib_cells */$::env(HOLD_BUFFERS)]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-  set ::env(SIGNOFF_MODE) shift
-  parasitics $block $before
-  unset_dont_use [get_lib_cells */$::env(HOLD_BUFFERS)]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+  # CLOCK REPEATERS
+  # A register or latch clock pin farther than ECO_CLOCK_REACH from its net's
+  # driver gets a repeater halfway, because a lockup latch beside the engines'
+  # scan inputs, 100 um from its driver, saw an 81 ps clock edge at TT.
+  set repeaters 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set from [$driver getBBox]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set distance [expr {abs([$box xMin] - [$from xMin]) + abs([$box yMin] - [$from yMin])}]
+      if {$distance > $::env(ECO_CLOCK_REACH) * $units} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far]} {
+      set box [[lindex $far 0] getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$from xMin]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$from yMin]) / 2}]]
+      insert_buffer -buffer_cell $::env(REPEATER) -net [$net getName] -load_pins [lmap iterm $far {sta_pin $iterm}] \
+        -location [list $x $y] -buffer_name [$net getName]_repeater -net_name [$net getName]_repeated
+      incr repeaters
+      puts "eco: [llength $far] clock pins on [$net getName] get a repeater at ($x, $y)"
+    }
+  }
+  puts "eco: $repeaters clock repeaters"
+
+  # SLEW AND HOLD
+  foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    parasitics $block $before
+    repair_design
+    repeat_slow_nets $block
+    parasitics $block $before
+    unset_dont_use [get_lib_cells */$::env(HOLD_BUFFERS)]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+  }
   set ::env(SIGNOFF_MODE) func
 }
 
