@@ -124,5 +124,14 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
      - 0
      - 173 markers after 20 iterations
      - 185.112 x 608.04 um die, 77%
+   * - top, whole sign-off 2, unfenced spine and two ECO stages
+     - 8e2e32d RTL, flow of 4c7fdb0, engine of sign-off 5
+     - sign-off, SIGNOFF OPEN (clocks, drc)
+     - 0.0
+     - 0
+     - +3.3
+     - 0
+     - 0 markers; 6 deck markers (V7.M7.EN.1)
+     - 185.112 x 608.04 um die, 76.9%
 
 The runs that decided something each have a record in this folder.

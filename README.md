@@ -8,27 +8,28 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 ## Status
 
-The RTL is frozen at commit 8e2e32d (the engine's small-node path and one-hot level select); later changes are scripted stages on the databases. The engine is signed off: `make oct_engine-signoff` gave SIGNOFF PASS and passed every project script on the layout built with the flow of commit 14a65e4 (engine sign-off run 5). The top's figures come from its first whole sign-off run and the project's scripts on its layout, built on that engine with the flow of commit 1176520 (record: runs/oland_oct_signoff_1.rst). The sign-off command and the scripts of `make oland_oct-signoff` were run side by side by hand with the target's own commands; the clock report and the floorplan check were run again after two fixes to those scripts (the top's RVT port drivers, and the chains' output flops). The top's detailed route was run from its global route by the committed stage and then installed in the build. The top is not signed off, and the scan shift through all eight chains of both levels is its only script that passes besides the SLVT share and the floorplan rules. The function figures come from the CI run of commit 60d9295, whose RTL and testbench are unchanged since.
+The RTL is frozen at commit 8e2e32d (the engine's small-node path and one-hot level select); later changes are scripted stages on the databases. The engine is signed off: `make oct_engine-signoff` gave SIGNOFF PASS and passed every project script on the layout built with the flow of commit 14a65e4 (engine sign-off run 5). The top's figures come from its second whole sign-off run, `make oland_oct-signoff JOBS=10 SIGNOFF_FLAGS=--record`, on the layout built on that engine with the flow of commit 4c7fdb0 (record: runs/oland_oct_signoff_2.rst). Its repair stage was run by hand with the committed script and settings and installed in the build, and the clock stage's key was renewed by hand; the record says why. The sign-off command passes 27 checks of the top and leaves `clocks` and `drc` open, so the top is not signed off. Of the project's scripts on the top, the scan shift, the SLVT share and the floorplan rules pass, and flat timing and the clock report fail. The function figures come from the CI run of commit 60d9295, whose RTL and testbench are unchanged since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | engine: +12.5 ps; top: -46.9 ps (8 endpoints) | engine run 5; top run 1 |
-| hold at FF | slack >= 0 | engine: +7.5 ps; top: -31.4 ps (14 endpoints) | engine run 5; top run 1 |
-| flat timing across both levels | slack >= 0 | setup -115.8 ps at SS (from `rst_n` into engine 0), hold -31.4 ps at FF | `scripts/flat_timing.py` on top run 1 |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | engine: +12.5 ps; top: 0.0 ps (a lockup latch borrows) | engine run 5; top run 2 |
+| hold at FF | slack >= 0 | engine: +7.5 ps; top: +3.3 ps | engine run 5; top run 2 |
+| flat timing across both levels | slack >= 0 | setup -44.7 ps at SS (the top's synchronized reset into engine 5), hold -2.3 ps at FF | `scripts/flat_timing.py` on top run 2 |
 | throughput, `tile_cycles` on the workload | at most 16,384 cycles | 7,687 | testbench `+test=workload` |
 | engine size | about 24,000 cells, 9 macros | 25,255 synthesized cells, 9 macros | engine run 5 |
-| top size | about 14,000 cells | 9,093 cells at synthesis, with the six engines as black boxes | top synthesis |
-| detailed routing | no marker | engine 0; top 173 markers after 20 iterations, 160 of them in one spot of the spine's south group | top run 1 |
+| top size | about 14,000 cells | 9,087 cells at synthesis, with the six engines as black boxes | top run 2 |
+| detailed routing | no marker | engine 0; top 0, after its route and after each ECO stage | top run 2 |
 | macros | 54 | 54 (six engines of nine) | RTL |
 | engine outline, revision A | about 1.6 to 1, 50% utilization | 148.392 x 93.69 um die (13,903 um2), 50.6% of the 146.232 x 91.53 um core | engine run 5, floorplan check on the final layout |
-| top outline, revision A | | 185.112 x 608.04 um die (112,556 um2), 77% of the core with the engines | top run 1 |
+| top outline, revision A | | 185.112 x 608.04 um die (112,556 um2), 76.9% of the core with the engines | top run 2 |
 | engine utilization, revision B | 56% | not built on the frozen RTL | |
 | channels between engines | at most 10 um | 5.67 and 9.99 um | floorplan check |
 | reserved M7 tracks | every third track free | 964 of 2,892 M7 tracks blocked over the outline | floorplan check on the final layout |
-| static IR drop | 1.0% engine, 2.0% top | engine 0.44%; top 4.85% (VSS) and 3.56% (VDD) | engine run 5; top run 1 |
-| SLVT share | at most 25% of cells | 0% of 175,237 cells across both levels (LVT only) | `scripts/vt_share.py` on top run 1 |
+| static IR drop | 1.0% engine, 2.0% top | engine 0.44%; top 1.32% (VDD) | engine run 5; top run 2 |
+| clock balance (R8) | engines and spine groups within 20 ps at SS and FF | clk: engines 0.9 to 21.7 ps before the top's register mean at SS, 0.6 to 14.5 ps after it at FF; ring_clk engines up to 55.9 ps early at SS | flow's extraction of top run 2 |
+| SLVT share | at most 25% of cells | 0% of 176,056 cells across both levels (LVT only) | `scripts/vt_share.py` on top run 2 |
 | SRAM power | 2 mW and 0.5 mW an instance | 0.84 mW at most (256x32), 0.15 mW (64x28) | `scripts/sram_power.py` on engine run 5 |
-| clock slew | at most 60 ps | engine 48.7 ps at SS; top 610 pins over, up to 88.5 ps at SS | `scripts/clock_report.py` |
+| clock slew | at most 60 ps | engine 48.7 ps at SS; top 344 tree pins over at some corner, up to 91.4 ps on clk and 203.0 ps on ring_clk at SS | `scripts/clock_report.py` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | CI |
 | coverage | 90% of lines and branches | 100% and 99.7% | CI |
 
@@ -40,11 +41,11 @@ Closed:
 - The specification (the plan, the interface, the review table with R1 to R10 and six later cases, the integration notes) and the Python reference model with its lidar workload generator and generated cases.
 - The RTL of both levels at full size, frozen, and a self-checking testbench of twelve runs from the specification, which passes at both levels, with mutants and coverage in CI.
 - The engine from synthesis to GDS and hand-off views, with a scripted ECO stage on the routed database, signed off with every project script passing (scan shift through all eight chains, clock slew at every tree pin, each SRAM's power, SLVT share, floorplan rules on the final layout).
-- The top's flow from synthesis to GDS and views on the signed-off engine, with scan stitching through both levels and an output flop a chain, a first whole sign-off run and the project's scripts on its layout.
+- The top from synthesis to GDS and views on the signed-off engine, with scan stitching through both levels and an output flop a chain, a clean detailed route, two scripted ECO stages on the routed database (tree balance, then repeaters, slew and hold), and a whole sign-off run that passes every check of the command but two.
 
 Open (each stands in `signoff/pending` with its figure):
-- The top's sign-off. Its first run passed 18 checks (among them bench, coverage, mutants, gatesim, power, grid, macros and levels) and failed equiv, rtl, crossings, routing, ir, drc, lvs, slack, clocks, electrical and sdc. The causes are in the run record: 173 route markers in the spine's south group (and 30 shorts), trees balanced on estimated wires that drift 27 to 63 ps apart once routed, scan inputs of the engines not yet listed as inserted, two output-buffer registers that differ from the RTL, and missing configuration entries.
-- The top's static drop (4.85% on VSS, 3.56% on VDD, against 2.0%), flat timing (setup -115.8 ps, hold -31.4 ps), the flat script's count of unloaded drivers as unannotated, and the top's clock slew (610 pins over 60 ps).
+- The top's sign-off: `clocks` (the ring_clk chain's lockup latch sees a 64.0 ps edge at TT against 60) and `drc` (six V7.M7.EN.1 markers where the north-most M8 straps cross the ends of the M7 straps, from the denser M8 of this run).
+- The top's clock balance (R8), flat timing and clock slew at every tree pin, with the figures above.
 - Revision B of both levels on the frozen RTL, and the comparison of the two revisions' pins.
 
 ## Tools
@@ -70,12 +71,12 @@ The project needs these installed tools, and installs nothing else but pytest:
 | `make ci` | model tests, case check, four-state run, the project scripts on bad and good inputs, function checks of both levels, mutants and coverage, the engine through global placement with its floorplan check, the top's synthesis, and `signoff run --early` on both levels |
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make oct_engine-place`, `make oland_oct-place` | each level through detailed placement, with the floorplan check and a picture |
-| `make oct_engine-final`, `make oland_oct-final` | each level to GDS and its hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC) |
+| `make oct_engine-final`, `make oland_oct-final` | each level to GDS and its hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC), through each level's ECO stages on the routed database |
 | `make oct_engine-signoff`, `make oland_oct-signoff` | a level's whole sign-off run, then the project's scripts on its final layout |
 | `make signoff` | both levels from the committed files to GDS, and both sign-off targets |
 | `make script-tests` | the project's own scripts on bad and good inputs from tests/cases/scripts |
 
-Build results go to build/, which is never committed. Most of a whole `make signoff` from a clean checkout goes to detailed routing: on this machine the engine's route took 58 minutes at four threads and its ECO stage's 33 minutes at eight, and the top's route 118 minutes at eight.
+Build results go to build/, which is never committed. Most of a whole `make signoff` from a clean checkout goes to detailed routing: on this machine the engine's route took 58 minutes at four threads and its ECO stage's 33 minutes at eight, and the top's route took 24 minutes at eight, its clock stage 27 and its repair stage about 27. `SIGNOFF_FLAGS=--record` writes a sign-off run's figures to runs/signoff.csv.
 
 ## Repository
 
