@@ -25,8 +25,10 @@ module point_input (
 
   // PORT HANDSHAKE
   // One first beat at a time is let past the port, so allow_first, which is
-  // registered, has always seen the previous packet start.
-  assign port_ready   = buffer_ready && ((allow_first && !first_pending) || (!discard && !expect_first));
+  // registered, has always seen the previous packet start. The reset term
+  // drops the ready as the reset asserts, a cycle before the buffer's own
+  // ready follows it.
+  assign port_ready   = rst_n && buffer_ready && ((allow_first && !first_pending) || (!discard && !expect_first));
   assign s_pts_tready = port_ready;
   assign accept       = s_pts_tvalid && port_ready;
   assign push         = accept && (!discard || s_pts_tuser);
