@@ -56,6 +56,19 @@ script-tests:
 	  --top-spef tests/cases/scripts/flat_top_good_CORNER.spef --block flat_block --block-netlist tests/cases/scripts/flat_block.v \
 	  --block-spef tests/cases/scripts/flat_block_CORNER.spef --instances u_block0 u_block1 --sdc tests/cases/scripts/flat_tiny.sdc \
 	  --modes func --threads 2 --work build/script-tests/flat_good)
+	@$(call expect,pass,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.lef tests/cases/scripts/pins/block_b.lef)
+	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.lef tests/cases/scripts/pins/block_b_north_moved.lef)
+	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.lef tests/cases/scripts/pins/block_b_west_to_east.lef)
+	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.lef tests/cases/scripts/pins/block_b_lost_pin.lef)
+	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.lef tests/cases/scripts/pins/block_b_east_reordered.lef)
+	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.lef tests/cases/scripts/pins/block_b_supply_cut.lef)
+	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.lef tests/cases/scripts/pins/block_b_unparsed.lef)
+	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.lef tests/cases/scripts/pins/missing.lef)
+	@$(call expect,pass,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.def tests/cases/scripts/pins/block_b.def)
+	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.def tests/cases/scripts/pins/block_b_north_moved.def)
+	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.def tests/cases/scripts/pins/block_b_west_to_east.def)
+	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.def tests/cases/scripts/pins/block_b_lost_pin.def)
+	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.def tests/cases/scripts/pins/block_b_unplaced.def)
 
 # WHOLE SIGN-OFF
 # Every level from its committed files to GDS, then each level's sign-off run
