@@ -15,30 +15,30 @@ module top_skid_buffer #(
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic             main_load;
-  logic             live;
+  logic             ready;
   logic             in_take;
+  logic             skid_next;
 
-  // The ready is a function of flops only. The reset reaches it through the
-  // live flop, which is low from the first edge in reset to the first edge
-  // after it, so the reset net's delay across the die stays out of the paths
-  // into the ready ports. A beat is taken only while live.
-  assign in_ready  = live && !skid_valid;
-  assign in_take   = live && in_valid;
+  // The ready is a flop of its own, low from the first edge in reset to the
+  // first edge after it, so the reset net's delay across the die stays out of
+  // the paths into the ready ports. Its next value depends on this buffer's
+  // own state, so synthesis can't merge the buffers' ready flops into one.
+  assign in_ready  = ready;
+  assign in_take   = ready && in_valid;
   assign main_load = out_ready || !out_valid;
+  assign skid_next = !main_load && (skid_valid || in_take);
 
   // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      live       <= 1'b0;
+      ready      <= 1'b0;
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      live <= 1'b1;
+      ready      <= !skid_next;
+      skid_valid <= skid_next;
       if (main_load) begin
-        out_valid  <= skid_valid || in_take;
-        skid_valid <= 1'b0;
-      end else if (in_take && !skid_valid) begin
-        skid_valid <= 1'b1;
+        out_valid <= skid_valid || in_take;
       end
     end
   end
