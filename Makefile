@@ -69,6 +69,9 @@ script-tests:
 	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.def tests/cases/scripts/pins/block_b_west_to_east.def)
 	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.def tests/cases/scripts/pins/block_b_lost_pin.def)
 	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.def tests/cases/scripts/pins/block_b_unplaced.def)
+	@$(call expect,fail,env INPUT=tests/cases/scripts/pdn/strap_end_flush.def LEF_FILES=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef openroad -exit -no_init -threads 2 scripts/check_strap_ends.tcl)
+	@$(call expect,pass,env INPUT=tests/cases/scripts/pdn/strap_end_clear.def LEF_FILES=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef openroad -exit -no_init -threads 2 scripts/check_strap_ends.tcl)
+	@$(call expect,fail,env INPUT=tests/cases/scripts/pdn/missing.odb openroad -exit -no_init -threads 2 scripts/check_strap_ends.tcl)
 
 # WHOLE SIGN-OFF
 # Every level from its committed files to GDS, then each level's sign-off run

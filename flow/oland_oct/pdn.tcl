@@ -66,6 +66,72 @@ define_pdn_grid -name engines -voltage_domains CORE -macro -cells oct_engine -ha
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# M7 STRAP ENDS
+# pdngen ends an M7 strap at the far edge of its last crossing, and the kit's
+# M8_M7 rule gives V7 no M7 enclosure. Where an M8 strap is the last crossing,
+# as it is for VDD at the north edge, the end cut lies 4 nm inside the strap
+# end against the 11 nm of V7.M7.EN.1. Such ends are lengthened to 11 nm past
+# the cut.
+set v7_end_enclosure [ord::microns_to_dbu 0.011]
+set lengthened 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  array unset cut_spans
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$shape getTechVia]
+      }
+      set via_name [$via getName]
+      if {![info exists v7_cuts($via_name)]} {
+        set v7_cuts($via_name) {}
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] eq "V7"} {
+            lappend v7_cuts($via_name) [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+          }
+        }
+      }
+      lassign [$shape getViaXY] x y
+      foreach cut $v7_cuts($via_name) {
+        lassign $cut cut_x cut_y1 cut_y2
+        lappend cut_spans([expr {$x + $cut_x}]) [expr {$y + $cut_y1}] [expr {$y + $cut_y2}]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $m7} {
+        continue
+      }
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      if {![info exists cut_spans($x)]} {
+        continue
+      }
+      set y1 [$shape yMin]
+      set y2 [$shape yMax]
+      set low $y1
+      set high $y2
+      foreach {cut_y1 cut_y2} $cut_spans($x) {
+        if {$cut_y1 >= $y1 && $cut_y2 <= $y2} {
+          set low [expr {min($low, $cut_y1 - $v7_end_enclosure)}]
+          set high [expr {max($high, $cut_y2 + $v7_end_enclosure)}]
+        }
+      }
+      if {$low < $y1 || $high > $y2} {
+        odb::dbSBox_create $swire $m7 [$shape xMin] $low [$shape xMax] $high [$shape getWireShapeType]
+        odb::dbSBox_destroy $shape
+        incr lengthened
+      }
+    }
+  }
+}
+puts "M7 strap ends: $lengthened straps lengthened for V7 end enclosure"
+
 check_supplies
 
 # SENSOR BUS OBSTRUCTIONS
