@@ -1013,6 +1013,7 @@ module oland_oct_tb;
   ring_item_t ring_driven;
   ring_item_t ring_sent [64];
   longint ring_reset_edge = -100;
+  longint last_commit_cycle = -100000;  // core cycle in which the last COMMIT write entered the ring
   int watch_frame = -1;
   bit watch_hit = 1'b0;
 
@@ -1045,6 +1046,8 @@ module oland_oct_tb;
     // A node leaves its reset a few edges after ring_rst_n rises, and ignores a whole frame that starts before then
     if (ring_driven.frame >= 0 && ring_driven.position == 0 && ring_cycle <= ring_reset_edge + 3)
       Ring::lost[ring_driven.frame] = 1'b1;
+    if (ring_driven.frame >= 0 && ring_driven.position == 1 && ring_driven.data == {1'b1, COMMIT})
+      last_commit_cycle = cycle;
     if (ring_driven.frame == watch_frame && ring_driven.position == 2)
       watch_hit = 1'b1;
     if (ring_driven.replay >= 0 && ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1)
@@ -1263,6 +1266,59 @@ module oland_oct_tb;
     repeat (4)
       @(posedge ring_clk);
   endtask
+
+  // SETTINGS AFTER A CORE RESET
+
+  // s_pts_tready must stay low for the first five edges after rst_n rises. Two of them
+  // release the reset, two synchronize the settings request and one captures the word.
+  // A release is timed against the 12 ring_clk cycles only with no ring reset under way
+  // and no recent commit, because the bound otherwise runs from the end of that transfer.
+  // The dealer's state may lag the settings by a few cycles.
+  localparam int SETTINGS_EARLIEST_EDGES = 5;
+  localparam int SETTINGS_LAG_CYCLES = 8;
+  localparam int COMMIT_QUIET_CYCLES = 1000;
+
+  bit release_open = 1'b0;
+  bit release_timed = 1'b0;
+  int release_edges = 0;
+  real release_ns = 0.0;
+  int settle_count = 0;
+  int settle_shortest = 0;
+  int settle_longest = 0;
+
+  always @(posedge rst_n)
+    release_ns = $realtime;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      release_open = 1'b1;
+      release_edges = 0;
+      release_timed = ring_rst_n === 1'b1;
+    end
+    else if (checks_on && release_open) begin
+      release_edges++;
+      if (ring_rst_n !== 1'b1 || cycle - last_commit_cycle < COMMIT_QUIET_CYCLES)
+        release_timed = 1'b0;
+      if (s_pts_tready === 1'b1) begin
+        release_open = 1'b0;
+        if (release_edges <= SETTINGS_EARLIEST_EDGES)
+          fail($sformatf("s_pts_tready rose %0d cycles after a core reset, before the settings can have arrived",
+                         release_edges - 1));
+        else if (release_timed) begin
+          if (settle_count == 0 || release_edges - 1 < settle_shortest)
+            settle_shortest = release_edges - 1;
+          if (release_edges - 1 > settle_longest)
+            settle_longest = release_edges - 1;
+          settle_count++;
+        end
+      end
+      else if (release_timed && $realtime - release_ns > 12 * RING_PERIOD_NS + SETTINGS_LAG_CYCLES * period_ns) begin
+        release_open = 1'b0;
+        fail($sformatf("s_pts_tready is still low %0.1f ns after a core reset, past the 12 ring_clk cycles for the settings",
+                       $realtime - release_ns));
+      end
+    end
+  end
 
   // WAITING AND RULES
 
@@ -2152,6 +2208,10 @@ module oland_oct_tb;
     core_reset(0.5, 40);
     wait_drained();
     expect_sets(mark, deal_count, 1 << set_b, "core resets after set B was committed");
+
+    if (settle_count == 0)
+      fail("no core reset was timed against the settings bound");
+    $display("s_pts_tready rose %0d to %0d cycles after %0d timed core resets", settle_shortest, settle_longest, settle_count);
   endtask
 
   // RING RESET
