@@ -32,14 +32,22 @@ flow_stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(file <$(1).key))),,flow
 .PHONY: flow-always
 flow-always:
 
+# THREADS
+# Placement, routing and repair give other results at another thread count, so
+# each stage runs at a count fixed here or by its level, and FLOW_THREADS serves
+# only the scripts that judge a layout. A level pins a stage by a private
+# target variable, which its prerequisites don't inherit:
+#   $(output): private flow_stage_threads := 8
+flow_stage_threads := 4
+
 # OPENROAD STAGES
-# $(call flow_openroad,script,log,environment): one batch session with the pinned
-# thread count. The log is printed in part when the session fails.
+# $(call flow_openroad,script,log,environment): one batch session with the stage's
+# pinned thread count. The log is printed in part when the session fails.
 define flow_openroad
 	@mkdir -p $(dir $(2))
 	@echo "openroad $(1) > $(2)"
 	@start=$$(date +%s); \
-	if env $(3) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1; then \
+	if env $(3) $(OPENROAD) -exit -no_init -threads $(flow_stage_threads) $(1) > $(2) 2>&1; then \
 	  echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(2); \
 	else \
 	  tail -n 40 $(2); echo "failed: $(1), log $(2)"; exit 1; \

@@ -1,5 +1,6 @@
 source flow/common/corners.tcl
 source flow/common/checks.tcl
+source flow/common/eco.tcl
 
 set_dont_use [split $::env(DONT_USE) ,]
 set ::clock_tree_built 1
@@ -19,42 +20,9 @@ set units [$block getDbUnitsPerMicron]
 #    extracted.
 # The changed nets get new guides, and the engine is then routed again.
 
-proc extract_corners {label} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(REPORTS)/$label.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-extract_corners 5_3_eco_before
+extract_corners 5_3_eco_before read_spef_each_corner
 report_corner_timing 5_3_eco_before
 
-# The state of every net and cell before the change, so that the nets to route
-# again and the cells to legalize can be found afterwards.
-proc net_state {block} {
-  set state [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
-}
-proc cell_state {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [[$inst getMaster] getName]
-  }
-  return $state
-}
 set before [net_state $block]
 set cells_before [cell_state $block]
 
@@ -151,9 +119,6 @@ proc port_registers {block clock_port} {
     error "no port register of $clock_port has a clock arrival"
   }
   return $arrivals
-}
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # Every clock net that drives register clock pins only, with the mean SS arrival
@@ -327,5 +292,5 @@ check_supplies
 write_db $::env(OUTPUT)
 
 # TIMING AFTER THE CHANGE
-extract_corners 5_3_eco_after
+extract_corners 5_3_eco_after read_spef_each_corner
 report_corner_timing 5_3_eco
