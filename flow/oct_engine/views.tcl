@@ -23,19 +23,24 @@ if {$corner eq "slow"} {
 }
 
 # TIMING MODEL
-# The top derates the model by 5% itself, so the model carries raw delays, and
-# the SRAMs keep only the part of their 10% that the top does not apply. No
-# port keeps a driver, because write_timing_model adds the driving cell's delay
-# to the arcs, which would make hold at the top look easier than it is.
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
-set srams [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
-set_timing_derate -early [expr {0.90 / 0.95}] -cell_delay $srams
-set_timing_derate -late [expr {1.10 / 1.05}] -cell_delay $srams
+# write_timing_model writes raw delays whatever the derates. The top derates
+# the model's delay arcs itself, and the next session adds the engine's own
+# derates to the model's setup and hold checks. No port keeps a driver,
+# because write_timing_model adds the driving cell's delay to the arcs, which
+# would make hold at the top look easier than it is.
 set_drive 0 [all_inputs]
 write_timing_model -library_name oct_engine_$corner $views/oct_engine_$corner.lib
+
+# INSERTION
+# The mean arrival at the engine's registers, as the port budgets count it, is
+# what the top balances against. The model's clock tree paths give only the
+# first and last register, and their midpoint lies 63 ps short of the mean on
+# clk and 24 ps on ring_clk at SS.
+set file [open $views/oct_engine_${corner}_insertion.txt w]
+foreach clock {clk ring_clk} {
+  puts $file [format "%s %.2f" $clock [mean_clock_arrival $clock]]
+}
+close $file
 
 # ABSTRACT
 if {$corner eq "slow"} {

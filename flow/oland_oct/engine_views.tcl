@@ -4,21 +4,13 @@ source flow/common/open.tcl
 # The views take the engine's functional mode with scan_en left free, so that
 # the model also carries the scan ports' arcs for the top's shift mode. test_mode
 # stays at 0, because the model has no conditions and would otherwise pass the
-# resets straight through the synchronizer bypass in every mode. The top derates
-# the model itself by 5%, so the view carries raw delays, and only the SRAMs keep
-# the part of their 10% that the top does not apply.
+# resets straight through the synchronizer bypass in every mode. The model
+# carries raw delays, which the top derates itself.
 if {$::env(ENGINE_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(ENGINE_SDC)
 unset_case_analysis [get_ports scan_en]
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
-set srams [get_lib_cells {*/fakeram*}]
-set_timing_derate -early [expr {0.90 / 0.95}] -cell_delay $srams
-set_timing_derate -late [expr {1.10 / 1.05}] -cell_delay $srams
 
 # write_timing_model would count the clock ports' driving cell into every arc.
 set_drive 0 [get_ports {clk ring_clk}]
@@ -32,6 +24,11 @@ file mkdir $::env(VIEWS)
 set corner $::env(CORNER)
 set view $::env(VIEWS)/oct_engine_$corner.lib
 write_timing_model -library_name oct_engine_$corner $view
+set file [open $::env(VIEWS)/oct_engine_${corner}_insertion.txt w]
+foreach clock {clk ring_clk} {
+  puts $file [format "%s %.2f" $clock [mean_clock_arrival $clock]]
+}
+close $file
 
 # An engine without its tree gives clock tree paths from bare clock nets and
 # clock gates with hundreds of loads (0.2 to 5.3 ns). They are set to zero
