@@ -36,7 +36,7 @@ $(oct_engine_synth): $(call flow_stale,$(oct_engine_synth),$(oct_engine_synth_ke
 	@start=$$(date +%s); \
 	if $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=flow/oct_engine/config.mk WORK_HOME=$(oct_engine_orfs) FLOW_HOME=$(FLOW_HOME) \
-	  OCT_ENGINE_RTL="$(OCT_ENGINE_RTL)" DONT_USE_CELLS="$(oct_engine_dont_use)" NUM_CORES=$(FLOW_THREADS) \
+	  OCT_ENGINE_RTL="$(OCT_ENGINE_RTL)" DONT_USE_CELLS="$(oct_engine_dont_use)" NUM_CORES=$(flow_stage_threads) \
 	  YOSYS_EXE=$$(command -v $(YOSYS)) OPENROAD_EXE=$$(command -v $(OPENROAD)) \
 	  $(oct_engine_orfs)/results/asap7/oct_engine/base/1_2_yosys.v > $(OCT_ENGINE_SYNTH_BUILD)/logs/1_synth.log 2>&1; then \
 	  echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(OCT_ENGINE_SYNTH_BUILD)/logs/1_synth.log; \
@@ -217,13 +217,13 @@ oct_engine-route: $(oct_engine_route)
 oct_engine_eco_settings := $(oct_engine_grt_settings) HOLD_MARGIN=20 REGISTER_HOLD_MARGIN=8 RCX_RULES=$(flow_kit)/rcx_patterns.rules \
   ECO_CLOCK_GATES='u_work_gate.u_cell ICGx2_ASAP7_75t_L' ECO_LATCH_WINDOW=30 ECO_LATCHES_PER_LEAF=4
 oct_engine_eco := $(OCT_ENGINE_BUILD)/5_3_eco.odb
-oct_engine_eco_key := $(call flow_key,$(oct_engine_route_key),flow/oct_engine/eco.tcl,$(oct_engine_eco_settings))
+oct_engine_eco_key := $(call flow_key,$(oct_engine_route_key),flow/oct_engine/eco.tcl flow/common/eco.tcl,$(oct_engine_eco_settings))
 
 $(oct_engine_eco): $(call flow_stale,$(oct_engine_eco),$(oct_engine_eco_key)) | $(oct_engine_route)
 	$(call flow_openroad,flow/oct_engine/eco.tcl,$(OCT_ENGINE_BUILD)/logs/5_3_eco.log,$(oct_engine_corner_env) $(oct_engine_eco_settings) INPUT=$(oct_engine_route) OUTPUT=$@)
 	$(call flow_done,$@,$(oct_engine_eco_key))
 
-$(oct_engine_eco): FLOW_THREADS := 8
+$(oct_engine_eco): private flow_stage_threads := 8
 
 oct_engine-eco: $(oct_engine_eco)
 
@@ -259,14 +259,17 @@ $(oct_engine_gds): $(call flow_stale,$(oct_engine_gds),$(oct_engine_gds_key)) | 
 # One session a corner, so that each Liberty view has its own corner's delays.
 oct_engine_views_settings := $(oct_engine_place_settings) VIEWS=$(OCT_ENGINE_BUILD) RCX_RULES=$(flow_kit)/rcx_patterns.rules
 oct_engine_views := $(OCT_ENGINE_BUILD)/oct_engine_slow.lib
-oct_engine_views_key := $(call flow_key,$(oct_engine_final_key),flow/oct_engine/views.tcl $(oct_engine_corner_files) $(oct_engine_typical_libs),$(oct_engine_views_settings))
+oct_engine_views_key := $(call flow_key,$(oct_engine_final_key),flow/oct_engine/views.tcl flow/oct_engine/view_checks.tcl $(oct_engine_corner_files) $(oct_engine_typical_libs),$(oct_engine_views_settings))
 oct_engine_view_env = FLOW_HOME=$(FLOW_HOME) DESIGN=oct_engine CORNERS=$(1) \
   $(call flow_upper,$(1))_LIB_FILES='$(oct_engine_$(1)_libs)'
 
 $(oct_engine_views): $(call flow_stale,$(oct_engine_views),$(oct_engine_views_key)) | $(oct_engine_final)
 	$(call flow_openroad,flow/oct_engine/views.tcl,$(OCT_ENGINE_BUILD)/logs/6_views_slow.log,$(call oct_engine_view_env,slow) $(oct_engine_views_settings) INPUT=$(oct_engine_final))
+	$(call flow_openroad,flow/oct_engine/view_checks.tcl,$(OCT_ENGINE_BUILD)/logs/6_view_checks_slow.log,$(call oct_engine_view_env,slow) $(oct_engine_views_settings) INPUT=$(oct_engine_final))
 	$(call flow_openroad,flow/oct_engine/views.tcl,$(OCT_ENGINE_BUILD)/logs/6_views_fast.log,$(call oct_engine_view_env,fast) $(oct_engine_views_settings) INPUT=$(oct_engine_final))
+	$(call flow_openroad,flow/oct_engine/view_checks.tcl,$(OCT_ENGINE_BUILD)/logs/6_view_checks_fast.log,$(call oct_engine_view_env,fast) $(oct_engine_views_settings) INPUT=$(oct_engine_final))
 	$(call flow_openroad,flow/oct_engine/views.tcl,$(OCT_ENGINE_BUILD)/logs/6_views_typical.log,$(call oct_engine_view_env,typical) $(oct_engine_views_settings) INPUT=$(oct_engine_final))
+	$(call flow_openroad,flow/oct_engine/view_checks.tcl,$(OCT_ENGINE_BUILD)/logs/6_view_checks_typical.log,$(call oct_engine_view_env,typical) $(oct_engine_views_settings) INPUT=$(oct_engine_final))
 	$(call flow_done,$@,$(oct_engine_views_key))
 
 oct_engine-final: $(oct_engine_gds) $(oct_engine_views)
@@ -286,6 +289,9 @@ oct_engine-signoff: oct_engine-final
 	  --sdc $(OCT_ENGINE_SDC) --work $(OCT_ENGINE_BUILD)/clock_report --threads $(FLOW_THREADS) || status=1; \
 	$(PYTHON) scripts/sram_power.py --instances $(OCT_ENGINE_SIGNOFF_OUT)/power/instances.tsv --expect 9 || status=1; \
 	$(PYTHON) scripts/vt_share.py $(OCT_ENGINE_BUILD)/6_final.v || status=1; \
+	INPUT=$(oct_engine_final) $(OPENROAD) -exit -no_init -threads 2 scripts/check_strap_ends.tcl \
+	  > $(OCT_ENGINE_BUILD)/logs/6_strap_ends.log 2>&1 && tail -n 1 $(OCT_ENGINE_BUILD)/logs/6_strap_ends.log \
+	  || { tail -n 20 $(OCT_ENGINE_BUILD)/logs/6_strap_ends.log; status=1; }; \
 	$(call oct_engine_check,$(oct_engine_final)) || status=1; \
 	exit $$status
 

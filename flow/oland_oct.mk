@@ -93,7 +93,7 @@ $(oland_oct_synth): $(call flow_stale,$(oland_oct_synth),$(oland_oct_synth_key))
 	@start=$$(date +%s); \
 	if $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=flow/oland_oct/config.mk WORK_HOME=$(oland_oct_orfs) FLOW_HOME=$(FLOW_HOME) \
-	  OLAND_OCT_RTL="$(OLAND_OCT_RTL)" DONT_USE_CELLS="$(oland_oct_dont_use)" NUM_CORES=$(FLOW_THREADS) \
+	  OLAND_OCT_RTL="$(OLAND_OCT_RTL)" DONT_USE_CELLS="$(oland_oct_dont_use)" NUM_CORES=$(flow_stage_threads) \
 	  YOSYS_EXE=$$(command -v $(YOSYS)) OPENROAD_EXE=$$(command -v $(OPENROAD)) \
 	  $(oland_oct_orfs)/results/asap7/oland_oct/base/1_2_yosys.v > $(OLAND_OCT_SYNTH_BUILD)/logs/1_synth.log 2>&1; then \
 	  echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(OLAND_OCT_SYNTH_BUILD)/logs/1_synth.log; \
@@ -164,10 +164,11 @@ $(oland_oct_taps): $(call flow_stale,$(oland_oct_taps),$(oland_oct_taps_key)) | 
 
 # POWER GRID
 oland_oct_pdn := $(OLAND_OCT_BUILD)/2_pdn.odb
-oland_oct_pdn_key := $(call flow_key,$(oland_oct_taps_key),flow/oland_oct/pdn.tcl,)
+oland_oct_pdn_key := $(call flow_key,$(oland_oct_taps_key),flow/oland_oct/pdn.tcl scripts/check_strap_ends.tcl,)
 
 $(oland_oct_pdn): $(call flow_stale,$(oland_oct_pdn),$(oland_oct_pdn_key)) | $(oland_oct_taps)
 	$(call flow_openroad,flow/oland_oct/pdn.tcl,$(OLAND_OCT_BUILD)/logs/2_pdn.log,$(oland_oct_env) INPUT=$(oland_oct_taps) OUTPUT=$@)
+	$(call flow_openroad,scripts/check_strap_ends.tcl,$(OLAND_OCT_BUILD)/logs/2_pdn_strap_ends.log,INPUT=$@)
 	$(call flow_done,$@,$(oland_oct_pdn_key))
 
 oland_oct-floorplan: $(oland_oct_pdn)
@@ -237,7 +238,8 @@ oland_oct_corner_files := flow/common/corners.tcl flow/common/checks.tcl flow/co
 # together. Hold is then repaired in shift mode too, where the chains' short
 # links are. Every delay in the tree is a plain BUFx2, because the slow hold
 # buffers used there before gave clock edges of up to 115 ps at SS.
-oland_oct_cts_settings := $(oland_oct_place_settings) CTS_BUFFER=BUFx12_ASAP7_75t_L DELAY_BUFFER=BUFx2_ASAP7_75t_L \
+oland_oct_cts_settings := $(oland_oct_place_settings) CTS_BUFFER=BUFx12_ASAP7_75t_L CTS_REACH=60 \
+  DELAY_BUFFER=BUFx2_ASAP7_75t_L \
   COARSE_DELAY_BUFFER=BUFx2_ASAP7_75t_L COARSE_DELAY_STEP=20 ENGINE_BIAS=10 HOLD_BUFFERS='HB*xp67_ASAP7*' \
   BALANCE_ROUNDS=8 BALANCE_TOLERANCE=8 BALANCE_FRACTION=0.7 DELAY_STEP=20 HOLD_MARGIN=10 PARASITICS=placement
 oland_oct_cts := $(OLAND_OCT_BUILD)/4_cts.odb
@@ -281,8 +283,6 @@ $(oland_oct_route): $(call flow_stale,$(oland_oct_route),$(oland_oct_route_key))
 	$(call flow_openroad,flow/oland_oct/detail_route.tcl,$(OLAND_OCT_BUILD)/logs/5_2_route.log,$(oland_oct_corner_env) $(oland_oct_route_settings) INPUT=$(oland_oct_grt) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_route_key))
 
-$(oland_oct_route): FLOW_THREADS := 8
-
 oland_oct-route: $(oland_oct_route)
 
 # ENGINEERING CHANGES
@@ -294,10 +294,11 @@ oland_oct-route: $(oland_oct_route)
 # clock pins repeaters and repairs slew and hold in both modes on the wires
 # routed after the clock stage.
 oland_oct_eco_settings := $(oland_oct_route_settings) RCX_RULES=$(flow_kit)/rcx_patterns.rules \
-  ECO_MAX_BUFFERS=12 ECO_MAX_CHAIN=24 ECO_LEAF_WINDOW=15 ECO_LEAF_DISTANCE=60 ECO_CLOCK_REACH=40 \
-  ECO_REPEATER_STEP=80 REPEATER=BUFx4_ASAP7_75t_L
+  ECO_MAX_BUFFERS=12 ECO_MAX_CHAIN=24 ECO_CHAIN_ROUNDS=3 ECO_LEAF_WINDOW=15 ECO_LEAF_DISTANCE=60 ECO_CLOCK_REACH=40 \
+  ECO_REPEATER_STEP=80 REPEATER=BUFx4_ASAP7_75t_L REPAIR_HOLD_MARGIN=16
 oland_oct_clock := $(OLAND_OCT_BUILD)/5_3_clock.odb
-oland_oct_clock_key := $(call flow_key,$(oland_oct_route_key),flow/oland_oct/eco.tcl,$(oland_oct_eco_settings) clock)
+oland_oct_eco_files := flow/oland_oct/eco.tcl flow/common/eco.tcl flow/oland_oct/clocks.tcl flow/oland_oct/checks.tcl flow/oland_oct/constraints.tcl
+oland_oct_clock_key := $(call flow_key,$(oland_oct_route_key),$(oland_oct_eco_files),$(oland_oct_eco_settings) clock)
 
 $(oland_oct_clock): $(call flow_stale,$(oland_oct_clock),$(oland_oct_clock_key)) | $(oland_oct_route)
 	$(call flow_openroad,flow/oland_oct/eco.tcl,$(OLAND_OCT_BUILD)/logs/5_3_clock.log,$(oland_oct_corner_env) $(oland_oct_eco_settings) \
@@ -305,14 +306,18 @@ $(oland_oct_clock): $(call flow_stale,$(oland_oct_clock),$(oland_oct_clock_key))
 	$(call flow_done,$@,$(oland_oct_clock_key))
 
 oland_oct_repair := $(OLAND_OCT_BUILD)/5_4_repair.odb
-oland_oct_repair_key := $(call flow_key,$(oland_oct_clock_key),flow/oland_oct/eco.tcl,$(oland_oct_eco_settings) repair)
+oland_oct_repair_key := $(call flow_key,$(oland_oct_clock_key),$(oland_oct_eco_files),$(oland_oct_eco_settings) repair)
 
 $(oland_oct_repair): $(call flow_stale,$(oland_oct_repair),$(oland_oct_repair_key)) | $(oland_oct_clock)
 	$(call flow_openroad,flow/oland_oct/eco.tcl,$(OLAND_OCT_BUILD)/logs/5_4_repair.log,$(oland_oct_corner_env) $(oland_oct_eco_settings) \
 	  ECO_STEPS=repair LABEL=5_4_repair INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_3_clock_markers.txt INPUT=$(oland_oct_clock) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_repair_key))
 
-$(oland_oct_clock) $(oland_oct_repair): FLOW_THREADS := 8
+# Every stage up to the repairs runs at eight threads, and the final database
+# and views at four.
+$(oland_oct_floorplan) $(oland_oct_macros) $(oland_oct_pins) $(oland_oct_taps) $(oland_oct_pdn) $(oland_oct_scan) \
+  $(oland_oct_gpl) $(oland_oct_dpl) $(oland_oct_stitch) $(oland_oct_cts) $(oland_oct_grt) $(oland_oct_route) \
+  $(oland_oct_clock) $(oland_oct_repair): private flow_stage_threads := 8
 
 oland_oct-eco: $(oland_oct_repair)
 
@@ -394,9 +399,12 @@ oland_oct-signoff: oland_oct-final
 	$(call oland_oct_flat,$(OLAND_OCT_BUILD)/flat_timing) || status=1; \
 	$(oland_oct_scan_shift) || status=1; \
 	$(PYTHON) scripts/clock_report.py --database $(oland_oct_final) --spef $(OLAND_OCT_BUILD)/oland_oct_CORNER.spef \
-	  --sdc $(OLAND_OCT_SDC) --macro-lib '$(call oland_oct_engine_lib,CORNER)' --work $(OLAND_OCT_BUILD)/clock_report \
-	  --threads $(FLOW_THREADS) || status=1; \
+	  --sdc $(OLAND_OCT_SDC) --macro-lib '$(call oland_oct_engine_lib,CORNER)' --balance-limit 20 \
+	  --work $(OLAND_OCT_BUILD)/clock_report --threads $(FLOW_THREADS) || status=1; \
 	$(PYTHON) scripts/vt_share.py $(OLAND_OCT_BUILD)/6_final.v $(oland_oct_engine_netlist):6 || status=1; \
+	INPUT=$(oland_oct_final) $(OPENROAD) -exit -no_init -threads 2 scripts/check_strap_ends.tcl \
+	  > $(OLAND_OCT_BUILD)/logs/6_strap_ends.log 2>&1 && tail -n 1 $(OLAND_OCT_BUILD)/logs/6_strap_ends.log \
+	  || { tail -n 20 $(OLAND_OCT_BUILD)/logs/6_strap_ends.log; status=1; }; \
 	$(call oland_oct_check,$(oland_oct_final)) || status=1; \
 	exit $$status
 

@@ -26,7 +26,7 @@ def liberty(flow_home, corner, memories):
     return files + memories
 
 
-def measure(args, flow_home, corner, mode, memories):
+def measure(args, flow_home, corner, mode, memories, balance=""):
     spef = args.spef.replace("CORNER", corner)
     for path in (args.database, spef, args.sdc):
         if not os.path.isfile(path):
@@ -36,6 +36,7 @@ def measure(args, flow_home, corner, mode, memories):
         os.remove(output)
     environment = dict(os.environ, FLOW_HOME=flow_home, DATABASE=args.database, CORNER=corner, MODE=mode, SPEF=spef,
                        SDC_FILE=args.sdc, SLEW_LIMIT_PS=str(args.limit), OUTPUT=output,
+                       BALANCE_LIMIT_PS=str(args.balance_limit) if balance else "", BALANCE_INSERTION=balance,
                        LIB_FILES=" ".join(liberty(flow_home, corner, memories)))
     log = os.path.join(args.work, f"{corner}_{mode}.log")
     with open(log, "w") as file:
@@ -60,6 +61,10 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--macro-lib", action="append", default=[],
                         help="a hardened block's Liberty, with CORNER standing for slow, fast and typical")
+    parser.add_argument("--balance-limit", type=float,
+                        help="ps within which the block's registers, each register group and each port register see "
+                             "the edge around the registers' mean, in func mode at slow and fast; the block's mean "
+                             "insertion comes from NAME_insertion.txt beside its Liberty")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -76,7 +81,23 @@ def main():
             for path in blocks:
                 if not os.path.isfile(path):
                     fail(f"no {path}")
-            text = measure(args, flow_home, corner, mode, memories + blocks)
+            balance = ""
+            if args.balance_limit is not None and mode == "func" and corner in ("slow", "fast"):
+                if len(blocks) != 1:
+                    fail("the balance check takes exactly one hardened block's Liberty")
+                balance = os.path.splitext(blocks[0])[0] + "_insertion.txt"
+                if not os.path.isfile(balance):
+                    fail(f"no {balance}")
+            text = measure(args, flow_home, corner, mode, memories + blocks, balance)
+            if balance:
+                checked = re.search(r"^balance checked (\d+)$", text, re.M)
+                if not checked or int(checked.group(1)) == 0:
+                    fail(f"{corner} {mode}: no balance figures in {os.path.join(args.work, f'{corner}_{mode}.txt')}")
+                for line in re.findall(r"^balance (?:clk|ring_clk) .*$", text, re.M):
+                    print(f"{corner} {line}")
+                for clock, key, off, count in re.findall(r"^unbalanced (\S+) (\S+) (\S+) (\d+)$", text, re.M):
+                    faults.append(f"{corner} {mode}: {clock} {key} {off} ps from the register mean ({count} sinks), "
+                                  f"over {args.balance_limit:g}")
             try:
                 worst = {port: (float(value), pin) for port, value, pin in re.findall(r"^worst (\S+) (\S+) ?(\S*)$", text, re.M)}
                 latency = {port: rest for port, rest in re.findall(r"^latency (\S+) (.*)$", text, re.M)}
@@ -107,8 +128,9 @@ def main():
     for fault in faults[:40]:
         print(f"over: {fault}")
     if faults:
-        fail(f"{len(faults)} clock pins over {args.limit:g} ps or unmeasured")
-    print(f"CLOCK REPORT PASS: every clock tree pin at or under {args.limit:g} ps at {', '.join(CORNERS)} in {', '.join(MODES)}")
+        fail(f"{len(faults)} clock pins over {args.limit:g} ps, unmeasured or unbalanced")
+    balanced = "" if args.balance_limit is None else f", and every register group within {args.balance_limit:g} ps of the mean at slow and fast"
+    print(f"CLOCK REPORT PASS: every clock tree pin at or under {args.limit:g} ps at {', '.join(CORNERS)} in {', '.join(MODES)}{balanced}")
 
 
 if __name__ == "__main__":

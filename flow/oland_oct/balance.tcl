@@ -7,13 +7,15 @@ set_wire_rc -clock -layer M5
 
 # ENGINE TAPS
 # Each clock's six engine pins get a tree of their own under the root buffer
-# that the spine's tree stage left at the clock entry.
+# that the spine's tree stage left at the clock entry, with its long nets
+# split as in the spine's.
 clock_tree_synthesis \
   -clk_nets {clk_engines ring_clk_engines} \
   -root_buf $::env(CTS_BUFFER) \
   -buf_list $::env(CTS_BUFFER) \
-  -dont_use_dummy_load \
-  -repair_clock_nets
+  -dont_use_dummy_load
+set repeaters [repeat_tree_nets [tree_nets {clk ring_clk}] $::env(CTS_REACH) $::env(CTS_BUFFER) clk_reach_taps]
+puts "tree: $repeaters buffers split the engine taps' long clock nets"
 detailed_placement
 
 # BALANCE

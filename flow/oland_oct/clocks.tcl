@@ -1,23 +1,18 @@
-# The engine's own insertion delay at one of its clock pins, in ps: the mean of
-# the minimum and maximum clock tree paths that its timing model gives.
+# The engine's own insertion delay at one of its clock pins, in ps: the mean
+# arrival at its registers, which the engine's views stage writes beside each
+# corner's timing model.
 proc engine_insertion {lib pin} {
-  set file [open $lib]
+  set path [file rootname $lib]_insertion.txt
+  if {![file exists $path]} {
+    error "no engine insertion file $path beside $lib"
+  }
+  set file [open $path]
   set text [read $file]
   close $file
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    error "$lib has no pin $pin"
+  if {![regexp -line "^$pin (\\S+)\$" $text -> value] || ![string is double -strict $value]} {
+    error "$path gives no insertion for $pin"
   }
-  set text [string range $text $start [string first "pin(" $text [expr {$start + 4}]]]
-  set values {}
-  foreach type {min max} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "$lib gives no $type clock tree path at $pin"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return $value
 }
 
 # The engine timing model among one corner's Liberty files.
@@ -122,8 +117,9 @@ proc group_latency {group corner insertion {bias 0.0}} {
 }
 
 # Puts COUNT buffers of the Liberty cell MASTER in series ahead of the given
-# load pins on NET, beside the driver or else beside the first load, and
-# returns the input pin of the first.
+# load pins on NET, beside the driver or else amid the loads, and
+# returns the input pin of the first. The new nets are clock nets, so that
+# they are routed on the clock layers.
 proc insert_delay {net loads master count name {beside driver}} {
   set driver ""
   foreach iterm [$net getITerms] {
@@ -132,19 +128,22 @@ proc insert_delay {net loads master count name {beside driver}} {
     }
   }
   if {$beside eq "load"} {
-    set box [[lindex $loads 0] getBBox]
-  } elseif {$driver ne ""} {
-    set box [[$driver getInst] getBBox]
+    lassign [pin_centroid $loads] x y
   } else {
-    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    if {$driver ne ""} {
+      set box [[$driver getInst] getBBox]
+    } else {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    }
+    set x [ord::dbu_to_microns [$box xMin]]
+    set y [ord::dbu_to_microns [$box yMin]]
   }
-  set x [ord::dbu_to_microns [$box xMin]]
-  set y [ord::dbu_to_microns [$box yMin]]
   set first [lindex $loads 0]
   for {set index 0} {$index < $count} {incr index} {
     set pins [lmap iterm $loads {sta_pin $iterm}]
     insert_buffer -buffer_cell $master -net [[$first getNet] getName] -load_pins $pins \
       -location [list [expr {$x + 0.6 * $index}] $y] -buffer_name ${name}_$index -net_name ${name}_net_$index
+    [$first getNet] setSigType CLOCK
     set buffer ""
     foreach iterm [[$first getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -155,6 +154,137 @@ proc insert_delay {net loads master count name {beside driver}} {
     set loads [list $first]
   }
   return $first
+}
+
+# Mean place of some pins, in um.
+proc pin_centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $iterms]
+  return [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
+}
+
+# Driver place in dbu and load pins of a net, a port counting as a driver.
+proc net_reach {net} {
+  set loads {}
+  set from ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set from [$iterm getBBox]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$from eq ""} {
+    set from [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  }
+  set far 0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    set far [expr {max($far, abs([$box xMin] - [$from xMin]) + abs([$box yMin] - [$from yMin]))}]
+  }
+  return [list [list [$from xMin] [$from yMin]] $loads [ord::dbu_to_microns $far]]
+}
+
+# Splits every net of the clock trees whose farthest load lies more than
+# REACH um from its driver, so that each buffer drives no more wire than meets
+# the clock slew limit. The tree builder left nets along the spine that
+# reached 135 um, which saw edges of up to 91 ps once routed, and repair_design
+# then buffered some of them after the balance, which moved their registers
+# by up to 45 ps at FF. A net is split at the median of
+# its loads along its longer side, each half that reaches too far under a
+# buffer amid its loads, and a net with one far load gets a buffer halfway. Every new net is split
+# again as needed, and a buffer stays inside the core. Returns the number of
+# buffers.
+proc repeat_tree_nets {nets reach master name} {
+  set block [ord::get_db_block]
+  set area [$block getCoreArea]
+  set core [lmap value [list [$area xMin] [$area yMin] [expr {[$area xMax] - 2000}] [expr {[$area yMax] - 300}]] {
+    ord::dbu_to_microns $value}]
+  set queue $nets
+  set count 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [net_reach $net] from loads far
+    if {$far <= $reach || [llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1} {
+      set groups [list $loads]
+    } else {
+      set xs [lmap iterm $loads {[$iterm getBBox] xMin}]
+      set ys [lmap iterm $loads {[$iterm getBBox] yMin}]
+      set axis [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) >= ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) ? "yMin" : "xMin"}]
+      set sorted [lsort -integer -command [list apply {{axis a b} {expr {[[$a getBBox] $axis] - [[$b getBBox] $axis]}}} $axis] $loads]
+      set half [expr {[llength $sorted] / 2}]
+      set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    }
+    foreach group $groups {
+      set group_far 0
+      foreach iterm $group {
+        set box [$iterm getBBox]
+        set group_far [expr {max($group_far, abs([$box xMin] - [lindex $from 0]) + abs([$box yMin] - [lindex $from 1]))}]
+      }
+      if {[llength $groups] > 1 && [ord::dbu_to_microns $group_far] <= $reach} {
+        continue
+      }
+      if {[llength $group] == 1} {
+        set box [[lindex $group 0] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [lindex $from 0]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [lindex $from 1]) / 2}]]
+      } else {
+        lassign [pin_centroid $group] x y
+      }
+      set x [expr {min(max($x, [lindex $core 0]), [lindex $core 2])}]
+      set y [expr {min(max($y, [lindex $core 1]), [lindex $core 3])}]
+      set label ${name}_$count
+      insert_buffer -buffer_cell $master -net [$net getName] -load_pins [lmap iterm $group {sta_pin $iterm}] \
+        -location [list $x $y] -buffer_name $label -net_name ${label}_net
+      set new [[lindex $group 0] getNet]
+      $new setSigType CLOCK
+      lappend queue $new
+      incr count
+    }
+    lappend queue $net
+  }
+  return $count
+}
+
+# Nets of the clock trees below the given ports, through buffers and clock
+# gates, that reach no further than the engines' clock pins.
+proc tree_nets {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  set front [lmap port $ports {[$block findBTerm $port] getNet}]
+  set seen [dict create]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[string match ICG* $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend front [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|HB)} $cell]} {
+        lappend front [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
 }
 
 # Balances one clock's tree at one corner so that every group of sinks, and
@@ -169,8 +299,10 @@ proc insert_delay {net loads master count name {beside driver}} {
 # The target stays put unless a group overshoots it by more than the
 # tolerance, so that legalization cannot make it creep.
 # An engine counts as engine_bias later than it is. Its own tree speeds up
-# less than the top's from SS to FF, so an engine balanced exactly at SS came
-# 19 ps late at FF, and the bias shares that out between the two corners.
+# less than the top's from SS to FF, so engines balanced 5 ps early at SS
+# came 13 to 20 ps late at FF, and the bias shares that out between the two
+# corners. After global routing they stood 11 to 16 ps early at SS and 9 to
+# 15 ps late at FF.
 proc balance_clock {clock corner insertion settings} {
   dict with settings {}
   set block [ord::get_db_block]

@@ -1,6 +1,7 @@
 source flow/common/corners.tcl
 source flow/common/checks.tcl
 source flow/oland_oct/checks.tcl
+source flow/oland_oct/clocks.tcl
 source flow/oland_oct/constraints.tcl
 
 set db [ord::get_db]
@@ -27,14 +28,19 @@ foreach clock {clk ring_clk} {
 # SPINE TREE
 # The tree runs on M4 and above, mostly on M5. The platform's clock wire
 # estimate is 51 ohm/um against 19 on M5, and a tree sized to it comes out
-# deeper and later than the routed one.
+# deeper and later than the routed one. The tree builder's nets along the
+# thin spine reach up to 135 um from their drivers, and each is then split
+# until no buffer drives a load more than CTS_REACH away. A BUFx12 drives 60 um
+# of M5 with a 56 ps edge at SS on estimated wires, where the tree builder's
+# own nets gave up to 91 ps once routed.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf $::env(CTS_BUFFER) \
   -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable \
-  -dont_use_dummy_load \
-  -repair_clock_nets
+  -dont_use_dummy_load
+set repeaters [repeat_tree_nets [tree_nets {clk ring_clk}] $::env(CTS_REACH) $::env(CTS_BUFFER) clk_reach_spine]
+puts "tree: $repeaters buffers split the spine's long clock nets"
 
 # ENGINE TAP NETS
 # Each clock gets a second root buffer at the clock entry, which drives the six

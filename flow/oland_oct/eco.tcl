@@ -1,5 +1,6 @@
 source flow/common/corners.tcl
 source flow/common/checks.tcl
+source flow/common/eco.tcl
 source flow/oland_oct/checks.tcl
 source flow/oland_oct/clocks.tcl
 set ::clock_tree_built 1
@@ -36,47 +37,19 @@ proc read_corner_spef {spef} {
     read_spef -corner $corner $spef
   }
 }
-proc extract_corners {label} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(REPORTS)/$label.spef
-  write_spef $spef
-  read_corner_spef $spef
-}
-extract_corners $::env(LABEL)_before
+extract_corners $::env(LABEL)_before read_corner_spef
 report_corner_timing $::env(LABEL)_before
 report_clock_balance clk $::env(LABEL)_before
 report_clock_balance ring_clk $::env(LABEL)_before
 
-# The state of every net and cell before the change, so that the nets to route
-# again and the cells to legalize can be found afterwards.
-proc net_state {block} {
-  set state [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
-}
-proc cell_state {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    dict set state [$inst getName] [[$inst getMaster] getName]
-  }
-  return $state
-}
 set before [net_state $block]
 set cells_before [cell_state $block]
 
 # Only the changed nets get new guides. A full global route here would give
-# every net new guides.
+# every net new guides. The layers are set first, because the new clock nets
+# took signal layers from a session that set them only before the detailed
+# route.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
 global_route -start_incremental
 
@@ -199,12 +172,11 @@ proc buffer_count {deficits delays limit} {
   return $best
 }
 
-# Mean of a list of numbers.
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-# The nets of one clock's tree that a buffer drives, each with the places of
-# its driver and sinks and the mean arrival at its sinks at every corner.
+# The leaf nets of one clock's tree, those that a buffer drives and that reach
+# only register and latch clock pins, each with the places of its driver and
+# sinks and the mean arrival at its sinks at every corner. An engine tap net is
+# never one: the chain output flop of ring_clk chain 7 once hung on engine 5's
+# tap, which then saw a 203 ps edge and lost its balance.
 proc clock_nets {clock} {
   set block [ord::get_db_block]
   set nets {}
@@ -214,14 +186,18 @@ proc clock_nets {clock} {
     }
     set driver ""
     set sinks {}
+    set leaf 1
     foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } elseif {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [string match ICG* [$master getName]]} {
+        set leaf 0
       } elseif {![string match scan_end_* [[$iterm getInst] getName]]} {
         lappend sinks $iterm
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [llength $sinks] == 0} {
+    if {!$leaf || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [llength $sinks] == 0} {
       continue
     }
     set clocks [get_property [sta_pin [lindex $sinks 0]] clocks]
@@ -485,40 +461,57 @@ if {"clock" in $::env(ECO_STEPS)} {
   }
 
   # CHAIN LENGTHS
-  # Each new chain is placed and timed on estimated wires, which serve for its
-  # short nets, and gets the buffers that its deficit still lacks ahead of its
-  # first one.
-  legalize_new $block $cells_before
-  parasitics $block $before
-  sta::worst_slack_cmd max
-  set added 0
-  foreach chain $chains {
-    lassign $chain name count deficits load
-    if {$count == 0} {
-      continue
-    }
-    set buffers [chain_buffers $load $count]
-    set first [[lindex $buffers end] getName]
-    set final [[lindex $buffers 0] getName]
-    set remaining [dict create]
-    set each [dict create]
-    foreach corner $::env(CORNERS) {
-      set delay [expr {[pin_arrival [get_pins $final/Y] $corner] - [pin_arrival [get_pins $first/A] $corner]}]
-      dict set remaining $corner [expr {[dict get $deficits $corner] - $delay}]
-      dict set each $corner [expr {$delay / $count}]
-    }
-    set extra [buffer_count $remaining $each $::env(ECO_MAX_BUFFERS)]
-    if {$extra > 0} {
-      set input [[lindex $buffers end] findITerm A]
-      insert_delay [$input getNet] [list $input] $::env(DELAY_BUFFER) $extra ${name}_extra load
-      incr added $extra
-    }
-    puts [format "eco: %s has %d buffers of %s, and gets %d more for %s" $name $count \
-      [join [lmap {corner delay} $each {format "%s %.1f ps" $corner $delay}] {, }] $extra \
-      [join [lmap {corner delay} $remaining {format "%s %.1f ps" $corner $delay}] {, }]]
-  }
-  if {$added} {
+  # Each new chain is placed and timed at both corners on estimated wires,
+  # which serve for its short nets, and gets the buffers that its deficit
+  # still lacks ahead of its first one. This repeats until no chain takes
+  # another buffer, because new buffers stand closer together and are faster
+  # than the tree's own.
+  set converged 0
+  for {set round 1} {$round <= $::env(ECO_CHAIN_ROUNDS)} {incr round} {
     legalize_new $block $cells_before
+    parasitics $block $before
+    sta::worst_slack_cmd max
+    set added 0
+    set worst 0.0
+    set next {}
+    foreach chain $chains {
+      lassign $chain name count deficits load
+      if {$count == 0} {
+        lappend next $chain
+        continue
+      }
+      set buffers [chain_buffers $load $count]
+      set first [[lindex $buffers end] getName]
+      set final [[lindex $buffers 0] getName]
+      set remaining [dict create]
+      set each [dict create]
+      foreach corner $::env(CORNERS) {
+        set delay [expr {[pin_arrival [get_pins $final/Y] $corner] - [pin_arrival [get_pins $first/A] $corner]}]
+        dict set remaining $corner [expr {[dict get $deficits $corner] - $delay}]
+        dict set each $corner [expr {$delay / $count}]
+        set worst [expr {max($worst, abs([dict get $remaining $corner]))}]
+      }
+      set extra [buffer_count $remaining $each $::env(ECO_MAX_BUFFERS)]
+      if {$extra > 0} {
+        set input [[lindex $buffers end] findITerm A]
+        insert_delay [$input getNet] [list $input] $::env(DELAY_BUFFER) $extra ${name}_extra_$round load
+        incr added $extra
+      }
+      lappend next [list $name [expr {$count + $extra}] $deficits $load]
+      puts [format "eco: round %d, %s has %d buffers of %s, and gets %d more for %s" $round $name $count \
+        [join [lmap {corner delay} $each {format "%s %.1f ps" $corner $delay}] {, }] $extra \
+        [join [lmap {corner delay} $remaining {format "%s %.1f ps" $corner $delay}] {, }]]
+    }
+    set chains $next
+    if {$added == 0} {
+      set converged 1
+      puts [format "eco: clock chains converged in round %d, each within %.1f ps of its deficit at both corners" $round $worst]
+      break
+    }
+  }
+  if {!$converged} {
+    legalize_new $block $cells_before
+    puts "eco: clock chains still took buffers in round $::env(ECO_CHAIN_ROUNDS), the last round"
   }
   parasitics $block $before
   report_clock_balance clk $::env(LABEL)_clocks
@@ -527,7 +520,9 @@ if {"clock" in $::env(ECO_STEPS)} {
 
 # REPAIRS
 # Far clock pins get repeaters first. Slew and then hold are repaired in each
-# mode, so that hold buffers do not go in ahead of a new slew buffer. Shift
+# mode, so that hold buffers do not go in ahead of a new slew buffer. Hold
+# takes a wider margin here than before the route, because flat timing read
+# hold 4 to 6 ps worse than the top did on the engines' views. Shift
 # mode has its own slew repair, because functional mode holds the scan inputs
 # at 0, and the first flop of each chain, up to 100 um from its scan_in pin,
 # saw edges of up to 841 ps at SS. Setup repair is left out: inside the
@@ -584,7 +579,7 @@ if {"repair" in $::env(ECO_STEPS)} {
     repeat_slow_nets $block
     parasitics $block $before
     unset_dont_use [get_lib_cells */$::env(HOLD_BUFFERS)]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
   }
   set ::env(SIGNOFF_MODE) func
 }
@@ -642,7 +637,6 @@ foreach net [$block getNets] {
 }
 set violations $::env(REPORTS)/$::env(LABEL)_drc.rpt
 file delete $violations
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $violations -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set count 0
 if {[file exists $violations]} {
@@ -658,7 +652,7 @@ check_supplies
 write_db $::env(OUTPUT)
 
 # TIMING AFTER THE CHANGE
-extract_corners $::env(LABEL)_after
+extract_corners $::env(LABEL)_after read_corner_spef
 report_corner_timing $::env(LABEL)
 report_clock_balance clk $::env(LABEL)
 report_clock_balance ring_clk $::env(LABEL)
