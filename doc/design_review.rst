@@ -3,7 +3,7 @@ Oland-OCT design review
 
 Before design work started, the plan was checked against the requirements by working concrete cases through it: areas and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the design's own hazards. Only faults that could be shown with a failing case were kept, and the plan was changed as listed below. R1 to R10 come from that reading, and R11 to R16 from a second reading of the changed plan.
 
-In the last column, ``+test=NAME`` is a run of the top-level testbench (``workload``, ``corners``, ``backpressure``, ``ring``, ``core_reset``, ``ring_reset``, ``both_resets`` or ``one_point``). Other entries name a sign-off check or one of the project's scripts. "Planned" marks a check whose part is not built yet. The results are kept with the runs, not here. A later change to the architecture gets the same reading and is added to this table.
+In the last column, ``+test=NAME`` is a run of the top-level testbench (``workload``, ``corners``, ``backpressure``, ``ring``, ``core_reset``, ``ring_reset``, ``both_resets`` or ``one_point``). Other entries name a sign-off check or one of the project's scripts. The results are kept with the runs, not here. A later change to the architecture gets the same reading and is added to this table.
 
 .. list-table::
    :header-rows: 1
@@ -93,4 +93,4 @@ In the last column, ``+test=NAME`` is a run of the top-level testbench (``worklo
      - A scan output driven by a lockup latch presents its bit 5 ns after the edge plus the clock insertion, while the 5 ns output budget with 30 ps of uncertainty allows 4.97 ns.
      - high
      - The top adds one rising-edge flop per chain, on that chain's clock, between engine 5's lockup latch and ``scan_out[k]``.
-     - Planned, once scan is inserted: sign-off timing in ``shift`` at the top and the scan shift simulation through all chains
+     - Built in top sign-off run 2 (run record Top, second whole sign-off run) as ``scan_end_0`` to ``scan_end_7``. Sign-off timing in ``shift`` at the top passes at SS, TT and FF, and the scan shift simulation passes through all eight chains of both levels

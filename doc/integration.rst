@@ -1,7 +1,7 @@
 Oland-OCT integration notes
 ===========================
 
-Oland-OCT is delivered as one hardened block, ``oland_oct``, that contains six placed copies of the hardened engine ``oct_engine``. The preprocessor adjoins it on the south edge and the entropy coder on the east edge, and the register ring passes through it from south to north. It comes in two revisions with the same netlist. Revision B is 15.66 um narrower, and only its east-edge pins move.
+Oland-OCT is delivered as one hardened block, ``oland_oct``, that contains six placed copies of the hardened engine ``oct_engine``. The preprocessor adjoins it on the south edge and the entropy coder on the east edge, and the register ring passes through it from south to north. It comes in two revisions with the same netlist. Revision B is 14.202 um narrower, and only its east-edge pins move.
 
 Outline and pins
 ----------------
@@ -14,12 +14,12 @@ Outline and pins
      - revision B
    * - ``oland_oct``
      - 185.112 x 608.04
-     - 169.452 x 608.04
+     - 170.910 x 608.04
    * - ``oct_engine``
      - 148.392 x 93.69
-     - 132.732 x 93.69
+     - 134.190 x 93.69
 
-The origin is the south-west corner in both revisions, so the strip that revision B gives up is the east 15.66 um of each level. Revision A's outlines are those of the routed layouts. Revision B's follow from the strip and have not been built on the frozen RTL.
+The origin is the south-west corner in both revisions, so the strip that revision B gives up is the east 14.202 um of each level. The strip is sized so that the engine's cells, taps and macros, which fill 50.6% of its core in revision A, fill 56.0% in revision B. It is a whole number of 0.054 um sites (263), so every coordinate west of it stays on its grid. Revision A's outlines are those of the routed layouts, and the pin places below are pin centres on them. Revision B's outlines follow from the strip and have not been built on the frozen RTL.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -29,19 +29,23 @@ The origin is the south-west corner in both revisions, so the strip that revisio
      - layer
      - ports
    * - south
-     - x = 0 to 20 um, under the spine
+     - x = 2.60 to 31.55 um, under the spine
      - M5
-     - ``s_pts_tdata[63:0]``, ``s_pts_tuser``, ``s_pts_tlast``, ``s_pts_tvalid``, ``s_pts_tready``, ``ring_in_data[7:0]``, ``ring_in_valid``, ``scan_in[7:0]``
+     - ``s_pts_tdata[63:0]``, ``s_pts_tuser``, ``s_pts_tlast``, ``s_pts_tvalid``, ``s_pts_tready``
+   * - south
+     - x = 36.64 to 45.85 um
+     - M5
+     - ``ring_in_data[7:0]``, ``ring_in_valid``, ``scan_in[7:0]``
    * - east
-     - y = 280 to 290 um, at the channel between engines 2 and 3
+     - y = 299.82 to 307.88 um, at the channel between engines 2 and 3
      - M4
      - ``m_occ_tdata[31:0]``, ``m_occ_tkeep[3:0]``, ``m_occ_tid[2:0]``, ``m_occ_tuser``, ``m_occ_tlast``, ``m_occ_tvalid``, ``m_occ_tready``
    * - north
-     - above the spine
+     - x = 36.64 to 45.85 um
      - M5
      - ``ring_out_data[7:0]``, ``ring_out_valid``, ``scan_out[7:0]``
    * - west
-     - mid-height
+     - y = 299.72 to 304.96 um, mid-height
      - M4
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``test_mode``
 
@@ -57,11 +61,11 @@ The origin is the south-west corner in both revisions, so the strip that revisio
      - M4
      - load, occupancy, clocks, resets and test control
    * - south
-     - x = 12.4 to 22.4 um
+     - x = 2.06 to 11.30 um
      - M5
      - ``ring_in_*``, ``scan_in[7:0]``
    * - north
-     - x = 12.4 to 22.4 um, each above its south counterpart
+     - x = 2.06 to 11.30 um, each above its south counterpart
      - M5
      - ``ring_out_*``, ``scan_out[7:0]``
    * - east
@@ -72,12 +76,12 @@ The origin is the south-west corner in both revisions, so the strip that revisio
 Revision B
 ----------
 
-In revision B the west, north and south pins of both levels keep their coordinates, and so do the supply pins. The top's 43 east pins move with the east edge from x = 185.112 um to x = 169.452 um and keep their y. The engine has no east pins, so none of its pins move. The comparison of the two revisions' pin coordinates is still open, because revision B has not been built on the frozen RTL.
+In revision B the west, north and south pins of both levels keep their coordinates, and so do the supply pins west of the strip. The top's 43 east pins move with the east edge from x = 185.112 um to x = 170.910 um and keep their y. In the built revision A one M9 supply pair, at x = 175.08 to 178.68 um, lies inside the strip and has no counterpart in revision B. The engine has no east pins, so none of its pins move. The comparison of the two revisions' pin coordinates is still open, because revision B has not been built on the frozen RTL.
 
 Power
 -----
 
-The top's supply pins are its M9 straps, which run south to north over the full height at a 21.6 um pitch. Inside, M8 straps at a 5.4 um pitch and single-width M7 straps at a 5.376 um pitch (84 tracks) feed the spine's grid and land on the engines' M6 supply pin segments, which lie within the 132.7 um that both engine outlines have in common. The M7 straps are thin, because they share M7 with the sensor bus and the top's buses, so the M8 pitch is kept short enough that no M7 strap runs more than 2.7 um from an M8 crossing.
+The top's supply pins are its M9 straps, which run south to north over the full height at a 21.6 um pitch. Inside, M8 straps at a 5.4 um pitch and single-width M7 straps at a 5.376 um pitch (84 tracks) feed the spine's grid and land on the engines' M6 supply pin segments, which stop west of the revision B engine's east core edge, so they lie within both engine outlines. The M7 straps are thin, because they share M7 with the sensor bus and the top's buses, so the M8 pitch is kept short enough that no M7 strap runs more than 2.7 um from an M8 crossing.
 
 The static IR drop is limited to 3% per rail, split as 2.0% in the top and 1.0% in each engine, because the drops of the two levels add. The chip's own drop from the bumps to our M9 pins is outside that figure.
 

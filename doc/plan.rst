@@ -319,7 +319,9 @@ The engine is estimated at 24,000 cells at the first synthesis, at ``QUEUE_DEPTH
 
 At 50% utilization the core needs 12,074 um2, which at 1.6 to 1 is 139 x 86.9 um. We take about 140 x 87 um (12,180 um2, 49.6%). In revision B the engine gives up an east strip of 10.7% of its width, about 15 um, leaving 125 x 87 um and 55.5%, the 56% of the specification. The outline is fixed from the placed area of the first full run, with scan and repair included, and ``QUEUE_DEPTH`` is set within 4 to 12 to come nearest 24,000 cells.
 
-The first synthesis gave 24,031 cells at ``QUEUE_DEPTH`` 8, against 22,575 at 7 and 25,632 at 9, so the planned depth stands (the run record Engine cell count and queue depth). The first placement held 6,131.7 um2 of cells, taps, scan flops, repair buffers and macros. At 50% that needs 12,263 um2, which at 1.6 to 1 on the site and row grid is a core of 140.076 x 87.48 um, and a die of 142.236 x 89.64 um with its 1.08 um margin. The placed utilization is 49.9%. Revision B's east strip is 14.958 um, which leaves 125.118 um and 55.8%.
+The first synthesis gave 24,031 cells at ``QUEUE_DEPTH`` 8, against 22,575 at 7 and 25,632 at 9, so the planned depth stands (the run record Engine cell count and queue depth). The first placement held 6,131.7 um2 of cells, taps, scan flops, repair buffers and macros. At 50% that needs 12,263 um2, which at 1.6 to 1 on the site and row grid is a core of 140.076 x 87.48 um, and a die of 142.236 x 89.64 um with its 1.08 um margin. The placed utilization is 49.9%.
+
+The small-node path grew the engine to 6,397 um2 of placed cells, taps, scan flops, repair buffers and macros. On the first core the routed layout had held 1.045 times its placed area, so we sized the core for 50% of about 6,680 um2, some 13,360 um2, which at 1.6 to 1 on the site and row grid is 146.232 x 91.53 um (2,708 sites by 339 rows). With the 1.08 um margin the die is 148.392 x 93.69 um = 13,902.8 um2, the SIZE in the engine's abstract, under the specification's limit of 14,100 um2. The routed engine of sign-off run 5 fills 50.6% of that core. Revision B's strip is derived from that figure in section Revision B.
 
 Engine floorplan
 ~~~~~~~~~~~~~~~~
@@ -350,7 +352,7 @@ The eight banks stand in one row along the south edge as four pairs, bank k of s
      - 101.52 to 111.52
      - bank 7, 111.52 to 119.88
 
-The row is 4 x 26.72 um of pairs with 3 um between them and 4 um at the west edge, 119.88 um in all. It fits revision B with 5.1 um to spare, so we keep the macros at the same place in both revisions. The crossbar and capture paths then have the same lengths, and revision A's timing carries over.
+The row is 4 x 26.72 um of pairs with 3 um between them and 4 um at the west edge, 119.88 um in all. The flow places the row instead flush with the south and east core edges, with two keep-outs (2 um) between pairs, so the built banks lie at x = 34.40 to 147.30 um on the die. Revision B then moves the row, as section Revision B describes.
 
 - The band above the row, 43 um high, holds each lane's octant and rank logic and its queue above its pair, with the cursor unit at the centre.
 - The sequencer, counters, stack cache, stack macro and emitter sit in the west part of the band, near the load and occupancy pins. The stack macro is placed at the west edge of the band, mirrored (MY) so its pins face the stack cache.
@@ -377,7 +379,74 @@ The power grid has M1 and M2 rails and M5 and M6 straps, and the M5 straps over 
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top is 160 x 570 um. The width is the 20 um spine plus the 140 um engine. The height is six engines of 87 um, four 5 um channels, the 10 um channel between engines 2 and 3, and about 9 um at each end for the ring and scan connections: 522 + 20 + 10 + 18 = 570 um.
+The top's outline is built up from the engine's die, 148.392 x 93.69 um, which is the SIZE in the engine's abstract (see Engine area). The floorplan script reads that size from the abstract, so the outline follows the engine. Engine origins lie on a grid of 0.432 um across and 2.16 um up, where the 0.054 um sites, the 0.27 um rows and the 0.048 um M4 and M5 tracks meet. Every level keeps a 1.08 um margin between its die and core edges.
+
+.. list-table:: Top width, revision A
+   :header-rows: 1
+
+   * - item
+     - um
+     - source
+   * - west margin
+     - 1.08
+     - ``DIE_MARGIN``
+   * - spine
+     - 32.00
+     - ``OLAND_OCT_SPINE_WIDTH``, see below
+   * - keep-out west of the engines, 1.08 um rounded up so that the engines stand at x = 34.56 um on the 0.432 um grid
+     - 1.48
+     - engine keep-out of the top flow
+   * - engine
+     - 148.392
+     - engine abstract
+   * - keep-out east of the engines
+     - 1.08
+     - engine keep-out of the top flow
+   * - east margin
+     - 1.08
+     - ``DIE_MARGIN``
+   * - die width
+     - 185.112
+     -
+
+The engine's height, 93.69 um, is 43.375 grid steps, so a channel aimed at 5 um comes out at 5.67 um (engine pitch 46 x 2.16 = 99.36 um) and one aimed at 10 um at 9.99 um (48 x 2.16 = 103.68 um). The middle channel thus just keeps within the specification's 10 um for a plain channel. The south channel is 5 um rounded up from the margin, and the north channel 5 um rounded up to the grid.
+
+.. list-table:: Top height, revision A
+   :header-rows: 1
+
+   * - item
+     - um
+     - source
+   * - south margin
+     - 1.08
+     - ``DIE_MARGIN``
+   * - south channel, engine 0 at y = 6.48 um
+     - 5.40
+     - floorplan script, 5 um on the 2.16 um grid
+   * - six engines
+     - 6 x 93.69 = 562.14
+     - engine abstract
+   * - channels between engines 0 and 1, 1 and 2, 3 and 4, 4 and 5
+     - 4 x 5.67 = 22.68
+     - floorplan script, 5 um on the grid
+   * - middle channel, engines 2 and 3
+     - 9.99
+     - floorplan script, 10 um on the grid
+   * - north channel
+     - 5.67
+     - floorplan script, 5 um on the grid
+   * - north margin
+     - 1.08
+     - ``DIE_MARGIN``
+   * - die height
+     - 608.04
+     -
+
+The die is 185.112 x 608.04 um = 112,556 um2 (112,555.5 before rounding), and the core 182.952 x 605.88 um = 110,847 um2. Top sign-off run 2 recorded both figures, and its floorplan check measured the channels at 5.67 and 9.99 um. The specification limits the die to 112,600 um2 for ``oland_oct`` and to 14,100 um2 for ``oct_engine``, whose die is 13,902.8 um2 (engine sign-off run 5). The die-area limits came after those runs, whose goals check did not cover them, so the comparison here is with the recorded figures.
+
+The top has about 44 um2 in hand. That is less than one grid step of width (0.432 x 608.04 = 263 um2) or of height (2.16 x 185.112 = 400 um2), so the spine, the channels and the engine's die cannot grow in revision A.
+
+The spine was planned at 20 um. At that width the south group and the merger packed to 75% once the clock tree and hold buffers were in, and global routing ended with 75,800 of overflow, mostly on M3 across the whole width. We widened the spine to 32 um. A spine of 30 um is avoided, because pdngen then adds an M7 strap on a reserved track at the east edge. The run table holds the 20 um top only up to detailed placement (die 173.016 x 606.42 um). The global route that showed the overflow has no run record, and its figures are those noted with the flow's floorplan settings.
 
 .. list-table:: Top placement, revision A (um)
    :header-rows: 1
@@ -386,43 +455,67 @@ The top is 160 x 570 um. The width is the 20 um spine plus the 140 um engine. Th
      - x
      - y
    * - spine
-     - 0 to 20
-     - 0 to 570
+     - 1.08 to 33.08
+     - 1.08 to 606.96
    * - ``u_engine0``
-     - 20 to 160
-     - 9 to 96
+     - 34.56 to 182.952
+     - 6.48 to 100.17
    * - ``u_engine1``
-     - 20 to 160
-     - 101 to 188
+     - 34.56 to 182.952
+     - 105.84 to 199.53
    * - ``u_engine2``
-     - 20 to 160
-     - 193 to 280
-   * - output channel
-     - 20 to 160
-     - 280 to 290
+     - 34.56 to 182.952
+     - 205.20 to 298.89
+   * - middle channel
+     - 34.56 to 182.952
+     - 298.89 to 308.88
    * - ``u_engine3``
-     - 20 to 160
-     - 290 to 377
+     - 34.56 to 182.952
+     - 308.88 to 402.57
    * - ``u_engine4``
-     - 20 to 160
-     - 382 to 469
+     - 34.56 to 182.952
+     - 408.24 to 501.93
    * - ``u_engine5``
-     - 20 to 160
-     - 474 to 561
+     - 34.56 to 182.952
+     - 507.60 to 601.29
 
-All engines are placed R0, west pins facing the spine. The spine carries about 14,000 cells (roughly 1,700 um2 with growth, estimate) over 11,400 um2, so its width is set by the buses, the clock tree and the dense groups at its south end and mid-height, not by area. The 5 um channels carry the ring and scan drops between engines. The middle channel carries the 43 occupancy stream signals between the merger and the east edge on M4 and M6, with room for a column of repeaters.
+All engines are placed R0, west pins facing the spine. The spine's cells (1,657.5 um2 in top sign-off run 2) would fit a much narrower strip, so its width is set by the local density of the south group and the merger, the buses and the clock tree, not by area. The 5.67 um channels carry the ring and scan drops between engines. The middle channel carries the 43 occupancy stream signals between the merger and the east edge on M4 and M6, with room for a column of repeaters.
 
-- South edge, under the spine: the point stream (68 pins), ``ring_in_*`` and ``scan_in[7:0]``, 85 pins on M5 at every fourth track (0.192 um), 16.3 um.
-- North edge, above the spine: ``ring_out_*`` and ``scan_out[7:0]`` on M5.
-- East edge, at the middle channel: the 43 occupancy stream pins on M4.
-- West edge, at mid-height: ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode`` on M4.
+- South edge: the point stream (68 pins) under the spine, at x = 2.60 to 31.55 um on a 0.432 um pitch, and ``ring_in_*`` and ``scan_in[7:0]`` (17 pins) at x = 36.64 to 45.85 um, straight below engine 0's own pins, all on M5.
+- North edge: ``ring_out_*`` and ``scan_out[7:0]`` on M5, at the same x, straight above engine 5's pins.
+- East edge: the 43 occupancy stream pins on M4, in the middle channel (y = 299.82 to 307.88 um).
+- West edge, at mid-height (y = 299.72 to 304.96 um): ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode`` on M4.
+
+Pin positions are the centres on the final layout of top sign-off run 2.
 
 Signals route on M1 to M7. Every third M7 track is blocked over the whole outline for the chip's sensor bus, and the top's buses over the engines use the other two thirds. M8 and M9 carry the power mesh, which reaches the engines' M6 pin segments and the spine's grid through via stacks placed clear of the blocked M7 tracks. The top's supply pins are its M9 straps, which run south to north.
 
 Revision B
 ~~~~~~~~~~
 
-Revision B keeps the frozen netlists and is proved equivalent to revision A.
+Revision B keeps the frozen netlists and is proved equivalent to revision A. The engine gives up a strip along its east edge that raises its utilization to 56%, and the top gives up a strip of the same width.
+
+Utilization is measured as in the project's floorplan check: the area of every instance except the fill cells (standard cells, tap cells and macros) over the core area. The routed engine of sign-off run 5 gives these figures.
+
+.. list-table:: Engine area, revision A, sign-off run 5
+   :header-rows: 1
+
+   * - item
+     - area, um2
+   * - standard cells
+     - 3,797.71
+   * - tap cells (2,542)
+     - 74.12
+   * - macros (eight banks and the stack)
+     - 2,896.74
+   * - cells and macros
+     - 6,768.58
+   * - core, 146.232 x 91.53 um
+     - 13,384.61
+   * - utilization
+     - 50.57%
+
+The strip was first taken as 10.7% of the width (15.66 um), as if revision A stood at exactly 50%. On the measured area that strip gives 56.6%. For 56% the core needs 6,768.58 / 0.56 = 12,086.7 um2, which at the fixed height of 91.53 um is 132.052 um wide. The flow sizes the core on the site and row grid, so we round the width to the nearest whole site: 2,445 sites of 0.054 um, 132.030 um. The strip is then 146.232 - 132.030 = 14.202 um (263 sites, 9.7% of the width), and revision B stands at 6,768.58 / (132.030 x 91.53) = 56.01%. The tap cells that fall in the strip, about 7 um2 if they go in proportion to the width, lower that by less than 0.1 point. The next site either way gives 55.99% or 56.03%.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -431,16 +524,26 @@ Revision B keeps the frozen netlists and is proved equivalent to revision A.
      - revision A
      - revision B
      - utilization, A and B
-   * - engine
-     - 140 x 87 um
-     - 125 x 87 um
-     - 49.6% and 55.5% (estimate)
-   * - top
-     - 160 x 570 um
-     - 145 x 570 um
+   * - engine core
+     - 146.232 x 91.53 um
+     - 132.030 x 91.53 um
+     - 50.6% (run 5) and 56.0% (estimate)
+   * - engine die
+     - 148.392 x 93.69 um, 13,902.8 um2
+     - 134.190 x 93.69 um, 12,572.3 um2
+     -
+   * - top die
+     - 185.112 x 608.04 um, 112,556 um2
+     - 170.910 x 608.04 um, 103,920 um2
      -
 
-The engine macros, pins and supply pin segments keep their coordinates. The top's engines keep their origins, so the west, north and south pins of both levels stay where they were. The top's output pins move with the east edge from x = 160 to x = 145 um and keep their y. The top's M9 supply straps are placed only within x = 0 to 145 um, so they too are the same in both revisions. The floorplan, macro and pin scripts take the outline as a parameter, and a script compares the pin coordinates of the two revisions, supply pins included.
+The strip is a whole number of sites, so both levels keep whole sites in every row, and every coordinate west of the strip stays on its grid. Both levels measure everything from the south-west corner. The engines keep their origins, so the west, north and south pins of both levels keep their coordinates. The top's 43 output pins move with the east edge from x = 185.112 to x = 170.910 um and keep their y.
+
+The engine's bank row stands flush with the east core edge, so in revision B the eight banks move 14.202 um west. The stack macro stays where it is. The specification lets macros move, but revision A's crossbar and capture timing does not carry over, and revision B is timed again.
+
+The supply pins must be the same in both revisions. The engine's M6 supply pins are cut back to revision B's core edge, which with the 14.202 um strip lies at x = 133.110 um. The built revision A engine was cut at x = 131.652 um, the edge for the 15.66 um strip, so revision A must be built again with the new strip before the pins of the two revisions are compared. The top's M9 supply straps must likewise be the ones that revision B also has, west of its core edge at x = 169.830 um. The built top grid covers the whole core, and its east-most VSS and VDD pair (x = 175.08 to 178.68 um) lies in the strip, so the top's grid script must change before revision B is built.
+
+The engine's floorplan, pin and grid scripts and the top's floorplan script take the revision and the strip as settings, and the engine's macro script places the bank row from the core edge. A project script compares the pin coordinates of the two revisions, supply pins included. Revision B has not been built yet, so that comparison has not run.
 
 Timing
 ------
