@@ -172,32 +172,46 @@ proc buffer_count {deficits delays limit} {
   return $best
 }
 
-# The leaf nets of one clock's tree, those that a buffer drives and that reach
-# only register and latch clock pins, each with the places of its driver and
-# sinks and the mean arrival at its sinks at every corner. An engine tap net is
-# never one: the chain output flop of ring_clk chain 7 once hung on engine 5's
-# tap, which then saw a 203 ps edge and lost its balance.
+# The nets of one clock's spine tree that a buffer drives, each with the places
+# of its driver and sinks and the mean arrival at its sinks at every corner.
+# The engine taps' tree is never one: the chain output flop of ring_clk chain
+# 7 once hung on engine 5's tap, which then saw a 203 ps edge and lost its
+# balance.
 proc clock_nets {clock} {
   set block [ord::get_db_block]
+  set taps [dict create]
+  set front [list [[[$block findInst ${clock}_engine_root] findITerm Y] getNet]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $taps [$net getName]]} {
+      continue
+    }
+    dict set taps [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend front [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
   set nets {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $taps [$net getName]]} {
       continue
     }
     set driver ""
     set sinks {}
-    set leaf 1
+    set engine 0
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [string match ICG* [$master getName]]} {
-        set leaf 0
+      } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+        set engine 1
       } elseif {![string match scan_end_* [[$iterm getInst] getName]]} {
         lappend sinks $iterm
       }
     }
-    if {!$leaf || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [llength $sinks] == 0} {
+    if {$engine || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [llength $sinks] == 0} {
       continue
     }
     set clocks [get_property [sta_pin [lindex $sinks 0]] clocks]
