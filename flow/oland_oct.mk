@@ -294,7 +294,7 @@ oland_oct-route: $(oland_oct_route)
 # clock pins repeaters and repairs slew and hold in both modes on the wires
 # routed after the clock stage.
 oland_oct_eco_settings := $(oland_oct_route_settings) RCX_RULES=$(flow_kit)/rcx_patterns.rules \
-  ECO_MAX_BUFFERS=12 ECO_MAX_CHAIN=24 ECO_CHAIN_ROUNDS=3 ECO_LEAF_WINDOW=15 ECO_LEAF_DISTANCE=60 ECO_CLOCK_REACH=40 \
+  ECO_MAX_BUFFERS=12 ECO_MAX_CHAIN=24 ECO_CHAIN_ROUNDS=3 ECO_LEAF_WINDOW=15 ECO_LEAF_DISTANCE=60 ECO_FEED_DISTANCE=200 ECO_CLOCK_REACH=40 \
   ECO_REPEATER_STEP=80 REPEATER=BUFx4_ASAP7_75t_L REPAIR_HOLD_MARGIN=16
 oland_oct_clock := $(OLAND_OCT_BUILD)/5_3_clock.odb
 oland_oct_eco_files := flow/oland_oct/eco.tcl flow/common/eco.tcl flow/oland_oct/clocks.tcl flow/oland_oct/checks.tcl flow/oland_oct/constraints.tcl

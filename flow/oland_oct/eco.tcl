@@ -391,10 +391,11 @@ if {"clock" in $::env(ECO_STEPS)} {
   # clock net within ECO_LEAF_DISTANCE whose sinks see the edge nearest the port
   # registers' mean. Where no such net is within ECO_LEAF_WINDOW at every
   # corner, the flops of that clock hang on a chain of delay buffers from the
-  # latest net near them that is still early at every corner, sized to bring
-  # them to the mean.
+  # latest net within ECO_FEED_DISTANCE that is still early at every corner,
+  # sized to bring them to the mean.
   sta::worst_slack_cmd max
   set reach [expr {$::env(ECO_LEAF_DISTANCE) * $units}]
+  set feed_reach [expr {$::env(ECO_FEED_DISTANCE) * $units}]
   foreach clock {clk ring_clk} {
     set reference [dict create]
     foreach corner $::env(CORNERS) {
@@ -419,7 +420,8 @@ if {"clock" in $::env(ECO_STEPS)} {
       set feed ""
       foreach candidate $nets {
         lassign $candidate net points arrivals
-        if {[reach_distance $points $x $y] > $reach} {
+        set distance [reach_distance $points $x $y]
+        if {$distance > $feed_reach} {
           continue
         }
         set error 0.0
@@ -431,7 +433,7 @@ if {"clock" in $::env(ECO_STEPS)} {
             set early 0
           }
         }
-        if {$best eq "" || $error < $best_error} {
+        if {$distance <= $reach && ($best eq "" || $error < $best_error)} {
           set best $net
           set best_error $error
         }
@@ -451,26 +453,53 @@ if {"clock" in $::env(ECO_STEPS)} {
         }
         puts [format "eco: %s from %s ps off the port registers waits for a delay chain" [$inst getName] $now]
       } else {
-        error "no $clock net within $::env(ECO_LEAF_DISTANCE) um of [$inst getName] is early enough for a delay chain"
+        error "no $clock net within $::env(ECO_FEED_DISTANCE) um of [$inst getName] is early enough for a delay chain"
       }
     }
+    # The flops take a buffer of their own at the feed net's pin nearest them,
+    # and repeaters from there as the tree's own nets do, so that the feed
+    # net's other sinks keep their arrival. The chain is then sized on the
+    # flops' arrival with the repeaters.
     if {[llength $waiting]} {
       lassign $source net points arrivals
-      set deficits [dict create]
-      foreach corner $::env(CORNERS) {
-        dict set deficits $corner [expr {[dict get $reference $corner] - [dict get $arrivals $corner]}]
-      }
+      set box [[lindex $waiting 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest [lindex [lsort -integer -index 0 [lmap point $points {
+        list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point}]] 0]
       foreach clock_pin $waiting {
         $clock_pin disconnect
         $clock_pin connect $net
       }
-      set count [buffer_count $deficits $delays $::env(ECO_MAX_CHAIN)]
-      if {$count > 0} {
-        insert_delay $net $waiting $::env(DELAY_BUFFER) $count ${clock}_eco_chain_end load
+      insert_buffer -buffer_cell $::env(CTS_BUFFER) -net [$net getName] -load_pins [lmap pin $waiting {sta_pin $pin}] \
+        -location [list [ord::dbu_to_microns [lindex $nearest 1]] [ord::dbu_to_microns [lindex $nearest 2]]] \
+        -buffer_name ${clock}_eco_chain_tap -net_name ${clock}_eco_chain_tap_net
+      set tap [[lindex $waiting 0] getNet]
+      $tap setSigType CLOCK
+      set repeats [repeat_tree_nets [list $tap] $::env(CTS_REACH) $::env(CTS_BUFFER) ${clock}_eco_chain_reach]
+      legalize_new $block $cells_before
+      parasitics $block $before
+      sta::worst_slack_cmd max
+      set groups [dict create]
+      foreach clock_pin $waiting {
+        dict lappend groups [[$clock_pin getNet] getName] $clock_pin
       }
-      lappend chains [list ${clock}_eco_chain_end $count $deficits [lindex $waiting 0]]
-      puts [format "eco: %d %s chain output flops hang on %d buffers from %s for %s" [llength $waiting] $clock $count \
-        [$net getName] [join [lmap {corner deficit} $deficits {format "%s %.1f ps" $corner $deficit}] {, }]]
+      set index 0
+      dict for {name pins} $groups {
+        set deficits [dict create]
+        foreach corner $::env(CORNERS) {
+          dict set deficits $corner [expr {[dict get $reference $corner] - [mean [lmap pin $pins {pin_arrival [sta_pin $pin] $corner}]]}]
+        }
+        set count [buffer_count $deficits $delays $::env(ECO_MAX_CHAIN)]
+        set label ${clock}_eco_chain_end_$index
+        if {$count > 0} {
+          insert_delay [[lindex $pins 0] getNet] $pins $::env(DELAY_BUFFER) $count $label load
+        }
+        lappend chains [list $label $count $deficits [lindex $pins 0]]
+        puts [format "eco: %d %s chain output flops hang on %d buffers from %s after %d repeaters, for %s" [llength $pins] \
+          $clock $count [$net getName] $repeats [join [lmap {corner deficit} $deficits {format "%s %.1f ps" $corner $deficit}] {, }]]
+        incr index
+      }
     }
   }
 
