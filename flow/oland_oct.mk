@@ -294,7 +294,7 @@ oland_oct-route: $(oland_oct_route)
 # clock pins repeaters and repairs slew and hold in both modes on the wires
 # routed after the clock stage.
 oland_oct_eco_settings := $(oland_oct_route_settings) RCX_RULES=$(flow_kit)/rcx_patterns.rules \
-  ECO_MAX_BUFFERS=12 ECO_MAX_CHAIN=24 ECO_CHAIN_ROUNDS=3 ECO_LEAF_WINDOW=15 ECO_LEAF_DISTANCE=60 ECO_FEED_DISTANCE=200 ECO_CLOCK_REACH=40 \
+  ECO_MAX_BUFFERS=12 ECO_MAX_CHAIN=24 ECO_CHAIN_ROUNDS=3 ECO_LEAF_WINDOW=15 ECO_LEAF_DISTANCE=60 ECO_FEED_DISTANCE=200 \
   ECO_REPEATER_STEP=80 REPEATER=BUFx4_ASAP7_75t_L REPAIR_HOLD_MARGIN=16
 oland_oct_clock := $(OLAND_OCT_BUILD)/5_3_clock.odb
 oland_oct_eco_files := flow/oland_oct/eco.tcl flow/common/eco.tcl flow/oland_oct/clocks.tcl flow/oland_oct/checks.tcl flow/oland_oct/constraints.tcl
@@ -306,15 +306,10 @@ $(oland_oct_clock): $(call flow_stale,$(oland_oct_clock),$(oland_oct_clock_key))
 	$(call flow_done,$@,$(oland_oct_clock_key))
 
 oland_oct_repair := $(OLAND_OCT_BUILD)/5_4_repair.odb
-# The trees are split to CTS_REACH when they are built, so the repair stage
-# adds no clock repeaters: in top run 3 its seven repeaters at a 40 um reach
-# put the merger's output registers 80 ps after the register mean and broke
-# setup by 54 ps at SS. Its reach lies past the die.
-oland_oct_repair_settings := $(oland_oct_eco_settings) ECO_CLOCK_REACH=1000
-oland_oct_repair_key := $(call flow_key,$(oland_oct_clock_key),$(oland_oct_eco_files),$(oland_oct_repair_settings) repair)
+oland_oct_repair_key := $(call flow_key,$(oland_oct_clock_key),$(oland_oct_eco_files),$(oland_oct_eco_settings) repair)
 
 $(oland_oct_repair): $(call flow_stale,$(oland_oct_repair),$(oland_oct_repair_key)) | $(oland_oct_clock)
-	$(call flow_openroad,flow/oland_oct/eco.tcl,$(OLAND_OCT_BUILD)/logs/5_4_repair.log,$(oland_oct_corner_env) $(oland_oct_repair_settings) \
+	$(call flow_openroad,flow/oland_oct/eco.tcl,$(OLAND_OCT_BUILD)/logs/5_4_repair.log,$(oland_oct_corner_env) $(oland_oct_eco_settings) \
 	  ECO_STEPS=repair LABEL=5_4_repair INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_3_clock_markers.txt INPUT=$(oland_oct_clock) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_repair_key))
 

@@ -323,6 +323,68 @@ if {"clock" in $::env(ECO_STEPS)} {
   sta::worst_slack_cmd max
   set delays [buffer_delays $::env(DELAY_BUFFER)]
   puts "eco: delay buffer [join [lmap {corner delay} $delays {format "%s %.1f ps" $corner $delay}] {, }]"
+
+  # SPINE GROUPS
+  # Each group of the spine's registers on a leaf net of its own first gets
+  # buffers ahead of its leaf buffer until it sees the edge with the latest
+  # group. The tree stage balanced the groups on estimated wires, and routed
+  # they spread from -26.6 to +29.3 ps around the register mean at SS.
+  foreach tree_clock {clk ring_clk} {
+    set groups {}
+    foreach group [clock_groups $tree_clock] {
+      lassign $group kind net sinks
+      set all [llength $sinks]
+      set sinks {}
+      foreach iterm [lindex $group 2] {
+        if {![string match scan_end_* [[$iterm getInst] getName]]} {
+          lappend sinks $iterm
+        }
+      }
+      if {$kind ne "spine" || [llength $sinks] == 0} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+          || [llength [$net getITerms]] != $all + 1} {
+        puts "eco: $tree_clock group on [$net getName] shares its net and keeps its arrival"
+        continue
+      }
+      set arrivals [dict create]
+      foreach corner $::env(CORNERS) {
+        dict set arrivals $corner [mean [lmap iterm $sinks {pin_arrival [sta_pin $iterm] $corner}]]
+      }
+      lappend groups [list [$driver findITerm A] $arrivals]
+    }
+    set latest [dict create]
+    foreach corner $::env(CORNERS) {
+      dict set latest $corner [tcl::mathfunc::max {*}[lmap group $groups {dict get [lindex $group 1] $corner}]]
+    }
+    set delayed 0
+    set index 0
+    foreach group $groups {
+      lassign $group input arrivals
+      set deficits [dict create]
+      foreach corner $::env(CORNERS) {
+        dict set deficits $corner [expr {[dict get $latest $corner] - [dict get $arrivals $corner]}]
+      }
+      set count [buffer_count $deficits $delays $::env(ECO_MAX_BUFFERS)]
+      if {$count > 0} {
+        set name ${tree_clock}_eco_group_$index
+        insert_delay [$input getNet] [list $input] $::env(DELAY_BUFFER) $count $name load
+        lappend chains [list $name $count $deficits $input]
+        incr delayed
+      }
+      incr index
+    }
+    puts [format "eco: %s: %d of %d spine groups delayed toward the latest at %s" $tree_clock $delayed [llength $groups] \
+      [join [lmap {corner time} $latest {format "%s %.1f ps" $corner $time}] {, }]]
+  }
+
   foreach clock {clk ring_clk} {
     set latest [dict create]
     set arrivals [dict create]
@@ -396,12 +458,12 @@ if {"clock" in $::env(ECO_STEPS)} {
   sta::worst_slack_cmd max
   set reach [expr {$::env(ECO_LEAF_DISTANCE) * $units}]
   set feed_reach [expr {$::env(ECO_FEED_DISTANCE) * $units}]
-  foreach clock {clk ring_clk} {
+  foreach chain_clock {clk ring_clk} {
     set reference [dict create]
     foreach corner $::env(CORNERS) {
-      dict set reference $corner [mean [lmap pin [port_registers $clock] {pin_arrival $pin $corner}]]
+      dict set reference $corner [mean [lmap pin [port_registers $chain_clock] {pin_arrival $pin $corner}]]
     }
-    set nets [clock_nets $clock]
+    set nets [clock_nets $chain_clock]
     set waiting {}
     set source ""
     foreach inst [$block getInsts] {
@@ -409,7 +471,7 @@ if {"clock" in $::env(ECO_STEPS)} {
         continue
       }
       set clock_pin [$inst findITerm CLK]
-      if {$clock ni [lmap item [get_property [sta_pin $clock_pin] clocks] {get_full_name $item}]} {
+      if {$chain_clock ni [lmap item [get_property [sta_pin $clock_pin] clocks] {get_full_name $item}]} {
         continue
       }
       set box [$inst getBBox]
@@ -418,6 +480,7 @@ if {"clock" in $::env(ECO_STEPS)} {
       set best ""
       set best_error 0
       set feed ""
+      set feed_distance 0
       foreach candidate $nets {
         lassign $candidate net points arrivals
         set distance [reach_distance $points $x $y]
@@ -437,12 +500,18 @@ if {"clock" in $::env(ECO_STEPS)} {
           set best $net
           set best_error $error
         }
-        if {$early && ($feed eq "" || [dict get $arrivals slow] > [dict get [lindex $feed 2] slow])} {
+        if {$early && ($feed eq "" || ($distance <= $reach && $feed_distance > $reach)
+            || (($distance <= $reach) == ($feed_distance <= $reach) && [dict get $arrivals slow] > [dict get [lindex $feed 2] slow]))} {
           set feed $candidate
+          set feed_distance $distance
         }
       }
       set now [join [lmap corner $::env(CORNERS) {format "%.1f" [expr {[pin_arrival [sta_pin $clock_pin] $corner] - [dict get $reference $corner]}]}] /]
-      if {$best ne "" && $best_error <= $::env(ECO_LEAF_WINDOW)} {
+      set now_error [tcl::mathfunc::max {*}[lmap corner $::env(CORNERS) {
+        expr {abs([pin_arrival [sta_pin $clock_pin] $corner] - [dict get $reference $corner])}}]]
+      if {$now_error <= $::env(ECO_LEAF_WINDOW)} {
+        puts [format "eco: %s stays, %s ps off the port registers" [$inst getName] $now]
+      } elseif {$best ne "" && $best_error <= $::env(ECO_LEAF_WINDOW)} {
         $clock_pin disconnect
         $clock_pin connect $best
         puts [format "eco: %s from %s ps off the port registers to %s, %.1f ps off" [$inst getName] $now [$best getName] $best_error]
@@ -453,7 +522,7 @@ if {"clock" in $::env(ECO_STEPS)} {
         }
         puts [format "eco: %s from %s ps off the port registers waits for a delay chain" [$inst getName] $now]
       } else {
-        error "no $clock net within $::env(ECO_FEED_DISTANCE) um of [$inst getName] is early enough for a delay chain"
+        error "no $chain_clock net within $::env(ECO_FEED_DISTANCE) um of [$inst getName] is early enough for a delay chain"
       }
     }
     # The flops take a buffer of their own at the feed net's pin nearest them,
@@ -473,12 +542,10 @@ if {"clock" in $::env(ECO_STEPS)} {
       }
       insert_buffer -buffer_cell $::env(CTS_BUFFER) -net [$net getName] -load_pins [lmap pin $waiting {sta_pin $pin}] \
         -location [list [ord::dbu_to_microns [lindex $nearest 1]] [ord::dbu_to_microns [lindex $nearest 2]]] \
-        -buffer_name ${clock}_eco_chain_tap -net_name ${clock}_eco_chain_tap_net
+        -buffer_name ${chain_clock}_eco_chain_tap -net_name ${chain_clock}_eco_chain_tap_net
       set tap [[lindex $waiting 0] getNet]
       $tap setSigType CLOCK
-      set repeats [repeat_tree_nets [list $tap] $::env(CTS_REACH) $::env(CTS_BUFFER) ${clock}_eco_chain_reach]
-      legalize_new $block $cells_before
-      parasitics $block $before
+      set repeats [repeat_tree_nets [list $tap] $::env(CTS_REACH) $::env(CTS_BUFFER) ${chain_clock}_eco_chain_reach]
       sta::worst_slack_cmd max
       set groups [dict create]
       foreach clock_pin $waiting {
@@ -491,13 +558,13 @@ if {"clock" in $::env(ECO_STEPS)} {
           dict set deficits $corner [expr {[dict get $reference $corner] - [mean [lmap pin $pins {pin_arrival [sta_pin $pin] $corner}]]}]
         }
         set count [buffer_count $deficits $delays $::env(ECO_MAX_CHAIN)]
-        set label ${clock}_eco_chain_end_$index
+        set label ${chain_clock}_eco_chain_end_$index
         if {$count > 0} {
           insert_delay [[lindex $pins 0] getNet] $pins $::env(DELAY_BUFFER) $count $label load
         }
         lappend chains [list $label $count $deficits [lindex $pins 0]]
         puts [format "eco: %d %s chain output flops hang on %d buffers from %s after %d repeaters, for %s" [llength $pins] \
-          $clock $count [$net getName] $repeats [join [lmap {corner deficit} $deficits {format "%s %.1f ps" $corner $deficit}] {, }]]
+          $chain_clock $count [$net getName] $repeats [join [lmap {corner deficit} $deficits {format "%s %.1f ps" $corner $deficit}] {, }]]
         incr index
       }
     }
@@ -562,58 +629,18 @@ if {"clock" in $::env(ECO_STEPS)} {
 }
 
 # REPAIRS
-# Far clock pins get repeaters first. Slew and then hold are repaired in each
-# mode, so that hold buffers do not go in ahead of a new slew buffer. Hold
-# takes a wider margin here than before the route, because flat timing read
-# hold 4 to 6 ps worse than the top did on the engines' views. Shift
-# mode has its own slew repair, because functional mode holds the scan inputs
-# at 0, and the first flop of each chain, up to 100 um from its scan_in pin,
-# saw edges of up to 841 ps at SS. Setup repair is left out: inside the
-# incremental global route it stopped with GRT-0703 on a net that it had
-# buffered.
+# Slew and then hold are repaired in each mode, so that hold buffers do not go
+# in ahead of a new slew buffer. Clock pins get no repeaters here, since the
+# trees are split to their reach when they are built: in top run 3, seven
+# repeaters at a 40 um reach put the merger's output registers 80 ps after
+# the register mean and broke setup by 54 ps at SS. Hold takes a wider margin
+# here than before the route, because flat timing read hold 4 to 6 ps worse
+# than the top did on the engines' views. Shift mode has its own slew repair,
+# because functional mode holds the scan inputs at 0, and the first flop of
+# each chain, up to 100 um from its scan_in pin, saw edges of up to 841 ps at
+# SS. Setup repair is left out: inside the incremental global route it stopped
+# with GRT-0703 on a net that it had buffered.
 if {"repair" in $::env(ECO_STEPS)} {
-  # CLOCK REPEATERS
-  # A register or latch clock pin farther than ECO_CLOCK_REACH from its net's
-  # driver gets a repeater halfway, because a lockup latch beside the engines'
-  # scan inputs, 100 um from its driver, saw an 81 ps clock edge at TT.
-  set repeaters 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      continue
-    }
-    set from [$driver getBBox]
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      set box [$iterm getBBox]
-      set distance [expr {abs([$box xMin] - [$from xMin]) + abs([$box yMin] - [$from yMin])}]
-      if {$distance > $::env(ECO_CLOCK_REACH) * $units} {
-        lappend far $iterm
-      }
-    }
-    if {[llength $far]} {
-      set box [[lindex $far 0] getBBox]
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$from xMin]) / 2}]]
-      set y [ord::dbu_to_microns [expr {([$box yMin] + [$from yMin]) / 2}]]
-      insert_buffer -buffer_cell $::env(REPEATER) -net [$net getName] -load_pins [lmap iterm $far {sta_pin $iterm}] \
-        -location [list $x $y] -buffer_name [$net getName]_repeater -net_name [$net getName]_repeated
-      incr repeaters
-      puts "eco: [llength $far] clock pins on [$net getName] get a repeater at ($x, $y)"
-    }
-  }
-  puts "eco: $repeaters clock repeaters"
-
   # SLEW AND HOLD
   foreach mode {func shift} {
     set ::env(SIGNOFF_MODE) $mode
