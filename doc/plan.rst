@@ -697,7 +697,7 @@ Scan is inserted after synthesis.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8e2e32d, the engine's small-node path with the one-hot level select. Every later change to either level is made on its database by a scripted stage of the flow, and make still rebuilds each database from the frozen RTL and the committed scripts. The engine's first such stage (``flow/oct_engine/eco.tcl``) runs on the routed database and mends the misses of its first whole sign-off run on this RTL:
+The RTL is frozen at commit 8767b62. The engine's RTL is that of commit 8e2e32d, the small-node path with the one-hot level select. The top changed once after it, at commits 25bede9 and 8767b62: each occupancy stream buffer takes its ready from a flop of its own, because flat timing found the core reset, and then a flop that synthesis had merged across all buffers, reaching every engine's ``oc_ready`` across the die (top run 3). Every later change to either level is made on its database by a scripted stage of the flow, and make still rebuilds each database from the frozen RTL and the committed scripts. The engine's first such stage (``flow/oct_engine/eco.tcl``) runs on the routed database and mends the misses of its first whole sign-off run on this RTL:
 
 - The work clock gate is upsized from ICGx1 to ICGx2, because its output edge was 69.6 ps at SS against the 60 ps limit.
 - Each lockup latch of a ``clk`` chain moves to the nearest clock leaf whose falling edge comes within 30 ps of the port registers' mean arrival. On the register tree the latches opened 65 ps after that mean, which broke the port skew limit and left ``scan_out`` 30.6 ps short in ``func`` mode.

@@ -1,7 +1,7 @@
 Run table
 =========
 
-Each row is one run of a level's flow, with the commit of its RTL and flow. Setup and hold are the worst slack in ``func`` mode (setup at SS, hold at FF once the tree is built; before it, hold at SS with ideal clocks). Placed figures use estimated parasitics, routed ones the sign-off extraction. Area is the core, and utilization counts cells, taps and macros.
+Each row is one run of a level's flow, with the commit of its RTL and flow. Setup and hold are the worst slack in ``func`` mode (setup at SS, hold at FF once the tree is built; before it, hold at SS with ideal clocks). Where a lockup latch borrows, the worst setup slack without borrowing stands beside it. Placed figures use estimated parasitics, routed ones the sign-off extraction. Area is the core, and utilization counts cells, taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -127,11 +127,20 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
    * - top, whole sign-off 2, unfenced spine and two ECO stages
      - 8e2e32d RTL, flow of 4c7fdb0, engine of sign-off 5
      - sign-off, SIGNOFF OPEN (clocks, drc)
-     - 0.0
+     - 0.0 (a lockup latch borrows; the worst slack without borrowing was not kept)
      - 0
      - +3.3
      - 0
      - 0 markers; 6 deck markers (V7.M7.EN.1)
      - 185.112 x 608.04 um die, 76.9%
+   * - top, whole sign-off 3, split trees, derated engine checks, ready flops
+     - 8767b62 RTL, flow of 5ff27ad, engine of sign-off 5
+     - sign-off, SIGNOFF FAIL (slack; clocks and drc passed, their stale pending rows failed)
+     - -17.7 (also the worst without latch borrowing)
+     - -35.1
+     - +9.8
+     - 0
+     - 0 markers; no deck marker
+     - 185.112 x 608.04 um die, 77.0%
 
 The runs that decided something each have a record in this folder.
