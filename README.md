@@ -10,7 +10,7 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 The RTL is frozen at commit 8767b62. The engine's RTL is unchanged since commit 8e2e32d. The top's RTL changed once after it, at commits 25bede9 and 8767b62, where the occupancy stream buffers take their ready from a flop of their own, so that no reset or merged flop reaches the engines' `oc_ready` across the die; the top's bench, mutants, coverage, equivalence and RTL checks pass on it (top run 3). The engine is signed off: `make oct_engine-signoff` gave SIGNOFF PASS and passed every project script on the layout of engine sign-off run 5, and its ECO stage, rerun at pinned threads with the shared ECO procedures, gave the same DEF and netlist; a repeat of its sign-off in this state passed 29 checks. The engine's views now carry the engine's own derates on their setup and hold checks and a file of its mean clock insertion.
 
-The top's figures come from its third whole sign-off run, `make oland_oct-signoff JOBS=10 SIGNOFF_FLAGS=--record`, on the layout built under make with the flow of commit 5ff27ad (record: runs/oland_oct_signoff_3.rst). The sign-off command passes every check but `slack`: setup misses by 17.7 ps at SS on two endpoints behind `m_occ_tready`. Its `clocks` and `drc` checks now pass, and flat timing across both levels passes. The top is not signed off. The clock stage has changed since that run (commit fb506e9, see Closed and open), and that change has been run only as a trial through its own reroute. No clean `make signoff` from an empty build/ has been run in this state.
+The top's figures come from its third whole sign-off run, `make oland_oct-signoff JOBS=10 SIGNOFF_FLAGS=--record`, on the layout built under make with the flow of commit 5ff27ad (record: runs/oland_oct_signoff_3.rst). The sign-off command passes every check but `slack`: setup misses by 17.7 ps at SS on two endpoints behind `m_occ_tready`. Its `clocks` and `drc` checks now pass, and flat timing across both levels passes. The top is not signed off. The clock stage has changed since that run (commit fb506e9, see Closed and open), and that change has been run only as a trial through its own reroute. No clean `make signoff` from an empty build/ has been run in this state. `.ci/run` on a fresh clone of commit d6d411b, with an empty HOME, passed in 521 s on this machine.
 
 | target | specification | measured | run |
 |---|---|---|---|
