@@ -13,6 +13,7 @@ all: oct_engine-place oland_oct-place
 
 -include flow/oct_engine.mk
 -include flow/oland_oct.mk
+-include flow/handoff.mk
 
 # MODEL AND CASES
 model-test:
@@ -72,6 +73,23 @@ script-tests:
 	@$(call expect,fail,env INPUT=tests/cases/scripts/pdn/strap_end_flush.def LEF_FILES=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef openroad -exit -no_init -threads 2 scripts/check_strap_ends.tcl)
 	@$(call expect,pass,env INPUT=tests/cases/scripts/pdn/strap_end_clear.def LEF_FILES=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef openroad -exit -no_init -threads 2 scripts/check_strap_ends.tcl)
 	@$(call expect,fail,env INPUT=tests/cases/scripts/pdn/missing.odb openroad -exit -no_init -threads 2 scripts/check_strap_ends.tcl)
+	@$(call expect,fail,$(PYTHON) scripts/handoff.py collect --level blk --sdc tests/cases/scripts/handoff/blk.sdc --folder build/script-tests/handoff/blk_a \
+	  --build tests/cases/scripts/handoff/missing --synth-build tests/cases/scripts/handoff/views --signoff tests/cases/scripts/handoff/passed)
+	@$(call expect,fail,$(PYTHON) scripts/handoff.py collect --level blk --sdc tests/cases/scripts/handoff/blk.sdc --folder build/script-tests/handoff/blk_a \
+	  --build tests/cases/scripts/handoff/views --synth-build tests/cases/scripts/handoff/views --signoff tests/cases/scripts/handoff/changed)
+	@$(call expect,fail,$(PYTHON) scripts/handoff.py collect --level blk --sdc tests/cases/scripts/handoff/blk.sdc --folder build/script-tests/handoff/blk_a \
+	  --build tests/cases/scripts/handoff/views --synth-build tests/cases/scripts/handoff/views --signoff tests/cases/scripts/handoff/partial)
+	@$(call expect,pass,$(PYTHON) scripts/handoff.py collect --level blk --sdc tests/cases/scripts/handoff/blk.sdc --folder build/script-tests/handoff/blk_a \
+	  --build tests/cases/scripts/handoff/views --synth-build tests/cases/scripts/handoff/views --signoff tests/cases/scripts/handoff/passed)
+	@$(call expect,fail,$(PYTHON) scripts/handoff.py manifest --level blk --sdc tests/cases/scripts/handoff/blk.sdc --folder build/script-tests/handoff/blk_a \
+	  --build tests/cases/scripts/handoff/views --synth-build tests/cases/scripts/handoff/views --signoff tests/cases/scripts/handoff/passed --revision A)
+	@cp tests/cases/scripts/handoff/blk.sdc build/script-tests/handoff/blk_a/blk_func.sdc && cp tests/cases/scripts/handoff/blk.sdc build/script-tests/handoff/blk_a/blk_shift.sdc
+	@$(call expect,pass,$(PYTHON) scripts/handoff.py manifest --level blk --sdc tests/cases/scripts/handoff/blk.sdc --folder build/script-tests/handoff/blk_a \
+	  --build tests/cases/scripts/handoff/views --synth-build tests/cases/scripts/handoff/views --signoff tests/cases/scripts/handoff/passed --revision A)
+	@$(call expect,fail,$(PYTHON) scripts/handoff.py manifest --level blk --sdc tests/cases/scripts/handoff/blk.sdc --folder build/script-tests/handoff/blk_a \
+	  --build tests/cases/scripts/handoff/views --synth-build tests/cases/scripts/handoff/views --signoff tests/cases/scripts/handoff/failed --revision A)
+	@$(call expect,fail,$(PYTHON) scripts/handoff.py sdc --mode func --database tests/cases/scripts/handoff/missing.odb --spef tests/cases/scripts/handoff/views/blk_CORNER.spef \
+	  --corner slow tests/cases/scripts/handoff/views/blk_slow.lib --sdc tests/cases/scripts/handoff/blk.sdc --output build/script-tests/handoff/blk_func.sdc --log build/script-tests/handoff/blk_func.log)
 
 # WHOLE SIGN-OFF
 # Every level from its committed files to GDS, then each level's sign-off run

@@ -1,0 +1,1 @@
+create_clock -name clk -period 1000 [get_ports clk]

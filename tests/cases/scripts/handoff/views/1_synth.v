@@ -1,0 +1,1 @@
+1_synth.v of the hand-off cases

@@ -1,0 +1,1 @@
+6_final.v of the hand-off cases

@@ -1,0 +1,1 @@
+blk.lef of the hand-off cases

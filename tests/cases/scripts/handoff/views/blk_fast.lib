@@ -1,0 +1,1 @@
+blk_fast.lib of the hand-off cases

@@ -1,0 +1,1 @@
+blk_slow.lib of the hand-off cases

@@ -1,0 +1,1 @@
+blk_typical.lib of the hand-off cases
