@@ -55,15 +55,21 @@ oct_engine-synth: $(oct_engine_synth)
 # area. With the small-node path the engine placed at 6,397 um2 of cells, taps,
 # scan flops, repair buffers and macros, so the routed layout needs about 6,681
 # um2, and 50% of it 13,362 um2: at 1.6 to 1 on the site and row grid that is
-# 146.232 x 91.53 um. Revision B gives up an east strip of 15.66 um (10.7% of the
-# width) for 56%, and keeps everything west of it.
+# 146.232 x 91.53 um. Revision B gives up an east strip of 14.202 um, which the
+# plan derives from revision A's measured 50.6% for 56%. The supply pins of
+# both revisions end 15.66 um west of revision A's east core edge, where the
+# first estimate from 50.0% put revision B's edge. That lies inside revision
+# B's core, so the pins keep their coordinates, and revision A's layout stays
+# as it was signed off.
 OCT_ENGINE_REVISION ?= A
 OCT_ENGINE_CORE_WIDTH ?= 146.232
 OCT_ENGINE_CORE_HEIGHT ?= 91.53
-OCT_ENGINE_EAST_STRIP ?= 15.66
+OCT_ENGINE_EAST_STRIP ?= 14.202
+OCT_ENGINE_SUPPLY_STRIP ?= 15.66
+oct_engine_outline_strip := $(if $(filter B,$(OCT_ENGINE_REVISION)),$(OCT_ENGINE_EAST_STRIP),$(OCT_ENGINE_SUPPLY_STRIP))
 oct_engine_floorplan_settings := REVISION=$(OCT_ENGINE_REVISION) \
   CORE_WIDTH=$(OCT_ENGINE_CORE_WIDTH) CORE_HEIGHT=$(OCT_ENGINE_CORE_HEIGHT) \
-  EAST_STRIP=$(OCT_ENGINE_EAST_STRIP) DIE_MARGIN=1.08 \
+  EAST_STRIP=$(oct_engine_outline_strip) DIE_MARGIN=1.08 \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLOCK_LAYER=M4
 oct_engine_floorplan := $(OCT_ENGINE_BUILD)/2_floorplan.odb
 oct_engine_floorplan_key := $(call flow_key,$(oct_engine_synth_key),flow/oct_engine/floorplan.tcl $(oct_engine_common),$(oct_engine_floorplan_settings))
@@ -103,7 +109,8 @@ $(oct_engine_taps): $(call flow_stale,$(oct_engine_taps),$(oct_engine_taps_key))
 	$(call flow_done,$@,$(oct_engine_taps_key))
 
 # POWER GRID
-oct_engine_pdn_settings := $(oct_engine_floorplan_settings) KEEPOUT=$(oct_engine_keepout)
+oct_engine_pdn_settings := $(subst EAST_STRIP=$(oct_engine_outline_strip),EAST_STRIP=$(OCT_ENGINE_SUPPLY_STRIP),$(oct_engine_floorplan_settings)) \
+  KEEPOUT=$(oct_engine_keepout)
 oct_engine_pdn := $(OCT_ENGINE_BUILD)/2_pdn.odb
 oct_engine_pdn_key := $(call flow_key,$(oct_engine_taps_key),flow/oct_engine/pdn.tcl,$(oct_engine_pdn_settings))
 
@@ -280,9 +287,10 @@ oct_engine-final: $(oct_engine_gds) $(oct_engine_views)
 # share and the floorplan rules on the final layout. Each runs whatever the
 # others gave, and the target fails at the end if any failed.
 OCT_ENGINE_SIGNOFF_OUT ?= build/signoff/oct_engine
+oct_engine_signoff_config := signoff/oct_engine$(if $(filter B,$(OCT_ENGINE_REVISION)),_revb).toml
 oct_engine-signoff: oct_engine-final
 	@status=0; \
-	$(SIGNOFF) run signoff/oct_engine.toml -j $(JOBS) --out $(OCT_ENGINE_SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(oct_engine_signoff_config) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(OCT_ENGINE_SIGNOFF_OUT) || status=1; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(OCT_ENGINE_BUILD)/6_final.v \
 	  --chains $(OCT_ENGINE_BUILD)/oct_engine_scan_chains.txt --work $(OCT_ENGINE_BUILD)/scan_shift || status=1; \
 	$(PYTHON) scripts/clock_report.py --database $(oct_engine_final) --spef $(OCT_ENGINE_BUILD)/oct_engine_CORNER.spef \

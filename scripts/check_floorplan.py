@@ -14,7 +14,7 @@ ENGINE = {
     "channel": 10.0,
     "max_layer": "M6",
     "supply_layer": "M6",
-    "east_strip": 14.958,
+    "east_strip": 14.202,
     "synchronizers": ["*_sync.*", "u_core_reset.*", "u_ring_reset.*"],
     "sides": [
         ("west", ["ld_*", "oc_*", "clk", "rst_n", "ring_clk", "ring_rst_n", "scan_en", "test_mode"]),
