@@ -288,28 +288,32 @@ oland_oct-route: $(oland_oct_route)
 # ENGINEERING CHANGES
 # On the routed top, timed on its extracted wires, in two stages that each
 # route the whole top again, at eight threads and for 20 iterations as
-# before. The clock stage delays the engine taps and the spine's or the
-# engines' root to balance the trees, and moves the chains' output flops to
-# clock nets at the port registers' arrival. The repair stage then gives far
-# clock pins repeaters and repairs slew and hold in both modes on the wires
-# routed after the clock stage.
-oland_oct_eco_settings := $(oland_oct_route_settings) RCX_RULES=$(flow_kit)/rcx_patterns.rules \
-  ECO_MAX_BUFFERS=12 ECO_MAX_CHAIN=24 ECO_CHAIN_ROUNDS=3 ECO_LEAF_WINDOW=15 ECO_LEAF_DISTANCE=60 ECO_FEED_DISTANCE=200 \
-  ECO_REPEATER_STEP=80 REPEATER=BUFx4_ASAP7_75t_L REPAIR_HOLD_MARGIN=16
+# before. The clock stage balances the spine's register groups, the engines
+# and the roots at both corners, and moves the chains' output flops and stray
+# port registers to clock nets at the port registers' arrival. The repair
+# stage then repairs slew and hold in both modes, keeping a setup margin, and
+# sizes cells for setup, on the wires routed after the clock stage. Each
+# stage's key holds only its own settings.
+oland_oct_eco_settings := $(oland_oct_route_settings) RCX_RULES=$(flow_kit)/rcx_patterns.rules
+oland_oct_clock_settings := $(oland_oct_eco_settings) ECO_MAX_BUFFERS=12 ECO_MAX_CHAIN=24 ECO_CHAIN_ROUNDS=3 \
+  ECO_GROUP_REACH=40 ECO_LEAF_WINDOW=10 ECO_STRAY_LIMIT=15 ECO_LEAF_DISTANCE=60 ECO_FEED_DISTANCE=200 ECO_FEED_CELL_COST=2 \
+  TRIM_BUFFERS='BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L'
+oland_oct_repair_settings := $(oland_oct_eco_settings) ECO_REPEATER_STEP=80 REPEATER=BUFx4_ASAP7_75t_L \
+  REPAIR_HOLD_MARGIN=16 REPAIR_SETUP_MARGIN=25
 oland_oct_clock := $(OLAND_OCT_BUILD)/5_3_clock.odb
 oland_oct_eco_files := flow/oland_oct/eco.tcl flow/common/eco.tcl flow/oland_oct/clocks.tcl flow/oland_oct/checks.tcl flow/oland_oct/constraints.tcl
-oland_oct_clock_key := $(call flow_key,$(oland_oct_route_key),$(oland_oct_eco_files),$(oland_oct_eco_settings) clock)
+oland_oct_clock_key := $(call flow_key,$(oland_oct_route_key),$(oland_oct_eco_files),$(oland_oct_clock_settings) clock)
 
 $(oland_oct_clock): $(call flow_stale,$(oland_oct_clock),$(oland_oct_clock_key)) | $(oland_oct_route)
-	$(call flow_openroad,flow/oland_oct/eco.tcl,$(OLAND_OCT_BUILD)/logs/5_3_clock.log,$(oland_oct_corner_env) $(oland_oct_eco_settings) \
+	$(call flow_openroad,flow/oland_oct/eco.tcl,$(OLAND_OCT_BUILD)/logs/5_3_clock.log,$(oland_oct_corner_env) $(oland_oct_clock_settings) \
 	  ECO_STEPS=clock LABEL=5_3_clock INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_2_route_markers.txt INPUT=$(oland_oct_route) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_clock_key))
 
 oland_oct_repair := $(OLAND_OCT_BUILD)/5_4_repair.odb
-oland_oct_repair_key := $(call flow_key,$(oland_oct_clock_key),$(oland_oct_eco_files),$(oland_oct_eco_settings) repair)
+oland_oct_repair_key := $(call flow_key,$(oland_oct_clock_key),$(oland_oct_eco_files),$(oland_oct_repair_settings) repair)
 
 $(oland_oct_repair): $(call flow_stale,$(oland_oct_repair),$(oland_oct_repair_key)) | $(oland_oct_clock)
-	$(call flow_openroad,flow/oland_oct/eco.tcl,$(OLAND_OCT_BUILD)/logs/5_4_repair.log,$(oland_oct_corner_env) $(oland_oct_eco_settings) \
+	$(call flow_openroad,flow/oland_oct/eco.tcl,$(OLAND_OCT_BUILD)/logs/5_4_repair.log,$(oland_oct_corner_env) $(oland_oct_repair_settings) \
 	  ECO_STEPS=repair LABEL=5_4_repair INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_3_clock_markers.txt INPUT=$(oland_oct_clock) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_repair_key))
 

@@ -9,16 +9,14 @@ set units [$block getDbUnitsPerMicron]
 
 # ENGINEERING CHANGE ON THE ROUTED DATABASE
 # The routed top is timed on its extracted wires and changed by the steps in
-# ECO_STEPS, each for a miss that sign-off reported on the routed layout:
-#  - clock: each clock's engine taps, and then the spine's or the engines'
-#    root, get plain delay buffers, because the trees were balanced on
-#    estimated wires and routed the engines' registers saw the edge up to
-#    63 ps after the spine's. Each chain's output flop moves to a clock net at
-#    the port registers' arrival, because on its own leaf it broke the port
-#    skew limit;
-#  - repair: far clock pins get repeaters, and slew and hold are repaired in
-#    both modes on the extracted wires, because a lockup latch's clock and a
-#    few scan inputs broke the slew limits and chain links missed hold.
+# ECO_STEPS, each for a miss that the routed layout showed:
+#  - clock: the spine's register groups, the engines and the roots get plain
+#    delay buffers, because the trees were balanced on estimated wires and
+#    routed they drift by up to 60 ps. Each chain's output flop, and any port
+#    register far off the others, moves to a clock net at the port
+#    registers' arrival;
+#  - repair: slew and hold are repaired in both modes on the extracted wires,
+#    keeping a setup margin, and cells are sized for setup.
 # The clock step runs in a stage of its own, so that the repairs see the wires
 # routed after it. The changed nets get new guides, and the top is then
 # routed again.
@@ -172,6 +170,131 @@ proc buffer_count {deficits delays limit} {
   return $best
 }
 
+# Buffer counts for register groups, each given as {input arrivals registers},
+# where a group without an input keeps its arrival. Every target pair on a
+# 1 ps grid, up to ECO_GROUP_REACH later than the register mean at each of
+# the two corners, gives each group the count nearest it at the worse corner,
+# and the pair whose worst group lies nearest the resulting mean wins. Returns
+# each group's count and wanted delay at each corner, and the worst offset.
+proc group_targets {groups delays limit} {
+  set corners $::env(CORNERS)
+  if {[llength $corners] != 2} {
+    error "group targets need exactly two corners"
+  }
+  lassign $corners first second
+  set total 0.0
+  foreach corner $corners {
+    dict set sum $corner 0.0
+  }
+  foreach group $groups {
+    lassign $group input arrivals registers
+    set total [expr {$total + $registers}]
+    foreach corner $corners {
+      dict set sum $corner [expr {[dict get $sum $corner] + $registers * [dict get $arrivals $corner]}]
+    }
+  }
+  foreach corner $corners {
+    dict set mean $corner [expr {[dict get $sum $corner] / $total}]
+  }
+  set step_first [dict get $delays $first]
+  set step_second [dict get $delays $second]
+  set best_worst ""
+  for {set target_first 0} {$target_first <= $::env(ECO_GROUP_REACH)} {incr target_first} {
+    for {set target_second 0} {$target_second <= $::env(ECO_GROUP_REACH)} {incr target_second} {
+      set counts {}
+      set shift_first 0.0
+      set shift_second 0.0
+      foreach group $groups {
+        lassign $group input arrivals registers
+        set off_first [expr {[dict get $arrivals $first] - [dict get $mean $first]}]
+        set off_second [expr {[dict get $arrivals $second] - [dict get $mean $second]}]
+        set count 0
+        if {$input ne ""} {
+          set count_error ""
+          set ideal_first [expr {($target_first - $off_first) / $step_first}]
+          set ideal_second [expr {($target_second - $off_second) / $step_second}]
+          foreach candidate [list [expr {floor($ideal_first)}] [expr {ceil($ideal_first)}] \
+              [expr {floor($ideal_second)}] [expr {ceil($ideal_second)}]] {
+            set candidate [expr {min($limit, max(0, int($candidate)))}]
+            set error [expr {max(abs($off_first + $candidate * $step_first - $target_first),
+                                 abs($off_second + $candidate * $step_second - $target_second))}]
+            if {$count_error eq "" || $error < $count_error} {
+              set count $candidate
+              set count_error $error
+            }
+          }
+        }
+        lappend counts $count
+        set shift_first [expr {$shift_first + $registers * $count * $step_first / $total}]
+        set shift_second [expr {$shift_second + $registers * $count * $step_second / $total}]
+      }
+      set worst 0.0
+      foreach group $groups count $counts {
+        set arrivals [lindex $group 1]
+        set worst [expr {max($worst,
+          abs([dict get $arrivals $first] - [dict get $mean $first] + $count * $step_first - $shift_first),
+          abs([dict get $arrivals $second] - [dict get $mean $second] + $count * $step_second - $shift_second))}]
+      }
+      if {$best_worst eq "" || $worst < $best_worst - 0.01} {
+        set best_worst $worst
+        set best [list $target_first $target_second $counts]
+      }
+    }
+  }
+  lassign $best target_first target_second counts
+  set result {}
+  foreach group $groups count $counts {
+    set arrivals [lindex $group 1]
+    set deficits [dict create $first [expr {$target_first - [dict get $arrivals $first] + [dict get $mean $first]}] \
+      $second [expr {$target_second - [dict get $arrivals $second] + [dict get $mean $second]}]]
+    lappend result [list $count $deficits]
+  }
+  puts [format "eco: group target %d ps at %s and %d ps at %s after the register mean" $target_first $first $target_second $second]
+  return [list $result $best_worst]
+}
+
+# The mean delay at each corner of the tree buffers that repeat a clock net
+# over its reach, from the input of one to the input of the next.
+proc reach_delays {master} {
+  set block [ord::get_db_block]
+  set delays [dict create]
+  foreach corner $::env(CORNERS) {
+    set total 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master || ![string match *_reach_* [$inst getName]]} {
+        continue
+      }
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match *_reach_* [$load getName]]} {
+          set total [expr {$total + [pin_arrival [get_pins [$load getName]/A] $corner] - [pin_arrival [get_pins [$inst getName]/A] $corner]}]
+          incr count
+        }
+      }
+    }
+    if {$count == 0} {
+      error "no tree buffer $master that drives another to measure"
+    }
+    dict set delays $corner [expr {$total / $count}]
+  }
+  return $delays
+}
+
+# The engines' worst offset from the register mean at either corner, in ps.
+proc engine_error {clock} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach corner $::env(CORNERS) {
+    set insertion [engine_insertion [engine_library $corner] $clock]
+    set mean [mean_clock_arrival $clock $corner]
+    for {set index 0} {$index < 6} {incr index} {
+      set worst [expr {max($worst, abs([pin_arrival [get_pins u_engine$index/$clock] $corner] + $insertion - $mean))}]
+    }
+  }
+  return $worst
+}
+
 # The nets of one clock's spine tree that a buffer drives, each with the places
 # of its driver and sinks and the mean arrival at its sinks at every corner.
 # The engine taps' tree is never one: the chain output flop of ring_clk chain
@@ -310,25 +433,25 @@ proc repeat_slow_nets {block} {
 }
 
 if {"clock" in $::env(ECO_STEPS)} {
-  # ENGINE TAPS AND SPINE ROOT
-  # Each engine first gets buffers ahead of its clock pin until it sees the
-  # edge with the latest engine. Then either the spine's root or the engines'
-  # root gets the buffers that bring the engines to the mean arrival at the
-  # spine's registers. The counts are set from one measurement, each at the
-  # corner where it errs most, with the delay that a buffer adds inside the
-  # tree's own chains. A new chain's buffers stand closer together and are
-  # faster, so each chain is timed again once placed and lengthened to its
-  # deficit.
+  # DELAY BUFFERS
+  # Counts are set at the corner where they err most, with the delay that a
+  # buffer adds inside the tree's own chains. A new chain's buffers stand
+  # closer together and are faster, so each chain is timed again once placed
+  # and lengthened to its deficit.
   set chains {}
   sta::worst_slack_cmd max
   set delays [buffer_delays $::env(DELAY_BUFFER)]
   puts "eco: delay buffer [join [lmap {corner delay} $delays {format "%s %.1f ps" $corner $delay}] {, }]"
 
   # SPINE GROUPS
-  # Each group of the spine's registers on a leaf net of its own first gets
-  # buffers ahead of its leaf buffer until it sees the edge with the latest
-  # group. The tree stage balanced the groups on estimated wires, and routed
-  # they spread from -26.6 to +29.3 ps around the register mean at SS.
+  # Each group of the spine's registers on a leaf net of its own gets buffers
+  # ahead of its leaf buffer toward one target arrival at each corner, chosen
+  # so that the worst group lies nearest the new register mean at either
+  # corner. The tree stage balanced the groups on estimated wires, and routed
+  # they spread from -26.6 to +34.2 ps around the register mean at SS. A
+  # buffer adds 18 ps at SS but 10 ps at FF, while the groups' offsets scale
+  # differently, so a target of the latest group at both corners left groups
+  # up to 25 ps apart at one of them.
   foreach tree_clock {clk ring_clk} {
     set groups {}
     foreach group [clock_groups $tree_clock] {
@@ -352,27 +475,22 @@ if {"clock" in $::env(ECO_STEPS)} {
       if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
           || [llength [$net getITerms]] != $all + 1} {
         puts "eco: $tree_clock group on [$net getName] shares its net and keeps its arrival"
-        continue
+        set input ""
+      } else {
+        set input [$driver findITerm A]
       }
       set arrivals [dict create]
       foreach corner $::env(CORNERS) {
         dict set arrivals $corner [mean [lmap iterm $sinks {pin_arrival [sta_pin $iterm] $corner}]]
       }
-      lappend groups [list [$driver findITerm A] $arrivals]
+      lappend groups [list $input $arrivals [llength $sinks]]
     }
-    set latest [dict create]
-    foreach corner $::env(CORNERS) {
-      dict set latest $corner [tcl::mathfunc::max {*}[lmap group $groups {dict get [lindex $group 1] $corner}]]
-    }
+    lassign [group_targets $groups $delays $::env(ECO_MAX_BUFFERS)] targets worst
     set delayed 0
     set index 0
-    foreach group $groups {
+    foreach group $groups target $targets {
       lassign $group input arrivals
-      set deficits [dict create]
-      foreach corner $::env(CORNERS) {
-        dict set deficits $corner [expr {[dict get $latest $corner] - [dict get $arrivals $corner]}]
-      }
-      set count [buffer_count $deficits $delays $::env(ECO_MAX_BUFFERS)]
+      lassign $target count deficits
       if {$count > 0} {
         set name ${tree_clock}_eco_group_$index
         insert_delay [$input getNet] [list $input] $::env(DELAY_BUFFER) $count $name load
@@ -381,42 +499,72 @@ if {"clock" in $::env(ECO_STEPS)} {
       }
       incr index
     }
-    puts [format "eco: %s: %d of %d spine groups delayed toward the latest at %s" $tree_clock $delayed [llength $groups] \
-      [join [lmap {corner time} $latest {format "%s %.1f ps" $corner $time}] {, }]]
+    puts [format "eco: %s: %d of %d spine groups delayed, the worst expected %.1f ps off the new register mean" \
+      $tree_clock $delayed [llength $groups] $worst]
   }
 
+  # The engines are set against the register mean with the groups' new
+  # buffers placed and timed.
+  legalize_new $block $cells_before
+  parasitics $block $before
+  sta::worst_slack_cmd max
+
+  # ENGINES AGAINST THE REGISTER MEAN
+  # Each engine takes the whole number of buffers, positive on its own tap or
+  # negative on the spine's root, that leaves it nearest the register mean at
+  # the worse corner. Balancing engines to the latest engine first left them
+  # 15 to 24 ps early at SS and 5 to 15 ps late at FF, because a buffer step is
+  # 18 ps at SS and 10 ps at FF. The count that all engines share goes on the
+  # spine's root or the engines' root.
   foreach clock {clk ring_clk} {
-    set latest [dict create]
-    set arrivals [dict create]
+    set offsets [dict create]
     foreach corner $::env(CORNERS) {
       set insertion [engine_insertion [engine_library $corner] $clock]
+      set mean [mean_clock_arrival $clock $corner]
       for {set index 0} {$index < 6} {incr index} {
-        dict set arrivals $index $corner [expr {[pin_arrival [get_pins u_engine$index/$clock] $corner] + $insertion}]
+        dict set offsets $index $corner [expr {[pin_arrival [get_pins u_engine$index/$clock] $corner] + $insertion - $mean}]
       }
-      dict set latest $corner [tcl::mathfunc::max {*}[lmap index {0 1 2 3 4 5} {dict get $arrivals $index $corner}]]
     }
+    set steps [dict create]
     for {set index 0} {$index < 6} {incr index} {
-      set deficits [dict create]
-      foreach corner $::env(CORNERS) {
-        dict set deficits $corner [expr {[dict get $latest $corner] - [dict get $arrivals $index $corner]}]
+      set best ""
+      set best_error ""
+      for {set step -$::env(ECO_MAX_BUFFERS)} {$step <= $::env(ECO_MAX_BUFFERS)} {incr step} {
+        set error 0.0
+        foreach corner $::env(CORNERS) {
+          set error [expr {max($error, abs([dict get $offsets $index $corner] + $step * [dict get $delays $corner]))}]
+        }
+        if {$best_error eq "" || $error < $best_error - 0.01} {
+          set best $step
+          set best_error $error
+        }
       }
-      set count [buffer_count $deficits $delays $::env(ECO_MAX_BUFFERS)]
-      if {$count > 0} {
-        set pin [[$block findInst u_engine$index] findITerm $clock]
-        insert_delay [$pin getNet] [list $pin] $::env(DELAY_BUFFER) $count ${clock}_eco_engine${index} load
-      }
-      lappend chains [list ${clock}_eco_engine${index} $count $deficits [[$block findInst u_engine$index] findITerm $clock]]
-      foreach corner $::env(CORNERS) {
-        dict set arrivals $index $corner [expr {[dict get $arrivals $index $corner] + $count * [dict get $delays $corner]}]
-      }
-      puts [format "eco: %s engine %d gets %d buffers" $clock $index $count]
+      dict set steps $index $best
+      puts [format "eco: %s engine %d at %s off the register mean takes %+d buffers, %.1f ps off at the worse corner" $clock $index \
+        [join [lmap corner $::env(CORNERS) {format "%.1f" [dict get $offsets $index $corner]}] /] $best $best_error]
+    }
+    set shared [tcl::mathfunc::min {*}[dict values $steps]]
+    if {$shared > 0} {
+      set root_count $shared
+      set root_name ${clock}_eco_engine_root
+    } else {
+      set root_count [expr {-$shared}]
+      set root_name ${clock}_eco_spine_root
     }
 
-    set deficits [dict create]
-    foreach corner $::env(CORNERS) {
-      set engines [expr {[tcl::mathop::+ {*}[lmap index {0 1 2 3 4 5} {dict get $arrivals $index $corner}]] / 6.0}]
-      dict set deficits $corner [expr {$engines - [mean_clock_arrival $clock $corner]}]
+    for {set index 0} {$index < 6} {incr index} {
+      set count [expr {[dict get $steps $index] - $shared}]
+      set pin [[$block findInst u_engine$index] findITerm $clock]
+      if {$count > 0} {
+        insert_delay [$pin getNet] [list $pin] $::env(DELAY_BUFFER) $count ${clock}_eco_engine${index} load
+      }
+      set deficits [dict create]
+      foreach corner $::env(CORNERS) {
+        dict set deficits $corner [expr {$count * [dict get $delays $corner]}]
+      }
+      lappend chains [list ${clock}_eco_engine${index} $count $deficits $pin]
     }
+
     set port_net [[$block findBTerm $clock] getNet]
     set spine {}
     set engine_root {}
@@ -430,80 +578,107 @@ if {"clock" in $::env(ECO_STEPS)} {
         lappend spine $iterm
       }
     }
-    set late [expr {[tcl::mathop::+ {*}[dict values $deficits]] > 0}]
-    if {!$late} {
-      dict for {corner deficit} $deficits {
-        dict set deficits $corner [expr {-$deficit}]
-      }
+    set loads [expr {$shared > 0 ? $engine_root : $spine}]
+    if {$root_count > 0} {
+      insert_delay $port_net $loads $::env(DELAY_BUFFER) $root_count $root_name
     }
-    set count [buffer_count $deficits $delays $::env(ECO_MAX_BUFFERS)]
-    set root_name [expr {$late ? "${clock}_eco_spine_root" : "${clock}_eco_engine_root"}]
-    if {$count > 0} {
-      insert_delay $port_net [expr {$late ? $spine : $engine_root}] $::env(DELAY_BUFFER) $count $root_name
+    set deficits [dict create]
+    foreach corner $::env(CORNERS) {
+      dict set deficits $corner [expr {$root_count * [dict get $delays $corner]}]
     }
-    lappend chains [list $root_name $count $deficits [lindex [expr {$late ? $spine : $engine_root}] 0]]
-    puts [format "eco: %s %s root gets %d buffers for %s" $clock [expr {$late ? "spine" : "engine"}] $count \
-      [join [lmap {corner deficit} $deficits {format "%s %.1f ps" $corner $deficit}] {, }]]
+    lappend chains [list $root_name $root_count $deficits [lindex $loads 0]]
+    puts [format "eco: %s %s gets %d buffers" $clock $root_name $root_count]
   }
 
-  # CHAIN OUTPUT FLOPS
+  # CHAIN OUTPUT FLOPS AND STRAY PORT REGISTERS
   # Each chain leaves the top through a flop that stitching placed beside its
   # scan_out pin, at the north end, where the spine's tree has no leaf, and
-  # sign-off counts it among the port registers. Its clock pin moves to the
-  # clock net within ECO_LEAF_DISTANCE whose sinks see the edge nearest the port
-  # registers' mean. Where no such net is within ECO_LEAF_WINDOW at every
-  # corner, the flops of that clock hang on a chain of delay buffers from the
-  # latest net within ECO_FEED_DISTANCE that is still early at every corner,
-  # sized to bring them to the mean.
+  # sign-off counts it among the port registers, as it does a port register
+  # whose leaf net ends a long wire. Each chain flop more than ECO_LEAF_WINDOW,
+  # and each other port register more than ECO_STRAY_LIMIT, off the port
+  # registers' mean at either corner moves to the clock net within
+  # ECO_LEAF_DISTANCE that is within ECO_LEAF_WINDOW of it, or else hangs on a
+  # chain of delay buffers from the net within ECO_FEED_DISTANCE that such a
+  # chain brings nearest the mean at the worse corner, counting a tree buffer
+  # for the tap and one for each CTS_REACH of distance, and ECO_FEED_CELL_COST
+  # ps for each buffer, so that a near leaf is preferred to an early net deep
+  # in the tree. A register stays where no chain would bring it 2 ps nearer. Ring_clk's chain flop
+  # and its ring node's out_valid register saw the edge up to 29 ps after the
+  # mean at FF while within 9 ps at SS, which no number of delay buffers on
+  # the other registers mends.
   sta::worst_slack_cmd max
   set reach [expr {$::env(ECO_LEAF_DISTANCE) * $units}]
   set feed_reach [expr {$::env(ECO_FEED_DISTANCE) * $units}]
+  set hop [reach_delays $::env(CTS_BUFFER)]
+  puts "eco: tree buffer over its reach [join [lmap {corner delay} $hop {format "%s %.1f ps" $corner $delay}] {, }]"
+  set feed_index 0
   foreach chain_clock {clk ring_clk} {
+    set registers [port_registers $chain_clock]
     set reference [dict create]
     foreach corner $::env(CORNERS) {
-      dict set reference $corner [mean [lmap pin [port_registers $chain_clock] {pin_arrival $pin $corner}]]
+      dict set reference $corner [mean [lmap pin $registers {pin_arrival $pin $corner}]]
+    }
+    set movers {}
+    foreach inst [$block getInsts] {
+      if {[string match scan_end_* [$inst getName]]
+          && $chain_clock in [lmap item [get_property [sta_pin [$inst findITerm CLK]] clocks] {get_full_name $item}]} {
+        lappend movers [$inst findITerm CLK]
+      }
+    }
+    foreach pin $registers {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      if {[string match scan_end_* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set off [tcl::mathfunc::max {*}[lmap corner $::env(CORNERS) {
+        expr {abs([pin_arrival $pin $corner] - [dict get $reference $corner])}}]]
+      if {$off > $::env(ECO_STRAY_LIMIT)} {
+        lappend movers $iterm
+      }
     }
     set nets [clock_nets $chain_clock]
-    set waiting {}
-    set source ""
-    foreach inst [$block getInsts] {
-      if {![string match scan_end_* [$inst getName]]} {
-        continue
-      }
-      set clock_pin [$inst findITerm CLK]
-      if {$chain_clock ni [lmap item [get_property [sta_pin $clock_pin] clocks] {get_full_name $item}]} {
-        continue
-      }
+    set feeds [dict create]
+    foreach clock_pin $movers {
+      set inst [$clock_pin getInst]
+      set chain_flop [string match scan_end_* [$inst getName]]
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       set best ""
       set best_error 0
       set feed ""
-      set feed_distance 0
+      set feed_score 0.0
+      set feed_error 0.0
       foreach candidate $nets {
         lassign $candidate net points arrivals
+        if {$net eq [$clock_pin getNet]} {
+          continue
+        }
         set distance [reach_distance $points $x $y]
         if {$distance > $feed_reach} {
           continue
         }
         set error 0.0
-        set early 1
+        set deficits [dict create]
+        set hops [expr {1 + int($distance / ($::env(CTS_REACH) * $units))}]
         foreach corner $::env(CORNERS) {
           set off [expr {[dict get $arrivals $corner] - [dict get $reference $corner]}]
           set error [expr {max($error, abs($off))}]
-          if {$off >= 0} {
-            set early 0
-          }
+          dict set deficits $corner [expr {-$off - $hops * [dict get $hop $corner]}]
         }
         if {$distance <= $reach && ($best eq "" || $error < $best_error)} {
           set best $net
           set best_error $error
         }
-        if {$early && ($feed eq "" || ($distance <= $reach && $feed_distance > $reach)
-            || (($distance <= $reach) == ($feed_distance <= $reach) && [dict get $arrivals slow] > [dict get [lindex $feed 2] slow]))} {
+        set count [buffer_count $deficits $delays $::env(ECO_MAX_CHAIN)]
+        set chain_error [tcl::mathfunc::max {*}[lmap corner $::env(CORNERS) {
+          expr {abs([dict get $deficits $corner] - $count * [dict get $delays $corner])}}]]
+        set score [expr {$chain_error + $::env(ECO_FEED_CELL_COST) * ($count + $hops)}]
+        if {$feed eq "" || $score < $feed_score} {
           set feed $candidate
-          set feed_distance $distance
+          set feed_score $score
+          set feed_error $chain_error
         }
       }
       set now [join [lmap corner $::env(CORNERS) {format "%.1f" [expr {[pin_arrival [sta_pin $clock_pin] $corner] - [dict get $reference $corner]}]}] /]
@@ -515,25 +690,31 @@ if {"clock" in $::env(ECO_STEPS)} {
         $clock_pin disconnect
         $clock_pin connect $best
         puts [format "eco: %s from %s ps off the port registers to %s, %.1f ps off" [$inst getName] $now [$best getName] $best_error]
-      } elseif {$feed ne ""} {
-        lappend waiting $clock_pin
-        if {$source eq "" || [dict get [lindex $feed 2] slow] < [dict get [lindex $source 2] slow]} {
-          set source $feed
+      } elseif {$feed ne "" && $feed_error < $now_error - 2.0} {
+        set name [[lindex $feed 0] getName]
+        if {![dict exists $feeds $name]} {
+          dict set feeds $name [list $feed {}]
         }
-        puts [format "eco: %s from %s ps off the port registers waits for a delay chain" [$inst getName] $now]
+        dict set feeds $name [list $feed [concat [lindex [dict get $feeds $name] 1] [list $clock_pin]]]
+        puts [format "eco: %s from %s ps off the port registers waits for a delay chain from %s, expected %.1f ps off" \
+          [$inst getName] $now $name $feed_error]
+      } elseif {$chain_flop && $feed eq ""} {
+        error "no $chain_clock net within $::env(ECO_FEED_DISTANCE) um of [$inst getName] for a delay chain"
       } else {
-        error "no $chain_clock net within $::env(ECO_FEED_DISTANCE) um of [$inst getName] is early enough for a delay chain"
+        puts [format "eco: %s stays, %s ps off the port registers, with no better net near" [$inst getName] $now]
       }
     }
-    # The flops take a buffer of their own at the feed net's pin nearest them,
-    # and repeaters from there as the tree's own nets do, so that the feed
-    # net's other sinks keep their arrival. The chain is then sized on the
-    # flops' arrival with the repeaters.
-    if {[llength $waiting]} {
+
+    # The waiting registers of each feed take a buffer of their own at the
+    # feed net's pin nearest them, and repeaters from there as the tree's own
+    # nets do, so that the feed net's other sinks keep their arrival. The
+    # chain is then sized on the registers' arrival with the repeaters.
+    dict for {name entry} $feeds {
+      lassign $entry source waiting
       lassign $source net points arrivals
-      set box [[lindex $waiting 0] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [pin_centroid $waiting] x y
+      set x [expr {round($x * $units)}]
+      set y [expr {round($y * $units)}]
       set nearest [lindex [lsort -integer -index 0 [lmap point $points {
         list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point}]] 0]
       foreach clock_pin $waiting {
@@ -542,31 +723,32 @@ if {"clock" in $::env(ECO_STEPS)} {
       }
       insert_buffer -buffer_cell $::env(CTS_BUFFER) -net [$net getName] -load_pins [lmap pin $waiting {sta_pin $pin}] \
         -location [list [ord::dbu_to_microns [lindex $nearest 1]] [ord::dbu_to_microns [lindex $nearest 2]]] \
-        -buffer_name ${chain_clock}_eco_chain_tap -net_name ${chain_clock}_eco_chain_tap_net
+        -buffer_name ${chain_clock}_eco_chain_tap_$feed_index -net_name ${chain_clock}_eco_chain_tap_net_$feed_index
       set tap [[lindex $waiting 0] getNet]
       $tap setSigType CLOCK
-      set repeats [repeat_tree_nets [list $tap] $::env(CTS_REACH) $::env(CTS_BUFFER) ${chain_clock}_eco_chain_reach]
+      set repeats [repeat_tree_nets [list $tap] $::env(CTS_REACH) $::env(CTS_BUFFER) ${chain_clock}_eco_chain_reach_$feed_index]
       sta::worst_slack_cmd max
       set groups [dict create]
       foreach clock_pin $waiting {
         dict lappend groups [[$clock_pin getNet] getName] $clock_pin
       }
       set index 0
-      dict for {name pins} $groups {
+      dict for {group pins} $groups {
         set deficits [dict create]
         foreach corner $::env(CORNERS) {
           dict set deficits $corner [expr {[dict get $reference $corner] - [mean [lmap pin $pins {pin_arrival [sta_pin $pin] $corner}]]}]
         }
         set count [buffer_count $deficits $delays $::env(ECO_MAX_CHAIN)]
-        set label ${chain_clock}_eco_chain_end_$index
+        set label ${chain_clock}_eco_chain_end_${feed_index}_$index
         if {$count > 0} {
           insert_delay [[lindex $pins 0] getNet] $pins $::env(DELAY_BUFFER) $count $label load
         }
-        lappend chains [list $label $count $deficits [lindex $pins 0]]
-        puts [format "eco: %d %s chain output flops hang on %d buffers from %s after %d repeaters, for %s" [llength $pins] \
+        lappend chains [list $label $count $deficits [lindex $pins 0] $pins $chain_clock]
+        puts [format "eco: %d %s registers hang on %d buffers from %s after %d repeaters, for %s" [llength $pins] \
           $chain_clock $count [$net getName] $repeats [join [lmap {corner deficit} $deficits {format "%s %.1f ps" $corner $deficit}] {, }]]
         incr index
       }
+      incr feed_index
     }
   }
 
@@ -575,39 +757,66 @@ if {"clock" in $::env(ECO_STEPS)} {
   # which serve for its short nets, and gets the buffers that its deficit
   # still lacks ahead of its first one. This repeats until no chain takes
   # another buffer, because new buffers stand closer together and are faster
-  # than the tree's own.
+  # than the tree's own. A chain that feeds moved port registers is measured
+  # by their own offset from the port registers' mean instead, since their
+  # repeaters were sized on unplaced wires: chain flops sized that way ended
+  # 74 ps early at SS.
   set converged 0
   for {set round 1} {$round <= $::env(ECO_CHAIN_ROUNDS)} {incr round} {
     legalize_new $block $cells_before
     parasitics $block $before
     sta::worst_slack_cmd max
+    set port_means [dict create]
+    foreach clock {clk ring_clk} {
+      set registers [port_registers $clock]
+      foreach corner $::env(CORNERS) {
+        dict set port_means $clock $corner [mean [lmap pin $registers {pin_arrival $pin $corner}]]
+      }
+    }
     set added 0
     set worst 0.0
     set next {}
     foreach chain $chains {
-      lassign $chain name count deficits load
-      if {$count == 0} {
+      lassign $chain name count deficits load ends chain_clock
+      if {$count == 0 && $ends eq ""} {
         lappend next $chain
         continue
       }
-      set buffers [chain_buffers $load $count]
-      set first [[lindex $buffers end] getName]
-      set final [[lindex $buffers 0] getName]
       set remaining [dict create]
       set each [dict create]
+      if {$count > 0} {
+        set buffers [chain_buffers $load $count]
+        set first [[lindex $buffers end] getName]
+        set final [[lindex $buffers 0] getName]
+        set input [[lindex $buffers end] findITerm A]
+        foreach corner $::env(CORNERS) {
+          set delay [expr {[pin_arrival [get_pins $final/Y] $corner] - [pin_arrival [get_pins $first/A] $corner]}]
+          dict set remaining $corner [expr {[dict get $deficits $corner] - $delay}]
+          dict set each $corner [expr {$delay / $count}]
+        }
+      } else {
+        set input $load
+        set each $delays
+      }
+      if {$ends ne ""} {
+        foreach corner $::env(CORNERS) {
+          dict set remaining $corner [expr {[dict get $port_means $chain_clock $corner]
+            - [mean [lmap pin $ends {pin_arrival [sta_pin $pin] $corner}]]}]
+        }
+      }
       foreach corner $::env(CORNERS) {
-        set delay [expr {[pin_arrival [get_pins $final/Y] $corner] - [pin_arrival [get_pins $first/A] $corner]}]
-        dict set remaining $corner [expr {[dict get $deficits $corner] - $delay}]
-        dict set each $corner [expr {$delay / $count}]
         set worst [expr {max($worst, abs([dict get $remaining $corner]))}]
       }
       set extra [buffer_count $remaining $each $::env(ECO_MAX_BUFFERS)]
       if {$extra > 0} {
-        set input [[lindex $buffers end] findITerm A]
-        insert_delay [$input getNet] [list $input] $::env(DELAY_BUFFER) $extra ${name}_extra_$round load
+        set loads [expr {$count > 0 ? [list $input] : $ends}]
+        insert_delay [$input getNet] $loads $::env(DELAY_BUFFER) $extra ${name}_extra_$round load
         incr added $extra
+        if {$count == 0} {
+          set load [lindex $ends 0]
+        }
       }
-      lappend next [list $name [expr {$count + $extra}] $deficits $load]
+      lappend next [list $name [expr {$count + $extra}] $deficits $load $ends $chain_clock]
       puts [format "eco: round %d, %s has %d buffers of %s, and gets %d more for %s" $round $name $count \
         [join [lmap {corner delay} $each {format "%s %.1f ps" $corner $delay}] {, }] $extra \
         [join [lmap {corner delay} $remaining {format "%s %.1f ps" $corner $delay}] {, }]]
@@ -622,6 +831,40 @@ if {"clock" in $::env(ECO_STEPS)} {
   if {!$converged} {
     legalize_new $block $cells_before
     puts "eco: clock chains still took buffers in round $::env(ECO_CHAIN_ROUNDS), the last round"
+  }
+
+  # TRIM
+  # A buffer step is 18 ps at SS and 10 ps at FF, and the engines sit about
+  # 26 ps later against the register mean at FF than at SS. The first buffer
+  # of each clock's root chain and of each engine's own chain may therefore
+  # take another size, 17 to 26 ps at SS, where that brings the engines nearer
+  # the register mean at the worse corner.
+  foreach clock {clk ring_clk} {
+    foreach chain $chains {
+      lassign $chain name count deficits load
+      if {$count == 0 || ![regexp "^${clock}_eco_(spine_root|engine_root|engine\\d)\$" $name]} {
+        continue
+      }
+      set first [lindex [chain_buffers $load $count] end]
+      set original [[$first getMaster] getName]
+      set best $original
+      set best_error [engine_error $clock]
+      set start_error $best_error
+      foreach master $::env(TRIM_BUFFERS) {
+        if {$master eq $original} {
+          continue
+        }
+        replace_cell [$first getName] $master
+        set error [engine_error $clock]
+        if {$error < $best_error - 0.5} {
+          set best $master
+          set best_error $error
+        }
+      }
+      replace_cell [$first getName] $best
+      puts [format "eco: trim %s: first buffer %s, engines within %.1f ps of the register mean, %.1f ps with %s" \
+        $name $best $best_error $start_error $original]
+    }
   }
   parasitics $block $before
   report_clock_balance clk $::env(LABEL)_clocks
@@ -638,8 +881,11 @@ if {"clock" in $::env(ECO_STEPS)} {
 # than the top did on the engines' views. Shift mode has its own slew repair,
 # because functional mode holds the scan inputs at 0, and the first flop of
 # each chain, up to 100 um from its scan_in pin, saw edges of up to 841 ps at
-# SS. Setup repair is left out: inside the incremental global route it stopped
-# with GRT-0703 on a net that it had buffered.
+# SS. Hold repair keeps a setup margin, and setup is then repaired by sizing
+# alone. In top run 3 hold buffers on the m_occ_tready paths left 0.0 ps of
+# setup on estimated wires and -17.7 ps once routed. Setup repair with
+# buffering stopped inside the incremental global route with GRT-0703 on a
+# net that it had buffered.
 if {"repair" in $::env(ECO_STEPS)} {
   # SLEW AND HOLD
   foreach mode {func shift} {
@@ -649,9 +895,16 @@ if {"repair" in $::env(ECO_STEPS)} {
     repeat_slow_nets $block
     parasitics $block $before
     unset_dont_use [get_lib_cells */$::env(HOLD_BUFFERS)]
-    repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(REPAIR_SETUP_MARGIN) -verbose
   }
   set ::env(SIGNOFF_MODE) func
+
+  # SETUP BY SIZING
+  parasitics $block $before
+  report_flop_setup $::env(LABEL)_hold
+  repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_size_down -verbose
+  report_flop_setup $::env(LABEL)_sized
 }
 
 # PLACEMENT OF THE NEW AND RESIZED CELLS
