@@ -124,11 +124,16 @@ oland_oct-synth: $(oland_oct_synth)
 OLAND_OCT_REVISION ?= A
 OLAND_OCT_OUTLINE ?= auto
 OLAND_OCT_SPINE_WIDTH ?= 32
+#
+# Revision A's floorplan does not read EAST_STRIP. Its settings keep the
+# engine's first estimate of the strip, 15.66 um, so that its stage keys stay
+# those of the signed-off layout.
 OLAND_OCT_EAST_STRIP ?= $(OCT_ENGINE_EAST_STRIP)
 OLAND_OCT_SDC ?= constraints/oland_oct.sdc
 oland_oct_keepout := 1.08
+oland_oct_outline_strip := $(if $(filter B,$(OLAND_OCT_REVISION)),$(OLAND_OCT_EAST_STRIP),$(OCT_ENGINE_SUPPLY_STRIP))
 oland_oct_floorplan_settings := REVISION=$(OLAND_OCT_REVISION) OUTLINE='$(OLAND_OCT_OUTLINE)' SPINE_WIDTH=$(OLAND_OCT_SPINE_WIDTH) \
-  EAST_STRIP=$(OLAND_OCT_EAST_STRIP) DIE_MARGIN=1.08 KEEPOUT=$(oland_oct_keepout) \
+  EAST_STRIP=$(oland_oct_outline_strip) DIE_MARGIN=1.08 KEEPOUT=$(oland_oct_keepout) \
   SDC_FILE=$(OLAND_OCT_SDC) SIGNOFF_MODE=func DONT_USE=$(subst $(flow_space),$(flow_comma),$(oland_oct_dont_use))
 oland_oct_floorplan := $(OLAND_OCT_BUILD)/2_floorplan.odb
 oland_oct_floorplan_key := $(call flow_key,$(oland_oct_synth_key)$(oland_oct_views_key),flow/oland_oct/floorplan.tcl $(OLAND_OCT_SDC) $(oland_oct_common),$(oland_oct_floorplan_settings))
