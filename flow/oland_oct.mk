@@ -332,6 +332,7 @@ oland_oct-eco: $(oland_oct_repair)
 
 # FILL AND FINAL DATABASE
 oland_oct_final_settings := FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L' KEEPOUT=$(oland_oct_keepout) \
+  REVISION=$(OLAND_OCT_REVISION) EAST_STRIP=$(OLAND_OCT_EAST_STRIP) \
   DEF=$(OLAND_OCT_BUILD)/6_final.def NETLIST=$(OLAND_OCT_BUILD)/6_final.v
 oland_oct_final := $(OLAND_OCT_BUILD)/6_final.odb
 oland_oct_final_key := $(call flow_key,$(oland_oct_repair_key),flow/oland_oct/final.tcl,$(oland_oct_final_settings))

@@ -13,6 +13,40 @@ check_supplies
 check_macros $::env(KEEPOUT)
 check_sensor_tracks
 
+# SUPPLY PINS
+# Revision A keeps as pins only the M9 straps that revision B also has, west
+# of revision B's east core edge, so that the supply pins of the two revisions
+# are the same. The straps in the strip stay in the grid.
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+if {$::env(REVISION) eq "A"} {
+  set edge [expr {[$core xMax] - round($::env(EAST_STRIP) * $units)}]
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set kept {}
+    set dropped 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box xMin] < $edge && [$box xMax] > $edge} {
+          error "a $name pin shape straddles revision B's core edge at x = [expr {double($edge) / $units}] um"
+        }
+        if {[$box xMax] <= $edge} {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          incr dropped
+        }
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $kept {
+      odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus FIRM
+    puts "supply pins: $name keeps [llength $kept] M9 straps west of x = [expr {double($edge) / $units}] um, $dropped dropped"
+  }
+}
+
 # MESH RESISTANCE
 # The platform gives M8 and M9 no resistance, which stops any drop analysis on
 # the mesh. These are the extraction rules' values.
