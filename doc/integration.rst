@@ -76,7 +76,7 @@ The origin is the south-west corner in both revisions, so the strip that revisio
 Revision B
 ----------
 
-In revision B the west, north and south pins of both levels keep their coordinates, and so do the supply pins west of the strip. The top's 43 east pins move with the east edge from x = 185.112 um to x = 170.910 um and keep their y. In the built revision A one M9 supply pair, at x = 175.08 to 178.68 um, lies inside the strip and has no counterpart in revision B. The engine has no east pins, so none of its pins move. The comparison of the two revisions' pin coordinates is still open, because revision B has not been built on the frozen RTL.
+In revision B the west, north and south pins of both levels keep their coordinates, and so do the supply pins west of the strip. The top's 43 east pins move with the east edge from x = 185.112 um to x = 170.910 um and keep their y. Revision A's grid has one more M9 pair, at x = 175.08 to 178.68 um inside the strip, which is metal of the grid but not a pin, so that both revisions have the same eight M9 straps a rail as supply pins. The engine's M6 supply pins end at x = 131.652 um in both revisions. The engine has no east pins, so none of its pins move.
 
 Power
 -----

@@ -541,9 +541,9 @@ The strip is a whole number of sites, so both levels keep whole sites in every r
 
 The engine's bank row stands flush with the east core edge, so in revision B the eight banks move 14.202 um west. The stack macro stays where it is. The specification lets macros move, but revision A's crossbar and capture timing does not carry over, and revision B is timed again.
 
-The supply pins must be the same in both revisions. The engine's M6 supply pins are cut back to revision B's core edge, which with the 14.202 um strip lies at x = 133.110 um. The built revision A engine was cut at x = 131.652 um, the edge for the 15.66 um strip, so revision A must be built again with the new strip before the pins of the two revisions are compared. The top's M9 supply straps must likewise be the ones that revision B also has, west of its core edge at x = 169.830 um. The built top grid covers the whole core, and its east-most VSS and VDD pair (x = 175.08 to 178.68 um) lies in the strip, so the top's grid script must change before revision B is built.
+The supply pins must be the same in both revisions. Both engines cut their M6 supply pins at x = 131.652 um, 15.66 um west of revision A's east core edge, where the first estimate of the strip put revision B's edge. That lies inside revision B's core, whose east edge is at x = 133.110 um, so the pins keep their coordinates and the signed-off revision A engine stays as built. The top's M9 supply pins must likewise be the straps that revision B also has, west of its core edge at x = 169.830 um. Revision A's grid covers the whole core, and its east-most VSS and VDD pair (x = 175.08 to 178.68 um) lies in the strip. The final stage of revision A therefore keeps that pair in the grid but drops it from the pins, eight straps a rail remaining.
 
-The engine's floorplan, pin and grid scripts and the top's floorplan script take the revision and the strip as settings, and the engine's macro script places the bank row from the core edge. A project script compares the pin coordinates of the two revisions, supply pins included. Revision B has not been built yet, so that comparison has not run.
+The engine's floorplan, pin and grid scripts and the top's floorplan and final scripts take the revision and the strip as settings, and the engine's macro script places the bank row from the core edge. ``scripts/compare_pins.py`` compares the pin shapes of the two revisions, supply pins included.
 
 Timing
 ------
