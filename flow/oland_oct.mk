@@ -386,6 +386,7 @@ oland_oct-final: $(oland_oct_gds) $(oland_oct_handoff)
 # runs whatever the others gave, and the target fails at the end if any
 # failed.
 OLAND_OCT_SIGNOFF_OUT ?= build/signoff/oland_oct
+oland_oct_signoff_config := signoff/oland_oct$(if $(filter B,$(OLAND_OCT_REVISION)),_revb).toml
 oland_oct_flat = $(FLOW_PYTHON) scripts/flat_timing.py --top-netlist $(OLAND_OCT_BUILD)/6_final.v \
   --top-spef '$(OLAND_OCT_BUILD)/oland_oct_CORNER.spef' --block-netlist $(oland_oct_engine_netlist) \
   --block-spef '$(OCT_ENGINE_BUILD)/oct_engine_CORNER.spef' --block oct_engine \
@@ -405,7 +406,7 @@ oland_oct-signoff: oland_oct-final
 	@status=0; \
 	markers=$$(sed -n 's/^markers //p' $(OLAND_OCT_BUILD)/reports/5_4_repair_markers.txt 2>/dev/null); \
 	if [ "$$markers" != 0 ]; then echo "ROUTE FAIL: $${markers:-an unknown number of} markers left by the detailed router"; status=1; fi; \
-	$(SIGNOFF) run signoff/oland_oct.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(OLAND_OCT_SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(oland_oct_signoff_config) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(OLAND_OCT_SIGNOFF_OUT) || status=1; \
 	$(call oland_oct_flat,$(OLAND_OCT_BUILD)/flat_timing) || status=1; \
 	$(oland_oct_scan_shift) || status=1; \
 	$(PYTHON) scripts/clock_report.py --database $(oland_oct_final) --spef $(OLAND_OCT_BUILD)/oland_oct_CORNER.spef \
