@@ -14,16 +14,16 @@ oct_engine,synth_cells,25255
 oct_engine,timed_endpoints,17098
 oct_engine,wire_length_um,164954
 oland_oct,bench_tile_cycles,7687
-oland_oct,cell_area_um2,1769.85
+oland_oct,cell_area_um2,1791.82
 oland_oct,core_area_um2,110847
 oland_oct,die_area_um2,112556
 oland_oct,excepted_endpoints,452
 oland_oct,exceptions,10
-oland_oct,hold_slack_ns,0.009829
+oland_oct,hold_slack_ns,0.011401
 oland_oct,max_delays_ns,1
 oland_oct,period_ns,1
-oland_oct,power_mw,72.3342
-oland_oct,setup_slack_ns,-0.01773
+oland_oct,power_mw,72.6219
+oland_oct,setup_slack_ns,0.028698
 oland_oct,synth_cells,9153
 oland_oct,timed_endpoints,8858
-oland_oct,wire_length_um,107133
+oland_oct,wire_length_um,107361

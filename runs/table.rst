@@ -142,5 +142,14 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
      - 0
      - 0 markers; no deck marker
      - 185.112 x 608.04 um die, 77.0%
+   * - engine and top, whole sign-off 4, from an empty build folder
+     - 8767b62 RTL, flow of c11e04d (engine stages unchanged since 5bb10d7)
+     - sign-off, SIGNOFF PASS at both levels; R8 open in the clock report
+     - engine +12.5; top +28.7 (no latch borrowing)
+     - 0
+     - engine +7.5; top +11.4
+     - 0
+     - 0 markers; no deck marker
+     - 185.112 x 608.04 um die, 77.0%
 
 The runs that decided something each have a record in this folder.
