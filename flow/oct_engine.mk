@@ -154,12 +154,16 @@ $(oct_engine_dpl): $(call flow_stale,$(oct_engine_dpl),$(oct_engine_dpl_key)) | 
 
 # SCAN CHAINS
 # Chains 0 to 6 on clk and chain 7 on ring_clk, stitched by location once the
-# flops are legal.
+# flops are legal. Revision B keeps revision A's netlist, its scan connections
+# included, so it takes revision A's chain list as its order; revision A's
+# stitching stage must have run first.
+oct_engine_chain_order := $(if $(filter B,$(OCT_ENGINE_REVISION)),$(OCT_ENGINE_SYNTH_BUILD)/oct_engine_scan_chains.txt)
 oct_engine_stitch_settings := $(oct_engine_place_settings) SCAN_CHAINS='clk 7 ring_clk 1' \
   LOCKUP_LATCH=DLLx1_ASAP7_75t_L PORT_BUFFER=BUFx2_ASAP7_75t_L \
-  CHAIN_LIST=$(OCT_ENGINE_BUILD)/oct_engine_scan_chains.txt SCAN_NETLIST=$(OCT_ENGINE_BUILD)/oct_engine_scan.v
+  CHAIN_LIST=$(OCT_ENGINE_BUILD)/oct_engine_scan_chains.txt SCAN_NETLIST=$(OCT_ENGINE_BUILD)/oct_engine_scan.v \
+  $(if $(oct_engine_chain_order),CHAIN_ORDER=$(oct_engine_chain_order))
 oct_engine_stitch := $(OCT_ENGINE_BUILD)/3_stitch.odb
-oct_engine_stitch_key := $(call flow_key,$(oct_engine_dpl_key),flow/oct_engine/stitch.tcl flow/common/chains.tcl,$(oct_engine_stitch_settings))
+oct_engine_stitch_key := $(call flow_key,$(oct_engine_dpl_key),flow/oct_engine/stitch.tcl flow/common/chains.tcl $(oct_engine_chain_order),$(oct_engine_stitch_settings))
 
 $(oct_engine_stitch): $(call flow_stale,$(oct_engine_stitch),$(oct_engine_stitch_key)) | $(oct_engine_dpl)
 	$(call flow_openroad,flow/oct_engine/stitch.tcl,$(OCT_ENGINE_BUILD)/logs/3_stitch.log,$(oct_engine_env) $(oct_engine_stitch_settings) INPUT=$(oct_engine_dpl) OUTPUT=$@)
@@ -202,8 +206,11 @@ $(oct_engine_grt): $(call flow_stale,$(oct_engine_grt),$(oct_engine_grt_key)) | 
 
 # DETAILED ROUTE
 # Routing starts only within 50 ps of setup at both corners, the margin that
-# placed timing must meet before routing.
-oct_engine_route_settings := $(oct_engine_grt_settings) SETUP_ENTRY_MARGIN=50
+# placed timing must meet before routing. The engineering change stage routes
+# the engine again from its guides, so this route may leave a few local markers
+# (revision B's left one M2 spacing marker between a clock delay buffer's net
+# and a VDD rail); more than five means a congested layout, and stops the flow.
+oct_engine_route_settings := $(oct_engine_grt_settings) SETUP_ENTRY_MARGIN=50 ROUTE_MARKER_LIMIT=5
 oct_engine_route := $(OCT_ENGINE_BUILD)/5_2_route.odb
 oct_engine_route_key := $(call flow_key,$(oct_engine_grt_key),flow/oct_engine/detail_route.tcl,$(oct_engine_route_settings))
 

@@ -214,13 +214,18 @@ $(oland_oct_dpl): $(call flow_stale,$(oland_oct_dpl),$(oland_oct_dpl_key)) | $(o
 
 # SCAN CHAINS
 # Chains 0 to 6 on clk and chain 7 on ring_clk, stitched through the spine and
-# the six engines once the flops are legal.
+# the six engines once the flops are legal. Revision B keeps revision A's
+# netlist, its scan connections included, so its spine segments take revision
+# A's chain list as their order; revision A's stitching stage must have run
+# first.
 oland_oct_chains := $(OLAND_OCT_BUILD)/oland_oct_scan_chains.txt
+oland_oct_chain_order := $(if $(filter B,$(OLAND_OCT_REVISION)),$(OLAND_OCT_SYNTH_BUILD)/oland_oct_scan_chains.txt)
 oland_oct_stitch_settings := $(oland_oct_place_settings) SCAN_CHAINS='clk 7 ring_clk 1' \
   LOCKUP_LATCH=DLLx1_ASAP7_75t_L END_FLOP=DFFHQNx1_ASAP7_75t_L PORT_BUFFER=BUFx2_ASAP7_75t_L \
-  ENGINE_CHAINS=$(oland_oct_engine_chains) CHAIN_LIST=$(oland_oct_chains) SCAN_NETLIST=$(OLAND_OCT_BUILD)/oland_oct_scan.v
+  ENGINE_CHAINS=$(oland_oct_engine_chains) CHAIN_LIST=$(oland_oct_chains) SCAN_NETLIST=$(OLAND_OCT_BUILD)/oland_oct_scan.v \
+  $(if $(oland_oct_chain_order),CHAIN_ORDER=$(oland_oct_chain_order))
 oland_oct_stitch := $(OLAND_OCT_BUILD)/3_stitch.odb
-oland_oct_stitch_key := $(call flow_key,$(oland_oct_dpl_key),flow/oland_oct/stitch.tcl flow/common/chains.tcl $(oland_oct_engine_chains),$(oland_oct_stitch_settings))
+oland_oct_stitch_key := $(call flow_key,$(oland_oct_dpl_key),flow/oland_oct/stitch.tcl flow/common/chains.tcl $(oland_oct_engine_chains) $(oland_oct_chain_order),$(oland_oct_stitch_settings))
 
 $(oland_oct_stitch): $(call flow_stale,$(oland_oct_stitch),$(oland_oct_stitch_key)) | $(oland_oct_dpl)
 	$(call flow_openroad,flow/oland_oct/stitch.tcl,$(OLAND_OCT_BUILD)/logs/3_stitch.log,$(oland_oct_env) $(oland_oct_stitch_settings) INPUT=$(oland_oct_dpl) OUTPUT=$@)

@@ -48,6 +48,61 @@ proc scan_order {flops band} {
   return $ordered
 }
 
+# The flops of one chain in the order of an earlier layout's chain list (chain,
+# position, instance a line), as instances of MEMBERS, the flops that this
+# block clocks from the chain's clock. Lines whose instance lies inside an
+# engine (a name with a '/') or is a chain's end flop (END) are left out, since
+# the stitching adds those itself. Every listed flop must be a member.
+proc listed_chain {path chain members {end ""}} {
+  if {![file readable $path]} {
+    error "the chain order $path cannot be read"
+  }
+  set names {}
+  foreach inst $members {
+    dict set names [$inst getName] $inst
+  }
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set order {}
+  set position -1
+  foreach line $lines {
+    # Names keep their backslashes as the database gives them, so the line is
+    # split as text, not as a Tcl list.
+    if {![regexp {^(\d+) (\d+) (\S+)$} $line -> listed index name]} {
+      error "the chain order $path has a line that is not 'chain position instance': $line"
+    }
+    if {$listed != $chain} {
+      continue
+    }
+    if {$index != $position + 1} {
+      error "the chain order $path skips from position $position to $index in chain $chain"
+    }
+    set position $index
+    if {[string first / $name] >= 0 || ($end ne "" && [string match $end $name])} {
+      continue
+    }
+    if {![dict exists $names $name]} {
+      error "chain $chain of $path names $name, which is not a scan flop on this chain's clock"
+    }
+    lappend order [dict get $names $name]
+  }
+  if {[llength $order] == 0} {
+    error "the chain order $path has no flop of this block in chain $chain"
+  }
+  return $order
+}
+
+# Fails unless the chains took every flop of MEMBERS exactly once.
+proc check_listed_chains {clock members used} {
+  if {[llength $used] != [llength [lsort -unique $used]]} {
+    error "the chain order puts a flop on $clock into two places"
+  }
+  if {[llength $used] != [llength $members]} {
+    error "the chain order takes [llength $used] of the [llength $members] scan flops on $clock"
+  }
+}
+
 # Net of an instance pin, created under NAME where the pin has none.
 proc pin_net {inst pin name} {
   set iterm [$inst findITerm $pin]
@@ -75,7 +130,10 @@ proc place_new_cell {master name x y} {
 # scan_out[k]. The latch is transparent while the clock is low, so the next
 # segment sees the bit half a period after the edge and its hold does not rest on
 # the skew between the two. The chains are written to CHAINS, one flop a line.
-proc stitch_scan_chains {plan latch_name buffer_name chains} {
+# With ORDER, an earlier layout's chain list, each chain takes that list's
+# flops in that list's order instead, so that a new layout of the same netlist
+# keeps its scan connections.
+proc stitch_scan_chains {plan latch_name buffer_name chains {order_list ""}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set latch_master [$db findMaster $latch_name]
@@ -138,10 +196,16 @@ proc stitch_scan_chains {plan latch_name buffer_name chains} {
     set total [llength $by_x]
     set clock_net [[$block findBTerm $clock] getNet]
 
+    set used {}
     for {set strip 0} {$strip < $count} {incr strip} {
-      set first [expr {$strip * $total / $count}]
-      set last [expr {($strip + 1) * $total / $count - 1}]
-      set order [scan_order [lmap item [lrange $by_x $first $last] {lindex $item 0}] $band]
+      if {$order_list ne ""} {
+        set order [listed_chain $order_list $chain $members]
+        lappend used {*}[lmap inst $order {$inst getName}]
+      } else {
+        set first [expr {$strip * $total / $count}]
+        set last [expr {($strip + 1) * $total / $count - 1}]
+        set order [scan_order [lmap item [lrange $by_x $first $last] {lindex $item 0}] $band]
+      }
 
       # HEAD
       set in_bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -185,6 +249,9 @@ proc stitch_scan_chains {plan latch_name buffer_name chains} {
 
       puts "scan: chain $chain on $clock, [llength $order] flops"
       incr chain
+    }
+    if {$order_list ne ""} {
+      check_listed_chains $clock $members $used
     }
   }
   close $out

@@ -30,7 +30,10 @@ if {[file exists $violations]} {
   set count [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
+# The engineering change stage removes every signal wire and routes the whole
+# engine again, and it must end with none. This route serves that stage's
+# extraction, so it may leave up to ROUTE_MARKER_LIMIT markers, each reported.
 puts "route check: $count violations left by the detailed router"
-if {$count} {
-  error "$count routing violations, see $violations"
+if {$count > $::env(ROUTE_MARKER_LIMIT)} {
+  error "$count routing violations, over the limit of $::env(ROUTE_MARKER_LIMIT), see $violations"
 }

@@ -7,7 +7,10 @@ set_dont_use [split $::env(DONT_USE) ,]
 read_sdc $::env(SDC_FILE)
 
 # CHAINS
-stitch_scan_chains $::env(SCAN_CHAINS) $::env(LOCKUP_LATCH) $::env(PORT_BUFFER) $::env(CHAIN_LIST)
+# Revision B places revision A's netlist, so it takes revision A's chains in
+# their order (CHAIN_ORDER) instead of ordering its flops by place.
+stitch_scan_chains $::env(SCAN_CHAINS) $::env(LOCKUP_LATCH) $::env(PORT_BUFFER) $::env(CHAIN_LIST) \
+  [expr {[info exists ::env(CHAIN_ORDER)] ? $::env(CHAIN_ORDER) : ""}]
 
 # CHAIN WIRES
 # The ends of a chain can lie 120 um from their pins, so the new nets are

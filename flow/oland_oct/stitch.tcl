@@ -61,7 +61,9 @@ foreach bterm [$block getBTerms] {
 
 # CHAINS
 # A clock's spine flops are split into segments of equal length from south to
-# north, and each segment is walked in bands of eight rows. Chain k enters at
+# north, and each segment is walked in bands of eight rows. Revision B keeps
+# revision A's netlist, so with CHAIN_ORDER each segment takes the spine flops
+# of that chain list in its order instead. Chain k enters at
 # scan_in[k], runs through spine segment k and its lockup latch into engine 0,
 # through the engines as the RTL wires them, and leaves engine 5 through one
 # rising-edge flop to scan_out[k]. That flop is there because engine 5's own
@@ -84,10 +86,16 @@ foreach {clock count} $plan {
   set by_y [lsort -integer -index 1 $by_y]
   set total [llength $by_y]
 
+  set used {}
   for {set segment 0} {$segment < $count} {incr segment} {
-    set first [expr {$segment * $total / $count}]
-    set last [expr {($segment + 1) * $total / $count - 1}]
-    set order [scan_order [lmap item [lrange $by_y $first $last] {lindex $item 0}] $band]
+    if {[info exists ::env(CHAIN_ORDER)]} {
+      set order [listed_chain $::env(CHAIN_ORDER) $chain [dict get $flops $clock] scan_end_*]
+      lappend used {*}[lmap inst $order {$inst getName}]
+    } else {
+      set first [expr {$segment * $total / $count}]
+      set last [expr {($segment + 1) * $total / $count - 1}]
+      set order [scan_order [lmap item [lrange $by_y $first $last] {lindex $item 0}] $band]
+    }
     set in_bterm [$block findBTerm "scan_in\[$chain\]"]
     set out_bterm [$block findBTerm "scan_out\[$chain\]"]
     set engine_in [$first_engine findITerm "scan_in\[$chain\]"]
@@ -161,6 +169,9 @@ foreach {clock count} $plan {
 
     puts "scan: chain $chain on $clock, [llength $order] spine flops, [expr {$index + 1}] in all"
     incr chain
+  }
+  if {[info exists ::env(CHAIN_ORDER)]} {
+    check_listed_chains $clock [dict get $flops $clock] $used
   }
 }
 close $out
