@@ -7,7 +7,7 @@ JOBS ?= 4
 # its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-mutants ci-engine ci-top model-test cases cases-check function xcheck script-tests signoff clean
+.PHONY: all ci ci-mutants ci-engine ci-top model-test cases cases-check function xcheck script-tests signoff compare-pins integration-tables clean
 
 all: oct_engine-place oland_oct-place
 
@@ -72,6 +72,8 @@ script-tests:
 	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.def tests/cases/scripts/pins/block_b_unplaced.def)
 	@$(call expect,fail,env INPUT=tests/cases/scripts/pdn/strap_end_flush.def LEF_FILES=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef openroad -exit -no_init -threads 2 scripts/check_strap_ends.tcl)
 	@$(call expect,pass,env INPUT=tests/cases/scripts/pdn/strap_end_clear.def LEF_FILES=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef openroad -exit -no_init -threads 2 scripts/check_strap_ends.tcl)
+	@$(call expect,fail,$(PYTHON) scripts/integration_tables.py --engine-a tests/cases/scripts/missing --engine-b tests/cases/scripts/missing \
+	  --top-a tests/cases/scripts/missing --top-b tests/cases/scripts/missing --source test --output build/script-tests/tables)
 	@$(call expect,fail,env INPUT=tests/cases/scripts/pdn/missing.odb openroad -exit -no_init -threads 2 scripts/check_strap_ends.tcl)
 	@$(call expect,fail,$(PYTHON) scripts/handoff.py collect --level blk --sdc tests/cases/scripts/handoff/blk.sdc --folder build/script-tests/handoff/blk_a \
 	  --build tests/cases/scripts/handoff/missing --synth-build tests/cases/scripts/handoff/views --signoff tests/cases/scripts/handoff/passed)
@@ -92,13 +94,57 @@ script-tests:
 	  --corner slow tests/cases/scripts/handoff/views/blk_slow.lib --sdc tests/cases/scripts/handoff/blk.sdc --output build/script-tests/handoff/blk_func.sdc --log build/script-tests/handoff/blk_func.log)
 
 # WHOLE SIGN-OFF
-# Every level from its committed files to GDS, then each level's sign-off run
-# and the project's own scripts. Both levels run whatever the other gave.
+# Both revisions of both levels from their committed files to GDS, each one's
+# sign-off run and the project's own scripts, the pin comparison of the two
+# revisions at each level, and the hand-off folders. Revision B places
+# revision A's synthesized netlists and takes revision A's scan chain order, so
+# each level's revision A stitching stage runs first; revision B's sign-off
+# proves its netlist against revision A's final one. Runs that do not depend
+# on each other go side by side, each stage at its pinned thread count, and
+# every step runs whatever the others gave; the target fails at the end if any
+# failed.
+REVB_ENGINE := OCT_ENGINE_REVISION=B OCT_ENGINE_BUILD=build/oct_engine_b OCT_ENGINE_SYNTH_BUILD=build/oct_engine \
+  OCT_ENGINE_SIGNOFF_OUT=build/signoff/oct_engine_revb
+REVB_TOP := $(REVB_ENGINE) OLAND_OCT_REVISION=B OLAND_OCT_BUILD=build/oland_oct_b OLAND_OCT_SYNTH_BUILD=build/oland_oct \
+  OLAND_OCT_SIGNOFF_OUT=build/signoff/oland_oct_revb
+
+# $(call side_by_side,goal and settings|goal and settings|...): each in its own
+# make, all at once; fails if any failed.
+side_by_side = ( pids=; for goal in '$(subst |,' ',$(1))'; do eval $(MAKE) --no-print-directory $$goal & pids="$$pids $$!"; done; \
+  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed )
+
 signoff:
 	@status=0; \
-	$(MAKE) oct_engine-signoff || status=1; \
-	$(MAKE) oland_oct-signoff || status=1; \
+	$(MAKE) --no-print-directory oct_engine-synth oland_oct-synth oct_engine-stitch || status=1; \
+	$(call side_by_side,oct_engine-final|oct_engine-final $(REVB_ENGINE)) || status=1; \
+	( $(MAKE) --no-print-directory oland_oct-stitch && $(call side_by_side,oland_oct-final|oland_oct-final $(REVB_TOP)) ) & top=$$!; \
+	$(call side_by_side,oct_engine-signoff|oct_engine-signoff $(REVB_ENGINE)) || status=1; \
+	wait $$top || status=1; \
+	$(call side_by_side,oland_oct-signoff|oland_oct-signoff $(REVB_TOP)) || status=1; \
+	$(MAKE) --no-print-directory compare-pins || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# PIN COMPARISON OF THE TWO REVISIONS
+# The abstracts and the final DEF of each level. Revision A's pins on the west,
+# north and south edges must stand unchanged in revision B, and its east-edge
+# pins must lie on revision B's east edge in the same order.
+compare-pins:
+	@status=0; \
+	for level in oct_engine oland_oct; do \
+	  $(PYTHON) scripts/compare_pins.py --level $$level build/$$level/$$level.lef build/$${level}_b/$$level.lef || status=1; \
+	  $(PYTHON) scripts/compare_pins.py --level $$level build/$$level/6_final.def build/$${level}_b/6_final.def || status=1; \
+	done; \
+	exit $$status
+
+# INTEGRATION NOTES' TABLES
+# Outlines, pins, supply pins, clock insertion and scan chains of both
+# revisions, written from the build folders into doc/tables, which the
+# integration notes include. TABLES_SOURCE names the commit and the runs.
+TABLES_SOURCE ?= the build folders as they stand
+integration-tables:
+	$(PYTHON) scripts/integration_tables.py --engine-a build/oct_engine --engine-b build/oct_engine_b \
+	  --top-a build/oland_oct --top-b build/oland_oct_b --source "$(TABLES_SOURCE)" --output doc/tables
 
 # CONTINUOUS INTEGRATION
 # The function checks, mutants and coverage, the engine's flow through global placement and the

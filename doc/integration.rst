@@ -6,77 +6,16 @@ Oland-OCT is delivered as one hardened block, ``oland_oct``, that contains six p
 Outline and pins
 ----------------
 
-.. list-table:: Outlines (um)
-   :header-rows: 1
+The origin is the south-west corner in both revisions, so the strip that revision B gives up is the east 14.202 um of each level. The strip is sized so that the engine's cells, taps and macros, which fill 50.6% of its core in revision A, fill 56.0% in revision B. It is a whole number of 0.054 um sites (263), so every coordinate west of it stays on its grid.
 
-   * - level
-     - revision A
-     - revision B
-   * - ``oland_oct``
-     - 185.112 x 608.04
-     - 170.910 x 608.04
-   * - ``oct_engine``
-     - 148.392 x 93.69
-     - 134.190 x 93.69
+The tables below are written by ``make integration-tables`` (``scripts/integration_tables.py``) from the abstracts of the four routed layouts, and their header names the commit and runs that built them. Pin places are pin centres. Each port group stands on one edge, on one layer, in name order.
 
-The origin is the south-west corner in both revisions, so the strip that revision B gives up is the east 14.202 um of each level. The strip is sized so that the engine's cells, taps and macros, which fill 50.6% of its core in revision A, fill 56.0% in revision B. It is a whole number of 0.054 um sites (263), so every coordinate west of it stays on its grid. Revision A's outlines are those of the routed layouts, and the pin places below are pin centres on them. Revision B's outlines follow from the strip and have not been built on the frozen RTL.
-
-.. list-table:: Top pins
-   :header-rows: 1
-
-   * - edge
-     - place
-     - layer
-     - ports
-   * - south
-     - x = 2.60 to 31.55 um, under the spine
-     - M5
-     - ``s_pts_tdata[63:0]``, ``s_pts_tuser``, ``s_pts_tlast``, ``s_pts_tvalid``, ``s_pts_tready``
-   * - south
-     - x = 36.64 to 45.85 um
-     - M5
-     - ``ring_in_data[7:0]``, ``ring_in_valid``, ``scan_in[7:0]``
-   * - east
-     - y = 299.82 to 307.88 um, at the channel between engines 2 and 3
-     - M4
-     - ``m_occ_tdata[31:0]``, ``m_occ_tkeep[3:0]``, ``m_occ_tid[2:0]``, ``m_occ_tuser``, ``m_occ_tlast``, ``m_occ_tvalid``, ``m_occ_tready``
-   * - north
-     - x = 36.64 to 45.85 um
-     - M5
-     - ``ring_out_data[7:0]``, ``ring_out_valid``, ``scan_out[7:0]``
-   * - west
-     - y = 299.72 to 304.96 um, mid-height
-     - M4
-     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``test_mode``
-
-.. list-table:: Engine pins
-   :header-rows: 1
-
-   * - edge
-     - place
-     - layer
-     - ports
-   * - west
-     - the band above the macro row
-     - M4
-     - load, occupancy, clocks, resets and test control
-   * - south
-     - x = 2.06 to 11.30 um
-     - M5
-     - ``ring_in_*``, ``scan_in[7:0]``
-   * - north
-     - x = 2.06 to 11.30 um, each above its south counterpart
-     - M5
-     - ``ring_out_*``, ``scan_out[7:0]``
-   * - east
-     -
-     -
-     - none
+.. include:: tables/pins.rst
 
 Revision B
 ----------
 
-In revision B the west, north and south pins of both levels keep their coordinates, and so do the supply pins west of the strip. The top's 43 east pins move with the east edge from x = 185.112 um to x = 170.910 um and keep their y. Revision A's grid has one more M9 pair, at x = 175.08 to 178.68 um inside the strip, which is metal of the grid but not a pin, so that both revisions have the same eight M9 straps a rail as supply pins. The engine's M6 supply pins end at x = 131.652 um in both revisions. The engine has no east pins, so none of its pins move.
+In revision B the west, north and south pins of both levels keep their coordinates, and so do the supply pins. The top's 43 east pins move with the east edge from x = 185.112 um to x = 170.910 um, keep their y and their order. Revision A's grid has one more M9 pair, at x = 175.08 to 178.68 um inside the strip, which is metal of the grid but not a pin, so that both revisions have the same eight M9 straps a rail as supply pins. The engine's M6 supply pins end at x = 131.652 um in both revisions. The engine has no east pins, so none of its pins move. ``scripts/compare_pins.py`` checks all of this on the abstracts and the final DEF of each level, and ``make signoff`` runs it.
 
 Power
 -----
@@ -95,9 +34,16 @@ Every third M7 track is reserved over the whole outline, in both revisions, for 
 Clocks, resets and test
 -----------------------
 
-- ``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous to each other. The port budgets count from the mean arrival of ``clk`` at our port registers, and the timing model carries the block's insertion delay, so the chip's tree can be balanced against it.
+- ``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous to each other. The port budgets count from the mean arrival of ``clk`` at our port registers, and the timing model carries the block's insertion delay, so the chip's tree can be balanced against it. The table gives the insertion at each corner, as the sign-off clock report of each layout measured it. At SS and FF it gives the mean arrival at the top's registers, which the balance check measures against; at TT the report gives only the spread of the sinks. The engine's figures are the mean arrival at its registers from its clock pin, which the top's tree allows for.
+
+.. include:: tables/clocks.rst
+
 - ``rst_n`` and ``ring_rst_n`` may be asserted asynchronously. Each is synchronized inside, and the minimum lengths are given in the Oland-OCT interface, section Clocks and resets.
 - ``scan_en`` and ``test_mode`` are held at 0 in functional use. In shift both clocks run at 100 MHz with both at 1, and the scan ports take 5 ns each way.
+- Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain's cells, in shift order, are listed in the scan chain file of the hand-off folder (``LEVEL_scan_chains.txt``: chain, position, instance). Each scan flop drives the chain from its inverted output (SDFHx1 has only QN), so a bit is inverted once for each flop that it passes: it leaves a chain of odd length inverted and one of even length true. The project's scan shift check (``scripts/scan_shift.py``) expects exactly that on the whole netlist.
+
+.. include:: tables/scan.rst
+
 
 Port budgets
 ------------
