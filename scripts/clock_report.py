@@ -73,6 +73,8 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     faults = []
+    slew_faults = 0
+    balance_faults = 0
     unmeasured = {}
     print(f"{'corner':8} {'mode':6} {'clock':9} {'worst slew ps':>13} {'sinks':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>6} {'no arrival':>10}")
     for corner in CORNERS:
@@ -98,6 +100,7 @@ def main():
                 for clock, key, off, count in re.findall(r"^unbalanced (\S+) (\S+) (\S+) (\d+)$", text, re.M):
                     faults.append(f"{corner} {mode}: {clock} {key} {off} ps from the register mean ({count} sinks), "
                                   f"over {args.balance_limit:g}")
+                    balance_faults += 1
             try:
                 worst = {port: (float(value), pin) for port, value, pin in re.findall(r"^worst (\S+) (\S+) ?(\S*)$", text, re.M)}
                 latency = {port: rest for port, rest in re.findall(r"^latency (\S+) (.*)$", text, re.M)}
@@ -112,6 +115,7 @@ def main():
                 print(f"{corner:8} {mode:6} {port:9} {worst[port][0]:13.1f} {columns[0]:>6} {columns[1]:>7} {columns[2]:>7} {columns[3]:>7} {columns[4]:>6} {columns[5]:>10}")
             for line in re.findall(r"^over .*$", text, re.M):
                 faults.append(f"{corner} {mode}: {line[5:]} ps")
+                slew_faults += 1
             for pin in re.findall(r"^unmeasured \S+ \S+ (\S+)$", text, re.M):
                 unmeasured.setdefault(pin, set()).add((corner, mode))
 
@@ -122,13 +126,19 @@ def main():
         for corner, mode in sorted(cases):
             if mode == "func" or (corner, "func") in cases:
                 faults.append(f"{corner} {mode}: {pin} has no slew")
+                slew_faults += 1
     shift_only = sum(1 for cases in unmeasured.values() if all(mode == "shift" for _, mode in cases))
     if shift_only:
         print(f"note: {shift_only} pins behind clock gates have no slew in shift mode, and are judged by their func figures")
     for fault in faults[:40]:
         print(f"over: {fault}")
     if faults:
-        fail(f"{len(faults)} clock pins over {args.limit:g} ps, unmeasured or unbalanced")
+        parts = []
+        if slew_faults:
+            parts.append(f"{slew_faults} clock pins over {args.limit:g} ps or without a slew")
+        if balance_faults:
+            parts.append(f"{balance_faults} items over {args.balance_limit:g} ps from the register mean")
+        fail(", ".join(parts))
     balanced = "" if args.balance_limit is None else f", and every register group within {args.balance_limit:g} ps of the mean at slow and fast"
     print(f"CLOCK REPORT PASS: every clock tree pin at or under {args.limit:g} ps at {', '.join(CORNERS)} in {', '.join(MODES)}{balanced}")
 
