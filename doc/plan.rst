@@ -703,4 +703,4 @@ The RTL is frozen at commit 8767b62. The engine's RTL is that of commit 8e2e32d,
 - Each lockup latch of a ``clk`` chain moves to the nearest clock leaf whose falling edge comes within 30 ps of the port registers' mean arrival. On the register tree the latches opened 65 ps after that mean, which broke the port skew limit and left ``scan_out`` 30.6 ps short in ``func`` mode.
 - Hold is repaired with a 20 ps margin on the input paths and 8 ps elsewhere. The upsized gate brings the work tree a few picoseconds earlier, which takes that much hold from scan links into the register tree.
 
-The stage then routes the whole engine again on its guides, because the detailed router reads no wire from the database. The first route's wires serve only this stage's extraction, so that route may leave up to five local markers, each reported, while this stage's route must leave none. Revision B's first route left one, an M2 spacing marker between a clock delay buffer's net and a VDD rail near the west core edge.
+The stage then routes the whole engine again on its guides, because the detailed router reads no wire from the database. The first route's wires serve only this stage's extraction, so that route may leave up to five local markers, each reported, while this stage's route must leave none. Revision B's first layout, stitched in its own scan order before it took revision A's, left one in that route, an M2 spacing marker between a clock delay buffer's net and a VDD rail near the west core edge; with revision A's order its route left none.

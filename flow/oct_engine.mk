@@ -208,8 +208,9 @@ $(oct_engine_grt): $(call flow_stale,$(oct_engine_grt),$(oct_engine_grt_key)) | 
 # Routing starts only within 50 ps of setup at both corners, the margin that
 # placed timing must meet before routing. The engineering change stage routes
 # the engine again from its guides, so this route may leave a few local markers
-# (revision B's left one M2 spacing marker between a clock delay buffer's net
-# and a VDD rail); more than five means a congested layout, and stops the flow.
+# (a revision B layout in its own scan order left one M2 spacing marker between
+# a clock delay buffer's net and a VDD rail); more than five means a congested
+# layout, and stops the flow.
 oct_engine_route_settings := $(oct_engine_grt_settings) SETUP_ENTRY_MARGIN=50 ROUTE_MARKER_LIMIT=5
 oct_engine_route := $(OCT_ENGINE_BUILD)/5_2_route.odb
 oct_engine_route_key := $(call flow_key,$(oct_engine_grt_key),flow/oct_engine/detail_route.tcl,$(oct_engine_route_settings))

@@ -13,6 +13,20 @@ oct_engine,setup_slack_ns,0.012479
 oct_engine,synth_cells,25255
 oct_engine,timed_endpoints,17098
 oct_engine,wire_length_um,164954
+oct_engine_revb,bench_tile_cycles,7687
+oct_engine_revb,cell_area_um2,3771.01
+oct_engine_revb,core_area_um2,12084.7
+oct_engine_revb,die_area_um2,12572.3
+oct_engine_revb,excepted_endpoints,164
+oct_engine_revb,exceptions,9
+oct_engine_revb,hold_slack_ns,0.00522
+oct_engine_revb,max_delays_ns,1
+oct_engine_revb,period_ns,1
+oct_engine_revb,power_mw,11.2432
+oct_engine_revb,setup_slack_ns,0.020849
+oct_engine_revb,synth_cells,25255
+oct_engine_revb,timed_endpoints,17098
+oct_engine_revb,wire_length_um,192506
 oland_oct,bench_tile_cycles,7687
 oland_oct,cell_area_um2,1791.82
 oland_oct,core_area_um2,110847

@@ -1,0 +1,135 @@
+Revision B of both levels
+=========================
+
+Revision B places revision A's netlists, with no synthesis of its own, in outlines 14.202 um narrower. This record covers the first layouts of both levels in the working build folder, under make at the pinned thread counts: the engine from commit 155e918's flow and the top from commit 10acd87's (neither changed a stage that the other's layout used). Where a figure below comes from the flow's own extraction and not from a sign-off run, it says so.
+
+Scan order: the first attempt failed the frozen check
+-----------------------------------------------------
+
+The first engine layout of revision B stitched its scan chains by its own placement, as revision A does. ``signoff run --only frozen`` on its global route, against revision A's final netlist with ``keep = ["logic", "ports"]``, failed:
+
+.. code-block:: text
+
+   FAIL  frozen       1 of 2 items passed, 21 s
+           fail logic: 3786 changes: g_queue[0].u_queue.fill[0] (its cell or an input differs), ...
+
+Every changed register differed at its scan input: the chains of the narrower layout visited the flops in another order. Revision B must keep revision A's netlist, scan connections included, so the stitching stage of either level now takes an earlier layout's chain list as its order (``CHAIN_ORDER``, set for revision B to revision A's list), checks that the list covers every scan flop of the chain's clock exactly once, and stitches in that order. On the stitched database of the second attempt the chain list equals revision A's line for line, and the frozen check failed on seven cells only, the clk chains' lockup latches: revision A's engineering change stage had moved them to leaves of the stack's cache clock tree, and at stitching they still hung on the root. The same stage moves them in revision B by arrival, so their leaf can lie behind another clock gate than in revision A. With ``scan_lockup_*`` excepted (every clock gate runs while ``test_mode`` is 1, and a latch drives only its chain's ``scan_out``), the check passed on the stitched database:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 20 s
+           note: logic: frozen.except allows 7 changes
+
+On the final layout the exception matched nothing, because the engineering change stage had hung all seven latches on leaves of the same gated tree as in revision A (``u_stack.cache_clk``), and the check failed on the unused exception:
+
+.. code-block:: text
+
+   FAIL  frozen       2 of 3 items passed, 23 s
+   logic: 0 changes; ports: 0 changes
+   listed: 1 frozen.except names that match no change: scan_lockup_*
+
+The exception is removed, so a later layout whose latches land behind another gate fails the check and shows it. The top's stitched database of a trial (below) passed the frozen check against revision A's final top netlist with no exception.
+
+Revision A's layouts are not changed by the new option. Its stitching stage, run again with the new procedures from revision A's placed databases into a scratch folder, gave byte-identical databases, chain lists and scan netlists at both levels.
+
+The first attempt's detailed route also ended with one marker, an M2 spacing marker between the tree net ``delaynet_50_clk`` and a VDD rail at (3.143, 60.219) um. The engineering change stage removes every signal wire and routes the engine again, so the first route now may leave up to five markers; the stage after it must leave none. The second attempt's route left none.
+
+Engine
+------
+
+Stage figures of the second attempt (flow's extraction or estimates, func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - elapsed
+     - setup at SS (ps)
+     - hold (ps)
+     - notes
+   * - global placement
+     - 78 s at 4 threads
+     - +7.9
+     - +9.2 (ideal clocks)
+     -
+   * - detailed placement
+     - 34 s
+     - +6.2
+     - +9.0
+     -
+   * - stitching
+     - 42 s
+     - -15.5
+     - +9.0
+     - revision A's chains; 5 buffers on chain nets
+   * - clock tree
+     - 109 s
+     - -20.6
+     - +6.6 at FF
+     -
+   * - global route
+     - 247 s
+     - -8.9
+     - +6.8 at FF
+     - 25.35% of the routing resources, no overflow, 242,323 um
+   * - detailed route
+     - 73 min at 4 threads
+     -
+     -
+     - no marker, 192,398 um, 310,582 vias
+   * - engineering change
+     - 41 min at 8 threads
+     - +13.7
+     - +5.2 at FF
+     - ICGx2 work gate, 7 latches moved, 85 hold buffers, whole route again with no marker
+
+``make oct_engine-signoff`` with revision B's settings and ``SIGNOFF_FLAGS=--record`` (configuration ``signoff/oct_engine_revb.toml``, at the commit that removed the exception) gave SIGNOFF PASS with 29 checks passing, and every project script passed: the scan shift through all eight chains, the clock report (worst tree pin 59.1 ps at SS), the SRAM power (0.837 mW at most), the SLVT share (0%), the strap ends and the floorplan rules with utilization.
+
+.. list-table:: Engine sign-off figures of both revisions
+   :header-rows: 1
+
+   * - figure
+     - revision A (engine run 5)
+     - revision B (this run)
+   * - die
+     - 148.392 x 93.69 um, 13,902.8 um2
+     - 134.19 x 93.69 um, 12,572.3 um2
+   * - utilization (floorplan check)
+     - 50.6%
+     - 55.8% of the 132.03 x 91.53 um core
+   * - setup at SS
+     - +12.5 ps
+     - +20.8 ps
+   * - hold at FF
+     - +7.5 ps
+     - +5.2 ps
+   * - clock slew (sign-off)
+     - 36.2 ps
+     - 55.8 ps
+   * - port skew
+     - 37.9 ps
+     - 35.4 ps
+   * - static IR drop
+     - 0.43%
+     - 0.37%
+   * - power at TT
+     - 11.18 mW
+     - 11.24 mW
+   * - wire length
+     - 164,954 um
+     - 192,506 um
+   * - detailed routing
+     - no marker
+     - no marker
+
+The narrower core costs 17% more wire, most of it on M3 and M6, and the scan links follow revision A's order across a different placement. The clock slew is 4.2 ps under the limit, against 23.8 ps in revision A.
+
+Top
+---
+
+TOP_SECTION
+
+Pin comparison
+--------------
+
+PINS_SECTION

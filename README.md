@@ -10,7 +10,7 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 The RTL is frozen at commit 8767b62. The engine's RTL is unchanged since commit 8e2e32d. The top's RTL changed once after it, at commits 25bede9 and 8767b62, where the occupancy stream buffers take their ready from a flop of their own, so that no reset or merged flop reaches the engines' `oc_ready` across the die.
 
-Both levels were built from an empty build folder under make at pinned thread counts, with the flow of commit c11e04d, and signed off in top run 4 (record: runs/oland_oct_signoff_4.rst): `make oct_engine-signoff` and `make oland_oct-signoff`, the two halves of `make signoff`, ran side by side with `SIGNOFF_FLAGS=--record`. The engine gave SIGNOFF PASS with every project script passing, on a layout identical to engine run 5. The top gave SIGNOFF PASS, with setup at +28.7 ps at SS and hold at +11.4 ps at FF, and flat timing, the scan shift through all eight chains, the SLVT share, the strap ends and the floorplan rules pass. The project's clock report still fails the R8 balance on seven items, each with its cause in the record, so R8 stays open. Revision B is configured, and its engine was built through global route; its detailed route ended with one marker (see Closed and open). `.ci/run` on a fresh clone of 06bb50b, with an empty HOME, passed in 564 s on this machine.
+Both levels were built from an empty build folder under make at pinned thread counts, with the flow of commit c11e04d, and signed off in top run 4 (record: runs/oland_oct_signoff_4.rst): `make oct_engine-signoff` and `make oland_oct-signoff`, the two halves of `make signoff`, ran side by side with `SIGNOFF_FLAGS=--record`. The engine gave SIGNOFF PASS with every project script passing, on a layout identical to engine run 5. The top gave SIGNOFF PASS, with setup at +28.7 ps at SS and hold at +11.4 ps at FF, and flat timing, the scan shift through all eight chains, the SLVT share, the strap ends and the floorplan rules pass. The project's clock report still fails the R8 balance on seven items, each with its cause in the record, so R8 stays open. Revision B's engine, which places revision A's netlist with revision A's scan chain order in the 14.202 um narrower outline, gave SIGNOFF PASS (29 checks) with every project script passing, at 55.8% utilization (record: runs/revision_b.rst). Its pins compare equal to revision A's on the abstract and the final DEF. Revision B's top is being built (see Closed and open). `.ci/run` on a fresh clone of 10acd87, with an empty HOME, passed on this machine.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -25,7 +25,7 @@ Both levels were built from an empty build folder under make at pinned thread co
 | die area | engine at most 14,100 um2, top at most 112,600 um2 | engine 13,902.8 um2; top 112,555.5 um2 | top run 4 |
 | engine outline, revision A | about 1.6 to 1, 50% utilization | 148.392 x 93.69 um die, 50.6% of the 146.232 x 91.53 um core | engine run 5, floorplan check on the final layout |
 | top outline, revision A | | 185.112 x 608.04 um die, 77.0% of the core with the engines | top run 4 |
-| engine utilization, revision B | 56% | 56% at global route (setup -14.1 ps at SS); the detailed route ended with one M2 spacing marker, so no final layout | engine revision B flow, this state |
+| engine, revision B | 56% utilization, the same limits | 55.8% of the 132.03 x 91.53 um core (die 134.19 x 93.69 um, 12,572.3 um2); setup +20.8 ps at SS, hold +5.2 ps at FF, clock slew 55.8 ps, IR 0.37%, 11.24 mW, no routing marker; SIGNOFF PASS | engine revision B sign-off (runs/revision_b.rst) |
 | channels between engines | at most 10 um | 5.67 and 9.99 um | floorplan check |
 | static IR drop | 1.0% engine, 2.0% top | engine 0.44%; top 1.32% | top run 4 |
 | clock balance (R8) | engines and spine groups within 20 ps at SS and FF | 7 items over 20 ps (343 in run 3): clk lockup latches +83.9 ps at SS by their falling edge; ring_clk's chain output flop +36.4 ps at SS and +57.0 ps at FF; ring_clk engines 4 and 5 -25.3 and -24.4 ps at SS. clk engines -18.0 to -7.8 ps at SS and +8.6 to +19.5 ps at FF | `scripts/clock_report.py` on top run 4 |
@@ -46,10 +46,12 @@ Closed:
 - The power grid's strap ends, checked on the grid's own geometry by `scripts/check_strap_ends.tcl` on both levels.
 - The pin comparison between two revisions, `scripts/compare_pins.py`, which the acceptance of revision B rests on, and `make handoff`, which collects each level's and revision's views, per-mode SDC and sign-off reports with a manifest; both with bad and good cases in `make script-tests`. `make handoff-a` collected both levels of revision A from top run 4's clean build, 70 files each, with sign-off verdict PASS.
 - Revision B's sign-off configurations, with `[frozen]` tables on revision A's netlists, and the outline: the engine's 14.202 um strip derived in the plan, and supply pins that both revisions share.
+- Revision B of the engine, signed off (SIGNOFF PASS, every project script passing), with revision A's scan chains kept by the stitching stage's `CHAIN_ORDER`, so that the frozen logic check passes with no exception.
 
 Open (each stands in `signoff/pending` with its figure):
 - The top's clock balance (R8): seven items over 20 ps in top run 4, from the tree's duty-cycle distortion at the lockup latches, the far feed of ring_clk's chain output flop, and the reroute of ring_clk's north wires in the repair stage.
-- Revision B of both levels. The engine's detailed route ends with one M2 spacing marker between the tree net `delaynet_50_clk` and a VDD rail at (3.143, 60.219) um, near the west core edge, as a trial in a scratch checkout had before. The top places the revision B engine, so it waits, and so do the pin comparison of the two revisions, their hand-off folders and the release.
+- Revision B of the top: its layout is being built on the signed-off revision B engine, and its sign-off, the top's pin comparison, the hand-off folders of revision B and the release wait for it. `make signoff` now builds and signs off all four layouts, compares the pins of both levels and collects the hand-off, but it has not yet run as one command from an empty build folder.
+- Since top run 4 the engine's route stage may leave up to five markers for the ECO stage's full route, and both levels' stitching stages can take an earlier chain list as their order. Neither changes revision A's layouts (revision A's stitching stages, run again, gave byte-identical databases), but their stage keys changed, so revision A's layouts have not been rebuilt by make since.
 - The clean run ran `make signoff`'s two halves side by side rather than `make signoff` itself, and its engine half ran with the flow of commit 5bb10d7, whose engine stages are those of commit c11e04d.
 - Mutant survivor 23 of the top's draw (a synchronizer's reset value) changes no output: a miter proved with SymbiYosys outside the project's checks says so, while the sign-off command's own proof timed out.
 - `scripts/clock_report.py` ends a failed balance check with "clock pins over 60 ps, unmeasured or unbalanced", which names the slew limit also when only the balance failed.
@@ -79,7 +81,9 @@ The project needs these installed tools, and installs nothing else but pytest:
 | `make oct_engine-place`, `make oland_oct-place` | each level through detailed placement, with the floorplan check and a picture |
 | `make oct_engine-final`, `make oland_oct-final` | each level to GDS and its hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC), through each level's ECO stages on the routed database |
 | `make oct_engine-signoff`, `make oland_oct-signoff` | a level's whole sign-off run, then the project's scripts on its final layout |
-| `make signoff` | both levels from the committed files to GDS, and both sign-off targets |
+| `make signoff` | both revisions of both levels from the committed files to GDS, the four sign-off targets, `make compare-pins` and `make handoff` |
+| `make compare-pins` | the pin comparison of the two revisions at each level, on the abstracts and the final DEF |
+| `make integration-tables` | the integration notes' tables (outlines, pins, clock insertion, scan chains) from the four layouts |
 | `make handoff`, `make handoff-a`, `make handoff-b` | each level's and revision's hand-off folder under build/handoff, from a passing sign-off run, with its manifest |
 | `make script-tests` | the project's own scripts on bad and good inputs from tests/cases/scripts |
 
