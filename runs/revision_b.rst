@@ -127,9 +127,17 @@ The narrower core costs 17% more wire, most of it on M3 and M6, and the scan lin
 Top
 ---
 
-TOP_SECTION
+A trial of the top's floorplan to global route, on timing views of the revision B engine's clock tree database, gave a 170.910 x 608.04 um outline, the grid with 32 M7 strap ends lengthened and all 890 reserved M7 tracks clear, and a global route with no overflow (149,394 um). The top's revision B layout on the signed-off engine is being built.
 
 Pin comparison
 --------------
 
-PINS_SECTION
+``scripts/compare_pins.py --level oct_engine`` on the two engines' abstracts and on their final DEF:
+
+.. code-block:: text
+
+   B build/oct_engine_b/oct_engine.lef: outline 134.19 x 93.69 um, 87 pins (2 supply), west 51, north 17, south 17, east 0, interior 2
+   87 pins in both revisions, 0 moved (0 on the east edge)
+   PIN COMPARISON PASS
+
+The DEF comparison gives the same lines.
