@@ -50,7 +50,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - The top's clock balance (R8): seven items over 20 ps in top run 4, from the tree's duty-cycle distortion at the lockup latches, the far feed of ring_clk's chain output flop, and the reroute of ring_clk's north wires in the repair stage.
-- Revision B of the top: its layout is being built on the signed-off revision B engine, and its sign-off, the top's pin comparison, the hand-off folders of revision B and the release wait for it. `make signoff` now builds and signs off all four layouts, compares the pins of both levels and collects the hand-off, but it has not yet run as one command from an empty build folder.
+- Revision B of the top: its layout on the signed-off revision B engine was built in the working build folder through its route (no marker) and clock stage, and its repair stage was running when this state was recorded; it is not signed off. Its sign-off, the top's pin comparison, the top's revision B hand-off folder, the revision B columns of the integration notes' top tables and the release wait for it. `make signoff` now builds and signs off all four layouts, compares the pins of both levels and collects the hand-off, but it has not yet run as one command from an empty build folder.
 - Since top run 4 the engine's route stage may leave up to five markers for the ECO stage's full route, and both levels' stitching stages can take an earlier chain list as their order. Neither changes revision A's layouts (revision A's stitching stages, run again, gave byte-identical databases), but their stage keys changed, so revision A's layouts have not been rebuilt by make since.
 - The clean run ran `make signoff`'s two halves side by side rather than `make signoff` itself, and its engine half ran with the flow of commit 5bb10d7, whose engine stages are those of commit c11e04d.
 - Mutant survivor 23 of the top's draw (a synchronizer's reset value) changes no output: a miter proved with SymbiYosys outside the project's checks says so, while the sign-off command's own proof timed out.
