@@ -127,7 +127,57 @@ The narrower core costs 17% more wire, most of it on M3 and M6, and the scan lin
 Top
 ---
 
-A trial of the top's floorplan to global route, on timing views of the revision B engine's clock tree database, gave a 170.910 x 608.04 um outline, the grid with 32 M7 strap ends lengthened and all 890 reserved M7 tracks clear, and a global route with no overflow (149,394 um). The top's revision B layout on the signed-off engine is being built.
+A trial of the top's floorplan to global route, on timing views of the revision B engine's clock tree database, gave a 170.910 x 608.04 um outline, the grid with 32 M7 strap ends lengthened and all 890 reserved M7 tracks clear, and a global route with no overflow (149,394 um).
+
+The top's layout on the signed-off engine then ran under ``make oland_oct-final`` with revision B's settings (commit 10acd87's flow). Its stitching stage took revision A's chain list; the frozen check of the trial's stitched database against revision A's final top netlist passed with no exception. Stage figures (flow's extraction or estimates, func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - elapsed
+     - setup at SS (ps)
+     - hold (ps)
+     - notes
+   * - floorplan, grid, pins
+     - 1.5 min
+     -
+     -
+     - 170.910 x 608.04 um; 32 M7 strap ends lengthened; 890 reserved M7 tracks clear
+   * - scan, placement, stitching
+     - 5 min
+     -
+     -
+     - revision A's chain order
+   * - clock trees
+     - 5.5 min
+     - +2.6
+     - +10.0 at FF
+     -
+   * - global route
+     - 4.3 min
+     - -3.9
+     - +9.6 at FF
+     - 3.92% of the routing resources, no overflow, 148,495 um
+   * - detailed route
+     - 57 min at 8 threads
+     -
+     -
+     - no marker, 125,434 um
+   * - clock stage
+     - 87 min at 8 threads
+     - -23.4
+     - -23.6 at SS, -11.5 at FF
+     - chains converged in round 2; no marker
+   * - repair stage
+     - running
+     - -0.4 after sizing (estimate)
+     -
+     - one hold buffer under the 25 ps setup margin
+
+After the clock stage the worst setup path ran from the core reset synchronizer's last stage to the enable of the merger's packer 4 clock gate, whose clock pin sits early on the spine's root tree (-23.4 ps at SS); in revision A the same stage left +15.9 ps. Hold missed by 23.6 ps at SS and 11.5 ps at FF on the merger's packer registers. The clock stage's own balance figures at SS: clk port registers -11.5 to +9.7 ps around the register mean, clk engines -25.8 to +2.9 ps; ring_clk port registers -3.0 to +28.8 ps.
+
+The repair stage was in its detailed route when this record was written, so revision B's top has no final layout and no sign-off run yet.
 
 Pin comparison
 --------------
