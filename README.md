@@ -10,7 +10,7 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 The RTL is frozen at commit 8767b62. The engine's RTL is unchanged since commit 8e2e32d. The top's RTL changed once after it, at commits 25bede9 and 8767b62, where the occupancy stream buffers take their ready from a flop of their own, so that no reset or merged flop reaches the engines' `oc_ready` across the die.
 
-Both levels were built from an empty build folder under make at pinned thread counts, with the flow of commit c11e04d, and signed off in top run 4 (record: runs/oland_oct_signoff_4.rst): `make oct_engine-signoff` and `make oland_oct-signoff`, the two halves of `make signoff`, ran side by side with `SIGNOFF_FLAGS=--record`. The engine gave SIGNOFF PASS with every project script passing, on a layout identical to engine run 5. The top gave SIGNOFF PASS, with setup at +28.7 ps at SS and hold at +11.4 ps at FF, and flat timing, the scan shift through all eight chains, the SLVT share, the strap ends and the floorplan rules pass. The project's clock report still fails the R8 balance on seven items, each with its cause in the record, so R8 stays open. Revision B's engine, which places revision A's netlist with revision A's scan chain order in the 14.202 um narrower outline, gave SIGNOFF PASS (29 checks) with every project script passing, at 55.8% utilization (record: runs/revision_b.rst). Its pins compare equal to revision A's on the abstract and the final DEF. Revision B's top is being built (see Closed and open). `.ci/run` on a fresh clone of 10acd87, with an empty HOME, passed on this machine.
+Both levels were built from an empty build folder under make at pinned thread counts, with the flow of commit c11e04d, and signed off in top run 4 (record: runs/oland_oct_signoff_4.rst): `make oct_engine-signoff` and `make oland_oct-signoff`, the two halves of `make signoff`, ran side by side with `SIGNOFF_FLAGS=--record`. The engine gave SIGNOFF PASS with every project script passing, on a layout identical to engine run 5. The top gave SIGNOFF PASS, with setup at +28.7 ps at SS and hold at +11.4 ps at FF, and flat timing, the scan shift through all eight chains, the SLVT share, the strap ends and the floorplan rules pass. The project's clock report still fails the R8 balance on seven items, each with its cause in the record, so R8 stays open. Revision B's engine, which places revision A's netlist with revision A's scan chain order in the 14.202 um narrower outline, gave SIGNOFF PASS (29 checks) with every project script passing, at 55.8% utilization (record: runs/revision_b.rst). Its pins compare equal to revision A's on the abstract and the final DEF. Revision B's top is being built (see Closed and open). `.ci/run` on a fresh clone of 3359f91, with an empty HOME, passed in 517 s on this machine.
 
 | target | specification | measured | run |
 |---|---|---|---|
