@@ -111,10 +111,13 @@ foreach chain {0 1 2 3 4 5 6 7} {
 }
 
 # RESETS
-set_input_delay {*}$core 0 [matched get_ports rst_n]
-set_input_delay {*}$ring 0 [matched get_ports ring_rst_n]
 # Both resets are asynchronous at the pin and each level synchronizes them, so
 # they are bounded to one core period from the pin instead of timed to an edge.
+# Their input delay takes no reference pin: with one, the reference register's
+# clock arrival (829 ps at SS in revision B) counted as launch time that
+# -ignore_clock_latency does not remove, and left 171 ps from the pin.
+set_input_delay -clock clk 0 [matched get_ports rst_n]
+set_input_delay -clock ring_clk 0 [matched get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [matched get_ports {rst_n ring_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [matched get_ports {rst_n ring_rst_n}]

@@ -301,15 +301,18 @@ oland_oct-route: $(oland_oct_route)
 # before. The clock stage balances the spine's register groups, the engines
 # and the roots at both corners, and moves the chains' output flops and stray
 # port registers to clock nets at the port registers' arrival. The repair
-# stage then repairs slew and hold in both modes, keeping a setup margin, and
-# sizes cells for setup, on the wires routed after the clock stage. Each
+# stage then repairs slew and hold in both modes, keeping a setup margin,
+# sizes cells for setup, and gives a load that a path under the margin reaches
+# through a detoured buffer run (rows more than 1.5 times the straight line)
+# a direct chain, on the wires routed after the clock stage. Each
 # stage's key holds only its own settings.
 oland_oct_eco_settings := $(oland_oct_route_settings) RCX_RULES=$(flow_kit)/rcx_patterns.rules
 oland_oct_clock_settings := $(oland_oct_eco_settings) ECO_MAX_BUFFERS=12 ECO_MAX_CHAIN=24 ECO_CHAIN_ROUNDS=3 \
   ECO_GROUP_REACH=40 ECO_LEAF_WINDOW=10 ECO_STRAY_LIMIT=15 ECO_LEAF_DISTANCE=60 ECO_FEED_DISTANCE=200 ECO_FEED_CELL_COST=2 \
   TRIM_BUFFERS='BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L'
 oland_oct_repair_settings := $(oland_oct_eco_settings) ECO_REPEATER_STEP=80 REPEATER=BUFx4_ASAP7_75t_L \
-  REPAIR_HOLD_MARGIN=16 REPAIR_SETUP_MARGIN=25
+  REPAIR_HOLD_MARGIN=16 REPAIR_SETUP_MARGIN=25 ECO_DETOUR_RATIO=1.5 \
+  UPSIZE_BUFFERS='BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L'
 oland_oct_clock := $(OLAND_OCT_BUILD)/5_3_clock.odb
 oland_oct_eco_files := flow/oland_oct/eco.tcl flow/common/eco.tcl flow/oland_oct/clocks.tcl flow/oland_oct/checks.tcl flow/oland_oct/constraints.tcl
 oland_oct_clock_key := $(call flow_key,$(oland_oct_route_key),$(oland_oct_eco_files),$(oland_oct_clock_settings) clock)

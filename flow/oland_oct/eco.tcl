@@ -16,7 +16,9 @@ set units [$block getDbUnitsPerMicron]
 #    register far off the others, moves to a clock net at the port
 #    registers' arrival;
 #  - repair: slew and hold are repaired in both modes on the extracted wires,
-#    keeping a setup margin, and cells are sized for setup.
+#    keeping a setup margin, cells are sized for setup, and loads of paths
+#    still under the margin that a detoured buffer run feeds get a direct
+#    chain.
 # The clock step runs in a stage of its own, so that the repairs see the wires
 # routed after it. The changed nets get new guides, and the top is then
 # routed again.
@@ -430,6 +432,39 @@ proc repeat_slow_nets {block} {
     puts [format "eco: %s gets %d repeaters over %.1f um to %s" [$net getName] $repeaters $distance $pin]
   }
   puts "eco: $count slew repeaters"
+}
+
+# Drivers whose own output still breaks the slew limit once repair_design and
+# the repeaters have run. repair_design left three BUFx2 that feed engines 4
+# and 5 over 125 um (place1212 to place1214 in revision B) at up to 344 ps at
+# SS, and the repeaters serve load pins only. A buffer here takes the next
+# cell of UPSIZE_BUFFERS; any other driver is named and left. Returns the
+# number of drivers upsized; their nets then need their parasitics again.
+proc upsize_slow_drivers {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set ladder $::env(UPSIZE_BUFFERS)
+  set count 0
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set step [lsearch -exact $ladder $master]
+    if {$step < 0 || $step == [llength $ladder] - 1} {
+      puts "eco: $pin ($master) breaks the slew limit and has no stronger cell here"
+      continue
+    }
+    set stronger [lindex $ladder [expr {$step + 1}]]
+    replace_cell [get_cells -of_objects [get_pins $pin]] [lindex [get_lib_cells */$stronger] 0]
+    puts "eco: $pin from $master to $stronger"
+    incr count
+  }
+  puts "eco: $count drivers upsized"
+  return $count
 }
 
 if {"clock" in $::env(ECO_STEPS)} {
@@ -871,6 +906,140 @@ if {"clock" in $::env(ECO_STEPS)} {
   report_clock_balance ring_clk $::env(LABEL)_clocks
 }
 
+# RE-DRIVEN BUFFER RUNS
+# Places in um of a pin's instance, and the Manhattan distance between two.
+proc iterm_place {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+proc place_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The buffer runs of one path: each run of two or more buffers in series,
+# given as its buffers' names and the name of the pin that the last one drives,
+# from the path's start to its end.
+proc path_buffer_runs {end} {
+  set hops {}
+  set driver ""
+  foreach pin [lreverse [[$end path] pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      set driver ""
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {$driver ne ""} {
+      lappend hops [list $driver $iterm]
+      set driver ""
+    }
+  }
+  set runs {}
+  set run {}
+  foreach hop $hops {
+    lassign $hop driver load
+    set inst [$driver getInst]
+    if {[regexp {^BUFx} [[$inst getMaster] getName]] && [[$driver getNet] getSigType] ne "CLOCK"} {
+      lappend run [$inst getName]
+      if {![regexp {^BUFx} [[[$load getInst] getMaster] getName]] && [llength $run] >= 2} {
+        lappend runs [list $run "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    } else {
+      set run {}
+    }
+  }
+  return $runs
+}
+
+# Setup paths still under the margin after sizing may pass through a run of
+# buffers that the placement's repair built for a whole fan-out tree and that
+# wanders away from the path's end. In revision B the core reset reached the
+# enable of merger packer 4's clock gate through six buffers over 362 um of
+# rows, against 189 um in a straight line, and sizing left that path at
+# -0.4 ps by estimate and -1.1 ps at SS once routed. Each such run, whose rows
+# from its first buffer through the others to its load are more than
+# ECO_DETOUR_RATIO times the straight line from its first buffer to the load,
+# gives that load a chain of its own from the first buffer's output, with a
+# REPEATER every ECO_REPEATER_STEP um on the straight line. The new cells are
+# made in the database and legalized with the others. A buffer of the run
+# left with no load goes. Paths are taken worst first, each load once.
+# Returns the number of loads re-driven.
+proc redrive_detours {block margin} {
+  set used [dict create]
+  set count 0
+  set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+  set candidates {}
+  foreach end $ends {
+    if {[$end is_latch_check]} {
+      continue
+    }
+    foreach run [path_buffer_runs $end] {
+      lappend candidates [list [expr {[$end slack] * 1e12}] [get_full_name [$end pin]] {*}$run]
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate slack endpoint buffers load_name
+    if {[dict exists $used $load_name]} {
+      continue
+    }
+    set insts [lmap name $buffers {$block findInst $name}]
+    set load [sta::sta_to_db_pin [get_pins $load_name]]
+    if {"NULL" in $insts || [[[lindex $insts end] findITerm Y] getNet] ne [$load getNet]} {
+      continue
+    }
+    set places [lmap inst $insts {iterm_place [$inst findITerm A]}]
+    set target [iterm_place $load]
+    set rows 0.0
+    foreach from $places to [list {*}[lrange $places 1 end] $target] {
+      set rows [expr {$rows + [place_distance $from $to]}]
+    }
+    set line [place_distance [lindex $places 0] $target]
+    if {$rows <= $::env(ECO_DETOUR_RATIO) * $line} {
+      continue
+    }
+    dict set used $load_name 1
+    set tap [[lindex $insts 0] findITerm Y]
+    set tap_net [$tap getNet]
+    set old_net [$load getNet]
+    set repeaters [expr {int($line / $::env(ECO_REPEATER_STEP))}]
+    set from [lindex $places 0]
+    set feed $tap_net
+    set master [[ord::get_db] findMaster $::env(REPEATER)]
+    for {set index $repeaters} {$index >= 1} {incr index -1} {
+      set share [expr {double($index) / ($repeaters + 1)}]
+      set x [expr {[lindex $target 0] + ([lindex $from 0] - [lindex $target 0]) * $share}]
+      set y [expr {[lindex $target 1] + ([lindex $from 1] - [lindex $target 1]) * $share}]
+      set name [$tap_net getName]_redriven_${count}_$index
+      set repeater [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      [$repeater findITerm A] connect $feed
+      [$repeater findITerm Y] connect $net
+      $repeater setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+      $repeater setPlacementStatus PLACED
+      set feed $net
+    }
+    $load disconnect
+    $load connect $feed
+    # A buffer of the run that now drives nothing goes, and so does its net.
+    set removed 0
+    foreach inst [lreverse [lrange $insts 1 end]] {
+      set out_net [[$inst findITerm Y] getNet]
+      if {[llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]] > 0} {
+        break
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr removed
+    }
+    puts [format "eco: %s (%.1f ps at %s) re-driven from %s over %.1f um, against %.1f um through %d buffers; %d repeaters, %d buffers removed" \
+      $load_name $slack $endpoint [[lindex $insts 0] getName] $line $rows [llength $insts] $repeaters $removed]
+    incr count
+  }
+  puts "eco: $count loads re-driven"
+  return $count
+}
+
 # REPAIRS
 # Slew and then hold are repaired in each mode, so that hold buffers do not go
 # in ahead of a new slew buffer. Clock pins get no repeaters here, since the
@@ -894,6 +1063,9 @@ if {"repair" in $::env(ECO_STEPS)} {
     repair_design
     repeat_slow_nets $block
     parasitics $block $before
+    if {[upsize_slow_drivers $block] > 0} {
+      parasitics $block $before
+    }
     unset_dont_use [get_lib_cells */$::env(HOLD_BUFFERS)]
     repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(REPAIR_SETUP_MARGIN) -verbose
   }
@@ -905,6 +1077,12 @@ if {"repair" in $::env(ECO_STEPS)} {
   repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_size_down -verbose
   report_flop_setup $::env(LABEL)_sized
+
+  # RE-DRIVEN BUFFER RUNS
+  if {[redrive_detours $block $::env(REPAIR_SETUP_MARGIN)] > 0} {
+    parasitics $block $before
+    report_flop_setup $::env(LABEL)_redriven
+  }
 }
 
 # PLACEMENT OF THE NEW AND RESIZED CELLS
