@@ -962,7 +962,9 @@ proc path_buffer_runs {end} {
 # ECO_DETOUR_RATIO times the straight line from its first buffer to the load,
 # gives that load a chain of its own from the first buffer's output, with a
 # REPEATER every ECO_REPEATER_STEP um on the straight line. The new cells are
-# made in the database and legalized with the others. A buffer of the run
+# made in the database and legalized with the others; a repeater and the net
+# that it drives take different names, since a netlist can't give a cell and
+# a wire the same one. A buffer of the run
 # left with no load goes. Paths are taken worst first, each load once.
 # Returns the number of loads re-driven.
 proc redrive_detours {block margin} {
@@ -1011,7 +1013,7 @@ proc redrive_detours {block margin} {
       set x [expr {[lindex $target 0] + ([lindex $from 0] - [lindex $target 0]) * $share}]
       set y [expr {[lindex $target 1] + ([lindex $from 1] - [lindex $target 1]) * $share}]
       set name [$tap_net getName]_redriven_${count}_$index
-      set repeater [odb::dbInst_create $block $master $name]
+      set repeater [odb::dbInst_create $block $master ${name}_buffer]
       set net [odb::dbNet_create $block $name]
       [$repeater findITerm A] connect $feed
       [$repeater findITerm Y] connect $net
