@@ -38,7 +38,7 @@ Clocks, resets and test
 
 .. include:: tables/clocks.rst
 
-- ``rst_n`` and ``ring_rst_n`` may be asserted asynchronously. Each is synchronized inside, and the minimum lengths are given in the Oland-OCT interface, section Clocks and resets.
+- ``rst_n`` and ``ring_rst_n`` may be asserted asynchronously. Each is synchronized inside, and the minimum lengths are given in the Oland-OCT interface, section Clocks and resets. Neither has a timing relation to a clock at the pin: the top's SDC bounds each to one core period (1.0 ns at SS) from its pin to the top's synchronizers and to the engines' reset pins, with no hold relation, so the chip's reset tree need not be balanced against either clock.
 - ``scan_en`` and ``test_mode`` are held at 0 in functional use. In shift both clocks run at 100 MHz with both at 1, and the scan ports take 5 ns each way.
 - Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. Each chain's cells, in shift order, are listed in the scan chain file of the hand-off folder (``LEVEL_scan_chains.txt``: chain, position, instance). Each scan flop drives the chain from its inverted output (SDFHx1 has only QN), so a bit is inverted once for each flop that it passes: it leaves a chain of odd length inverted and one of even length true. The project's scan shift check (``scripts/scan_shift.py``) expects exactly that on the whole netlist.
 

@@ -170,14 +170,75 @@ The top's layout on the signed-off engine then ran under ``make oland_oct-final`
      - -23.6 at SS, -11.5 at FF
      - chains converged in round 2; no marker
    * - repair stage
-     - running
-     - -0.4 after sizing (estimate)
-     -
-     - one hold buffer under the 25 ps setup margin
+     - 93 min at 8 threads
+     - -1.1
+     - +18.2 at SS, +4.0 at FF
+     - 34 hold buffers in functional mode and 1 in shift mode; sizing left -0.4 ps by estimate; no marker
 
-After the clock stage the worst setup path ran from the core reset synchronizer's last stage to the enable of the merger's packer 4 clock gate, whose clock pin sits early on the spine's root tree (-23.4 ps at SS); in revision A the same stage left +15.9 ps. Hold missed by 23.6 ps at SS and 11.5 ps at FF on the merger's packer registers. The clock stage's own balance figures at SS: clk port registers -11.5 to +9.7 ps around the register mean, clk engines -25.8 to +2.9 ps; ring_clk port registers -3.0 to +28.8 ps.
+After the clock stage the worst setup path ran from the core reset synchronizer's last stage to the enable of the merger's packer 4 clock gate, whose clock pin sits early on the spine's root tree (-23.4 ps at SS); in revision A the same stage left +15.9 ps. Hold missed by 23.6 ps at SS and 11.5 ps at FF on the merger's packer registers; the repair stage's hold repair met it once routed (the placed estimate still read -20.9 ps at SS). The clock stage's own balance figures at SS: clk port registers -11.5 to +9.7 ps around the register mean, clk engines -25.8 to +2.9 ps; ring_clk port registers -3.0 to +28.8 ps.
 
-The repair stage was in its detailed route when this record was written, so revision B's top has no final layout and no sign-off run yet.
+First sign-off of the top: failed on three causes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make oland_oct-signoff`` with revision B's settings, on this layout (flow of commit 7930d47), without ``--record``:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst place1212/Y 0.3436 ns (at most 0.32), place1214/Y 0.332 ns (at most 0.32)
+           fail slew/shift/SS: 3 pins over; worst place1212/Y 0.3436 ns (at most 0.32), place1214/Y 0.332 ns (at most 0.32)
+   FAIL  slack        31 of 33 items passed
+           fail setup/func/SS: -0.005699 ns (at least 0), ring_rst_n to u_engine5/ring_rst_n; 3 of 4370 endpoints miss, by 0.01169 ns in all
+           fail recovery/func/SS: -0.002653 ns (at least 0), ring_rst_n to u_ring_reset_sync.stages[0]$_DFF_PN0_/RESETN; 2 of 4 endpoints miss, by 0.005277 ns in all
+   SIGNOFF FAIL oland_oct_revb (not signed off): 28 passed; failed: slack, electrical, record
+
+``record`` failed only because the run had no ``--record``. Every other check passed, drc, lvs, ir, power, frozen and equiv included. Flat timing read setup -1.1 ps at SS (the clock gate enable below) and hold +2.1 ps at FF.
+
+The three causes, each read from the paths and the placement:
+
+- **Reset inputs.** The SDC gave ``rst_n`` and ``ring_rst_n`` an input delay of 0 against the register nearest the mean clock arrival, and bounded them with ``set_max_delay 1000 -ignore_clock_latency``. That register's clock arrival, 829 ps at SS, counted as the input's launch time, which ``-ignore_clock_latency`` does not remove, so the bound left 171 ps from the pin against the one period that the SDC's own comment states. Three reset paths missed by 2.7 to 5.7 ps (in revision A they met it with +28.7 ps). The flow's engineering change stages, which read the SDC again after each extraction, did not show these paths at all; the views stage, one corner a session, showed the same figures as sign-off. Fix: the resets take a plain clock with no reference pin. ``signoff run --only slack,sdc,constrained,exceptions,clocks`` on the same layout with that SDC passed every reset item, and sdc (23 of 23), constrained (19 of 19), exceptions and clocks.
+- **Clock gate enables.** The core reset reached merger packer 4's clock gate through six buffers that the placement's repair built for the whole reset fan-out: from y = 129 um down to 49, then up to 84, 214, 271 and 316 um, 362 um of rows against 189 um in a straight line. Sizing stalled at -0.4 ps by estimate, and the route left -1.1 ps. Fix: the repair stage gives a load that a path under its 25 ps setup margin reaches through such a detoured buffer run (rows over 1.5 times the straight line) a chain of BUFx4 repeaters of its own, every 80 um on the straight line, from the run's first buffer.
+- **Slew.** Three BUFx2 (place1212 to place1214) at y = 383 um drive ``ld_data`` bits to engines 4 and 5, 125 um away. repair_design left them at up to 344 ps, and the repair stage's repeaters serve load pins only. Fix: a buffer whose own output still breaks the limit takes the next stronger cell.
+
+The fixes are in commit e304645. Revision A's repair stage in top run 4 showed none of the first two (sized setup +41.8 ps; no slew violator in its placed report), but the SDC enters every top stage's key, so both tops are rebuilt by the next ``make signoff``.
+
+Trial of the fixes on revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial ran the repair stage of commit e304645, with that commit's SDC, from the first layout's clock-stage database, in a scratch copy of the build folder at 8 threads, beside other runs. The stages before it were not rebuilt for the new SDC: in the scratch copy their key files were set to make's keys outside make, so that make ran only the final stage and the sign-off. It is a trial of the fixes, not a layout that make built, and it is not signed off.
+
+.. code-block:: text
+
+   eco: place1212/Y from BUFx2_ASAP7_75t_L to BUFx4_ASAP7_75t_L
+   eco: place1214/Y from BUFx2_ASAP7_75t_L to BUFx4_ASAP7_75t_L
+   eco: place1213/Y from BUFx2_ASAP7_75t_L to BUFx4_ASAP7_75t_L
+   eco: _15918_/D (-0.4 ps at u_merger.g_engine[4].u_packer.u_clock_gate.u_cell/ENA) re-driven from rebuffer4003 over 188.5 um, against 361.5 um through 6 buffers; 2 repeaters, 0 buffers removed
+   eco: 4 loads re-driven
+   timing 5_4_repair_redriven func slow: setup wns 34.2 ps without latch borrowing, at u_merger.u_output.out_data[37]$_DFFE_PP_/D
+   route check: 0 violations left by the detailed router
+   timing 5_4_repair func slow: setup wns 20.7 ps, tns 0.0 ps, hold wns 20.1 ps, tns 0.0 ps
+   timing 5_4_repair func fast: setup wns 182.2 ps, tns 0.0 ps, hold wns 4.4 ps, tns 0.0 ps
+
+The other three re-driven loads are the enables of packers 1 to 3 (15.0 to 17.8 ps under the margin). The stage took 99 min.
+
+Its first sign-off passed slack (33 of 33) and electrical (13 of 13), but every check that reads the final netlist stopped at yosys: ``Cannot add cell `\net3999_redriven_0_1' because a signal with the same name exists``. Each new repeater had its net's name, which a netlist can't hold, and the same clash cost the six new nets their parasitics (``parasitics`` failed on them). Commit a83fe08 names the repeaters ``NAME_buffer``. In the trial's database the six repeaters were renamed to those names, and the final stage and sign-off ran again:
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+           fail oct_engine: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR record       0 of 1 items passed
+   figures: ... setup_slack_ns=0.020623 hold_slack_ns=0.004434 ...
+   SIGNOFF FAIL oland_oct_revb (not signed off): 28 passed; failed: levels, record; not applicable: lock, antenna, rebuilt, faults
+   FLAT TIMING PASS: report build/oland_oct_b/flat_timing/flat_timing.rpt
+
+Every check on the design passed: setup +20.6 ps at SS and hold +4.4 ps at FF, slew, the netlist checks (structure, frozen, equiv, rtl, crossings), gate-level simulation, lvs, drc, ir and routing. Flat timing read setup +23.1 ps at SS and hold +4.4 ps at FF. The three items left are the scratch folder's: it held no sign-off run of the revision B engine (levels; for the same reason its power figure, 6.7 mW, counts the top's own cells only, where the first sign-off's 74.2 mW added six engines at 11.24 mW), the run had no ``--record`` (record), and the scratch checkout had no locked folder beside it (lock). The project's scan shift and clock report were still running on the trial when this record was written. The trial's final layout is pictured in oland_oct_b_trial_final.png.
+
 
 Pin comparison
 --------------

@@ -151,5 +151,23 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
      - 0
      - 0 markers; no deck marker
      - 185.112 x 608.04 um die, 77.0%
+   * - engine, revision B sign-off
+     - 8767b62 RTL (revision A's netlist), flow of cd43b88
+     - sign-off, SIGNOFF PASS
+     - +20.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 134.19 x 93.69 um die, 55.8%
+   * - top, revision B, first sign-off
+     - 8767b62 RTL (revision A's netlist), flow of 7930d47, engine of the revision B sign-off
+     - sign-off, SIGNOFF FAIL (slack: reset inputs -5.7 ps, recovery -2.7 ps; electrical: slew 343.6 ps at three buffers)
+     - -5.7 (reset input to engine 5); -1.1 flop to clock gate enable
+     - -11.7
+     - +4.0
+     - 0
+     - 0 markers; no deck marker
+     - 170.910 x 608.04 um die
 
 The runs that decided something each have a record in this folder.

@@ -10,7 +10,11 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 The RTL is frozen at commit 8767b62. The engine's RTL is unchanged since commit 8e2e32d. The top's RTL changed once after it, at commits 25bede9 and 8767b62, where the occupancy stream buffers take their ready from a flop of their own, so that no reset or merged flop reaches the engines' `oc_ready` across the die.
 
-Both levels were built from an empty build folder under make at pinned thread counts, with the flow of commit c11e04d, and signed off in top run 4 (record: runs/oland_oct_signoff_4.rst): `make oct_engine-signoff` and `make oland_oct-signoff`, the two halves of `make signoff`, ran side by side with `SIGNOFF_FLAGS=--record`. The engine gave SIGNOFF PASS with every project script passing, on a layout identical to engine run 5. The top gave SIGNOFF PASS, with setup at +28.7 ps at SS and hold at +11.4 ps at FF, and flat timing, the scan shift through all eight chains, the SLVT share, the strap ends and the floorplan rules pass. The project's clock report still fails the R8 balance on seven items, each with its cause in the record, so R8 stays open. Revision B's engine, which places revision A's netlist with revision A's scan chain order in the 14.202 um narrower outline, gave SIGNOFF PASS (29 checks) with every project script passing, at 55.8% utilization (record: runs/revision_b.rst). Its pins compare equal to revision A's on the abstract and the final DEF. Revision B's top is being built (see Closed and open). `.ci/run` on a fresh clone of 3359f91, with an empty HOME, passed in 517 s on this machine.
+Both levels were built from an empty build folder under make at pinned thread counts, with the flow of commit c11e04d, and signed off in top run 4 (record: runs/oland_oct_signoff_4.rst): `make oct_engine-signoff` and `make oland_oct-signoff`, the two halves of `make signoff`, ran side by side with `SIGNOFF_FLAGS=--record`. The engine gave SIGNOFF PASS with every project script passing, on a layout identical to engine run 5. The top gave SIGNOFF PASS, with setup at +28.7 ps at SS and hold at +11.4 ps at FF, and flat timing, the scan shift through all eight chains, the SLVT share, the strap ends and the floorplan rules pass. The project's clock report still fails the R8 balance on seven items, each with its cause in the record, so R8 stays open. The top's figures in the table come from that run, with the top's SDC as it was before commit e304645.
+
+Revision B's engine, which places revision A's netlist with revision A's scan chain order in the 14.202 um narrower outline, gave SIGNOFF PASS (29 checks) with every project script passing, at 55.8% utilization (record: runs/revision_b.rst). Its pins compare equal to revision A's on the abstract and the final DEF. Revision B's top is not signed off. Its first layout (flow of commit 7930d47) failed sign-off on setup from the reset inputs (-5.7 ps at SS), recovery (-2.7 ps) and slew at three buffers (343.6 ps against 320), and flat timing read -1.1 ps at a clock gate enable. Each was traced to its cause and fixed in commit e304645: the reset inputs' SDC counted a register's clock arrival as their launch time, the repair stage now re-drives loads that a detoured buffer run feeds on paths under its setup margin, and it upsizes buffers whose own output breaks the slew limit. A trial of the fixes, from the first layout's clock-stage database in a scratch copy of the build folder, passed every design check of sign-off (setup +20.6 ps at SS, hold +4.4 ps at FF, slew, drc, lvs, ir and the netlist checks) and flat timing (setup +23.1 ps), after one more fix that it found (commit a83fe08: each new repeater had its net's name, which the netlist can't hold). It is a trial on stages made with the earlier SDC, not a layout that make built, so it signs nothing off.
+
+The release run (record: runs/release_1_0.rst) is under way in a clean clone. Both engines, rebuilt there from an empty folder, equal the signed-off engine layouts of revision A (engine run 5) and revision B byte for byte in their databases, netlists, LEF and Liberty. Commit e304645 changed the top's SDC, which enters every top stage, so both tops are being rebuilt, and neither top has a sign-off at the current commit yet. `.ci/run` on a fresh clone of e304645, with an empty HOME, passed in 491 s on this machine.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,13 +52,13 @@ Closed:
 - Revision B's sign-off configurations, with `[frozen]` tables on revision A's netlists, and the outline: the engine's 14.202 um strip derived in the plan, and supply pins that both revisions share.
 - Revision B of the engine, signed off (SIGNOFF PASS, every project script passing), with revision A's scan chains kept by the stitching stage's `CHAIN_ORDER`, so that the frozen logic check passes with no exception.
 
-Open (each stands in `signoff/pending` with its figure):
-- The top's clock balance (R8): seven items over 20 ps in top run 4, from the tree's duty-cycle distortion at the lockup latches, the far feed of ring_clk's chain output flop, and the reroute of ring_clk's north wires in the repair stage.
-- Revision B of the top: its layout on the signed-off revision B engine was built in the working build folder through its route (no marker) and clock stage, and its repair stage was running when this state was recorded; it is not signed off. Its sign-off, the top's pin comparison, the top's revision B hand-off folder, the revision B columns of the integration notes' top tables and the release wait for it. `make signoff` now builds and signs off all four layouts, compares the pins of both levels and collects the hand-off, but it has not yet run as one command from an empty build folder.
-- Since top run 4 the engine's route stage may leave up to five markers for the ECO stage's full route, and both levels' stitching stages can take an earlier chain list as their order. Neither changes revision A's layouts (revision A's stitching stages, run again, gave byte-identical databases), but their stage keys changed, so revision A's layouts have not been rebuilt by make since.
-- The clean run ran `make signoff`'s two halves side by side rather than `make signoff` itself, and its engine half ran with the flow of commit 5bb10d7, whose engine stages are those of commit c11e04d.
+Open (the first two stand in `signoff/pending` with their figures):
+- The top's clock balance (R8): seven items over 20 ps in top run 4, from the tree's duty-cycle distortion at the lockup latches, the far feed of ring_clk's chain output flop, and the reroute of ring_clk's north wires in the repair stage. Revision B's first top layout failed 25 items of the same kinds, and also clk at engines 4 and 5 (-27.7 ps at SS).
+- Revision B of the top: not signed off. Its first layout failed sign-off (see Status), the fixes of commit e304645 were tried on it from its clock-stage database, and the layout is rebuilt under make in the release run. The top's pin comparison, its revision B hand-off folder and the revision B columns of the integration notes' top tables wait for that layout.
+- One `make signoff` from a clean checkout has not finished. The release run has rebuilt both engines from an empty folder (identical to the signed-off layouts) and was building the tops at commit e304645 when this state was recorded; its first invocation, at commit 7930d47, lost revision A's engine change stage to the kernel's out-of-memory killer while trials ran beside it, and the stage was built again by the second. `signoff run --release` has not been run on any configuration, and the README's table does not yet give both revisions side by side.
+- The engine's SDC still gives its reset inputs an input delay against its mean-arrival register, so its one-period bound from the pin is shortened by that register's clock arrival. The engine meets the shorter bound, and changing its SDC would rebuild both engines, so it was left.
 - Mutant survivor 23 of the top's draw (a synchronizer's reset value) changes no output: a miter proved with SymbiYosys outside the project's checks says so, while the sign-off command's own proof timed out.
-- `scripts/clock_report.py` ends a failed balance check with "clock pins over 60 ps, unmeasured or unbalanced", which names the slew limit also when only the balance failed.
+- In revision B's first top layout the flow's engineering change stages, which read the SDC again after each extraction, did not show the reset input paths that the views stage (one corner a session) and sign-off showed at -5.7 ps. With the resets no longer referenced to a register, the question did not arise again in the trial; why those stages lost the paths was not traced.
 
 ## Tools
 
