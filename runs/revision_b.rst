@@ -237,7 +237,7 @@ Its first sign-off passed slack (33 of 33) and electrical (13 of 13), but every 
    SIGNOFF FAIL oland_oct_revb (not signed off): 28 passed; failed: levels, record; not applicable: lock, antenna, rebuilt, faults
    FLAT TIMING PASS: report build/oland_oct_b/flat_timing/flat_timing.rpt
 
-Every check on the design passed: setup +20.6 ps at SS and hold +4.4 ps at FF, slew, the netlist checks (structure, frozen, equiv, rtl, crossings), gate-level simulation, lvs, drc, ir and routing. Flat timing read setup +23.1 ps at SS and hold +4.4 ps at FF. The three items left are the scratch folder's: it held no sign-off run of the revision B engine (levels; for the same reason its power figure, 6.7 mW, counts the top's own cells only, where the first sign-off's 74.2 mW added six engines at 11.24 mW), the run had no ``--record`` (record), and the scratch checkout had no locked folder beside it (lock). The project's scan shift and clock report were still running on the trial when this record was written. The trial's final layout is pictured in oland_oct_b_trial_final.png.
+Every check on the design passed: setup +20.6 ps at SS and hold +4.4 ps at FF, slew, the netlist checks (structure, frozen, equiv, rtl, crossings), gate-level simulation, lvs, drc, ir and routing. Flat timing read setup +23.1 ps at SS and hold +4.4 ps at FF. The three items left are the scratch folder's: it held no sign-off run of the revision B engine (levels; for the same reason its power figure, 6.7 mW, counts the top's own cells only, where the first sign-off's 74.2 mW added six engines at 11.24 mW), the run had no ``--record`` (record), and the scratch checkout had no locked folder beside it (lock). Of the project's scripts on the trial, the scan shift through all eight chains, the SLVT share (0.0%), the strap ends and the floorplan rules passed. The clock report passed the slew limit (worst tree pin 56.3 ps at SS) and failed R8 on 25 items, as the first layout did: the lockup latches' groups +82.5 to +84.8 ps at SS by their falling edge, clk at engines 4 and 5 -27.6 and -27.5 ps at SS, the chain output flops about +29.8 ps at FF and ring_clk's scan_end_7 +51.7 ps at FF. The trial's final layout is pictured in oland_oct_b_trial_final.png.
 
 
 Pin comparison
