@@ -14,7 +14,7 @@ Both levels were built from an empty build folder under make at pinned thread co
 
 Revision B's engine, which places revision A's netlist with revision A's scan chain order in the 14.202 um narrower outline, gave SIGNOFF PASS (29 checks) with every project script passing, at 55.8% utilization (record: runs/revision_b.rst). Its pins compare equal to revision A's on the abstract and the final DEF. Revision B's top is not signed off. Its first layout (flow of commit 7930d47) failed sign-off on setup from the reset inputs (-5.7 ps at SS), recovery (-2.7 ps) and slew at three buffers (343.6 ps against 320), and flat timing read -1.1 ps at a clock gate enable. Each was traced to its cause and fixed in commit e304645: the reset inputs' SDC counted a register's clock arrival as their launch time, the repair stage now re-drives loads that a detoured buffer run feeds on paths under its setup margin, and it upsizes buffers whose own output breaks the slew limit. A trial of the fixes, from the first layout's clock-stage database in a scratch copy of the build folder, passed every design check of sign-off (setup +20.6 ps at SS, hold +4.4 ps at FF, slew, drc, lvs, ir and the netlist checks) and flat timing (setup +23.1 ps), after one more fix that it found (commit a83fe08: each new repeater had its net's name, which the netlist can't hold). It is a trial on stages made with the earlier SDC, not a layout that make built, so it signs nothing off.
 
-The release run (record: runs/release_1_0.rst) is under way in a clean clone. Both engines, rebuilt there from an empty folder, equal the signed-off engine layouts of revision A (engine run 5) and revision B byte for byte in their databases, netlists, LEF and Liberty. Commit e304645 changed the top's SDC, which enters every top stage, so both tops are being rebuilt, and neither top has a sign-off at the current commit yet. `.ci/run` on a fresh clone of 54c05ea, with an empty HOME, passed in 611 s on this machine.
+The release run, `make signoff SIGNOFF_FLAGS=--record` in a clean clone, has made two invocations and resumes from its content keys (record: runs/release_1_0.rst). Both engines, rebuilt there from an empty folder, equal the signed-off engine layouts of revision A (engine run 5) and revision B byte for byte in their databases, netlists, LEF and Liberty, and both gave SIGNOFF PASS there with every project script passing. Commit e304645 changed the top's SDC, which enters every top stage, so both tops are rebuilt in it: both are routed with no marker, and their clock and repair stages, their sign-offs, the pin comparison, the hand-off and `signoff run --release` remain. Neither top has a sign-off at the current commit. `.ci/run` on a fresh clone of 54c05ea, with an empty HOME, passed in 611 s on this machine.
 
 | target | specification | measured | run |
 |---|---|---|---|
