@@ -403,8 +403,8 @@ Each case is a folder that the testbench reads with ``$readmemh``. Files hold
 one value a line in hexadecimal, and a list whose length varies ends with a
 line whose first digit is F.
 
-The ``flow`` and ``scripts`` folders are written by hand and the generator
-leaves them alone. They hold bad and good inputs for the flow's own checks
+The ``flow`` and ``scripts`` folders are not generated: they are project
+files of their own, and the generator leaves them alone. They hold bad and good inputs for the flow's own checks
 and for the project's scripts (``make oland_oct-faults`` and ``make
 script-tests``), each of which must stop on its bad input.
 
@@ -517,8 +517,8 @@ def build(out=sys.stdout):
     return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
 
 
-# The flow's bad inputs in flow/ are written by hand, not by the model.
-HAND_WRITTEN = ("flow", "scripts")
+# The flow's and scripts' inputs are project files, not the model's output.
+NOT_GENERATED = ("flow", "scripts")
 
 
 def existing_files(folder):
@@ -527,7 +527,7 @@ def existing_files(folder):
     found = {}
     for path in sorted(folder.rglob("*")):
         name = path.relative_to(folder).as_posix()
-        if path.is_file() and name.split("/")[0] not in HAND_WRITTEN:
+        if path.is_file() and name.split("/")[0] not in NOT_GENERATED:
             found[name] = path
     return found
 

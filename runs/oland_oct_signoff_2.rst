@@ -128,4 +128,4 @@ Four configuration entries closed the other misses of run 1. The scan outputs go
 How it was run
 --------------
 
-The stages up to the clock stage, the final database, the GDS and the views ran through ``make oland_oct-final``. The repair stage was then given its clock repeaters and its repeaters on the scan input nets, after a first sign-off of the layout from its earlier version showed the lockup latch's clock at 81 ps and the chains' first flops at up to 841 ps at SS. That stage was run by hand with the committed script, the Makefile's settings and eight threads into a scratch folder while the first sign-off finished, and its database, reports and key were installed in the build. The clock stage's key was renewed by hand, since only the repair step's code and settings had changed and the clock stage runs none of them.
+The stages up to the clock stage, the final database, the GDS and the views ran through ``make oland_oct-final``. The repair stage was then given its clock repeaters and its repeaters on the scan input nets, after a first sign-off of the layout from its earlier version showed the lockup latch's clock at 81 ps and the chains' first flops at up to 841 ps at SS. That stage was run outside make with the committed script, the Makefile's settings and eight threads into a scratch folder while the first sign-off finished, and its database, reports and key were installed in the build. The clock stage's key was renewed outside make, since only the repair step's code and settings had changed and the clock stage runs none of them.

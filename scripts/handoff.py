@@ -124,7 +124,7 @@ def collect(args):
         known = set(origins(args)) | {"MANIFEST"}
         for name in os.listdir(args.folder):
             if name not in known and name != "signoff":
-                fail(f"{args.folder} holds {name}, which is no hand-off file; remove the folder by hand")
+                fail(f"{args.folder} holds {name}, which is no hand-off file; remove the folder first")
         shutil.rmtree(args.folder)
     os.makedirs(args.folder)
     for name, source in sources.items():

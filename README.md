@@ -100,7 +100,7 @@ Build results go to build/, which is never committed. Most of a whole `make sign
 | rtl/ | SystemVerilog: common wrappers, engine, top |
 | tb/ | the top-level testbench and simulation models |
 | model/ | the Python reference model, workload generator and case generator, with its tests |
-| tests/cases/ | generated test cases, and hand-written inputs for the flow's checks and the project's scripts |
+| tests/cases/ | generated test cases, and the project's own inputs for the flow's checks and the project's scripts |
 | constraints/ | SDC of each level, both modes |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
 | scripts/ | the project's own checks: floorplan, four-state run, scan shift, clocks (slew and R8 balance), flat timing, SRAM power, SLVT share, supply strap ends, pin comparison between revisions |
