@@ -55,7 +55,91 @@ Started 2026-12-26 21:46:50 UTC in the same clone after ``git pull``. The commit
 
 The invocation was stopped at 00:29 UTC. ``--record`` left runs/signoff.csv unchanged: the engines' figures equal the committed ones. The lock check was not applicable in the clone, which has no locked folder beside it.
 
-State for the next invocation
------------------------------
+Invocation 3: commit c833dbe
+----------------------------
 
-Both engines are finished and signed off at commit e304645, and commit a83fe08 changes nothing that they use. Both tops are routed, with no marker. Their clock and repair stages, final databases and views, the top sign-off targets, ``make compare-pins`` and ``make handoff`` remain, and so does ``signoff run --release`` on the four configurations. From the stage times of invocations 1 and 2 that is about 3.5 to 4 hours.
+Started 2026-12-27 00:55:16 UTC in the same clone after ``git pull``. Commits a83fe08 to c833dbe change the top's engineering change script (the repeaters' names) and records, and nothing that the engines use.
+
+- The engines' stages stood by their keys. Both engine sign-off targets ran again: ``SIGNOFF PASS oct_engine`` (27 passed) and ``SIGNOFF PASS oct_engine_revb`` (28 passed), with every project script passing on both, as in invocation 2.
+- Both tops' clock and repair stages were rebuilt side by side at 8 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top, revision A
+     - top, revision B
+   * - clock stage (tree balance on extracted arrivals, reroute)
+     - 59 min; chains converged in round 2
+     - 122 min; chains converged in round 2
+   * - repair stage (repair, re-driven loads, upsized drivers, reroute)
+     - 40 min; 0 markers; setup +31.6 ps at SS, hold +11.4 ps at FF
+     - 125 min; 0 markers; setup +12.7 ps at SS, hold +11.4 ps at FF
+   * - final database, GDS and views (one corner a session)
+     - about 6 min
+     - about 6 min
+
+Revision B's repair stage upsized the three BUFx2 that broke the slew limit in its first layout and re-drove four clock gate enables of the merger's packers (six repeaters), as in the trial.
+
+- Revision A's top sign-off: while revision B's repair stage was still routing, ``make oland_oct-signoff SIGNOFF_FLAGS=--record JOBS=6`` ran in the clone for revision A (04:49 UTC), since the final views were ready and the invocation's two top sign-offs wait for both tops. It gave ``SIGNOFF PASS oland_oct`` (28 passed; record written). When the invocation reached its own two top sign-offs, its revision A run stopped with ``SIGNOFF ERROR: another run is using ... build/signoff/oland_oct`` (the two runs shared one output folder), and its project scripts ran on the same layout: flat timing, scan shift, SLVT, strap ends and the floorplan rules passed, and the clock report failed R8 on seven items. That ERROR is the invocation's; the passing revision A sign-off of this layout is the separate target's.
+- Revision B's top sign-off, in the invocation: ``SIGNOFF PASS oland_oct_revb`` (29 passed), with ``--record`` writing its 14 figures to runs/signoff.csv for the first time.
+
+Results of the layouts of invocation 3
+--------------------------------------
+
+Every figure below is from invocation 3's layouts: the engines built in invocations 1 and 2, the tops' later stages in invocation 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - engine A
+     - engine B
+     - top A
+     - top B
+   * - sign-off (make target, ``--record``)
+     - PASS, 27 passed
+     - PASS, 28 passed
+     - PASS, 28 passed (the separate ``make oland_oct-signoff``); the invocation's own run: SIGNOFF ERROR, output folder in use
+     - PASS, 29 passed; 14 figures recorded for the first time
+   * - ``signoff run --release``, own ``--out``
+     - PASS, 28 passed
+     - PASS, 29 passed
+     - PASS, 29 passed
+     - PASS, 30 passed
+   * - setup at SS, hold at FF (sign-off)
+     - +12.5, +7.5 ps
+     - +20.8, +5.2 ps
+     - +31.6, +11.4 ps
+     - +12.7, +11.4 ps
+   * - flat timing (setup SS, hold FF)
+     -
+     -
+     - +12.5, +3.1 ps, PASS
+     - +12.7, +2.5 ps, PASS
+   * - scan shift
+     - PASS
+     - PASS
+     - PASS, 8 chains
+     - PASS, 8 chains
+   * - clock report
+     - PASS
+     - PASS
+     - slew PASS (worst 50.3 ps at SS); R8 FAIL, 7 items
+     - slew PASS (worst 56.4 ps at SS); R8 FAIL, 23 items
+   * - SRAM power, SLVT, strap ends, floorplan rules
+     - PASS (9 instances; 0.0%; 23,582 vias; 7 rules)
+     - PASS (9 instances; 0.0%; 21,057 vias; 7 rules, 55.8%)
+     - SLVT 0.0% of 177,443 cells; strap ends PASS (73,987 vias); floorplan 6 rules PASS
+     - SLVT 0.0% of 176,722 cells; strap ends PASS (73,529 vias); floorplan 6 rules PASS
+   * - die, IR drop, power (sign-off)
+     - 13,902.8 um2, 0.43%, 11.18 mW
+     - 12,572.3 um2, 0.37%, 11.24 mW
+     - 112,555.5 um2, 1.32%, 72.6 mW
+     - 103,920.1 um2, 1.38%, 74.2 mW
+
+``make compare-pins`` passed on both levels, on the LEF and on the final DEF: the engine's 87 pins are unmoved, and of the top's 153 pins the 43 east pins moved from x = 185.112 to 170.91 um in their order, none added or lost. ``make handoff`` wrote four folders, each with a manifest at commit c833dbe and sign-off verdict PASS (70 files each, 72 for revision B's top). ``make signoff`` ended with exit status 2 after 5 h 19 min of wall time (peak resident 17.2 GB), because both top targets fail on the clock report's R8 items and revision A's target also on its sign-off's ERROR. ``signoff run --only lock`` on the four configurations in the working checkout passed; it is a partial run.
+
+Revision A's top layout repeats top run 4's clock trees: the clock report's figures are the same to 0.1 ps. Its setup slack moved from +28.7 to +31.6 ps with the reset inputs' new SDC, and ``--record`` changed only that figure in runs/signoff.csv.
+
+In revision B's first layout and its trial the clk lockup latches' groups stood +82.5 to +84.8 ps at SS. Here three clk groups of seven sinks in all stand +74.9 to +77.4 ps at SS; they are taken to be the same seven latches by their count only, since their cells were not read. The picture of revision B's routed top is oland_oct_b_routed.png.

@@ -37,7 +37,21 @@ oland_oct,hold_slack_ns,0.011401
 oland_oct,max_delays_ns,1
 oland_oct,period_ns,1
 oland_oct,power_mw,72.6219
-oland_oct,setup_slack_ns,0.028698
+oland_oct,setup_slack_ns,0.031586
 oland_oct,synth_cells,9153
 oland_oct,timed_endpoints,8858
 oland_oct,wire_length_um,107361
+oland_oct_revb,bench_tile_cycles,7687
+oland_oct_revb,cell_area_um2,1925.23
+oland_oct_revb,core_area_um2,102242
+oland_oct_revb,die_area_um2,103920
+oland_oct_revb,excepted_endpoints,452
+oland_oct_revb,exceptions,10
+oland_oct_revb,hold_slack_ns,0.011359
+oland_oct_revb,max_delays_ns,1
+oland_oct_revb,period_ns,1
+oland_oct_revb,power_mw,74.1864
+oland_oct_revb,setup_slack_ns,0.01268
+oland_oct_revb,synth_cells,9153
+oland_oct_revb,timed_endpoints,8858
+oland_oct_revb,wire_length_um,127315

@@ -169,5 +169,14 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
      - 0
      - 0 markers; no deck marker
      - 170.910 x 608.04 um die
+   * - release run: both revisions of both levels, from an empty build folder
+     - 8767b62 RTL, flow of c833dbe (engines built at 7930d47 and e304645, whose engine stages are the same)
+     - sign-off, SIGNOFF PASS on all four configurations, and with ``--release``; R8 open in the clock report on both tops
+     - engine A +12.5, B +20.8; top A +31.6, B +12.7
+     - 0
+     - engine A +7.5, B +5.2; top A +11.4, B +11.4
+     - 0
+     - 0 markers; no deck marker
+     - top A 185.112 x 608.04 um die, 77.0%; top B 170.91 x 608.04 um die, 75.8%
 
 The runs that decided something each have a record in this folder.

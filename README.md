@@ -2,63 +2,70 @@
 
 Oland-OCT is the geometry front end of a point-cloud encoder for automotive lidar recorders. It voxelizes a 64-bit AXI4-Stream of points into 10-bit tile coordinates, deals each tile of up to 1,024 points to one of six identical octree engines, and merges the engines' occupancy bytes, with a header for each tile, onto a 32-bit AXI4-Stream to the entropy coder. It is built in ASAP7 at 1.0 GHz as two levels: the engine `oct_engine`, hardened once and placed six times, and the top `oland_oct`, which holds the spine logic west of the engine column.
 
-![Routed top level: spine on the west, six engines in a column, engine 0 at the south](runs/oland_oct_routed.png)
+![Routed top level, revision A: spine on the west, six engines in a column, engine 0 at the south](runs/oland_oct_routed.png) ![Routed top level, revision B, 14.202 um narrower](runs/oland_oct_b_routed.png)
 
 The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every port and register), the design review table and the integration notes.
 
 ## Status
 
-The RTL is frozen at commit 8767b62. The engine's RTL is unchanged since commit 8e2e32d. The top's RTL changed once after it, at commits 25bede9 and 8767b62, where the occupancy stream buffers take their ready from a flop of their own, so that no reset or merged flop reaches the engines' `oc_ready` across the die.
+The RTL is frozen at commit 8767b62. The engine's RTL is unchanged since commit 8e2e32d. The top's RTL changed once after it, at commits 25bede9 and 8767b62, where the occupancy stream buffers take their ready from a flop of their own, so that no reset or merged flop reaches the engines' `oc_ready` across the die. Revision B of both levels places revision A's netlist in an outline 14.202 um narrower, with no new synthesis, and the frozen logic and port checks prove it the same.
 
-Both levels were built from an empty build folder under make at pinned thread counts, with the flow of commit c11e04d, and signed off in top run 4 (record: runs/oland_oct_signoff_4.rst): `make oct_engine-signoff` and `make oland_oct-signoff`, the two halves of `make signoff`, ran side by side with `SIGNOFF_FLAGS=--record`. The engine gave SIGNOFF PASS with every project script passing, on a layout identical to engine run 5. The top gave SIGNOFF PASS, with setup at +28.7 ps at SS and hold at +11.4 ps at FF, and flat timing, the scan shift through all eight chains, the SLVT share, the strap ends and the floorplan rules pass. The project's clock report still fails the R8 balance on seven items, each with its cause in the record, so R8 stays open. The top's figures in the table come from that run, with the top's SDC as it was before commit e304645.
+Release 1.0 is the release run (record: runs/release_1_0.rst): `make signoff SIGNOFF_FLAGS=--record JOBS=6` in a fresh clone with an empty build folder, made of three invocations of the same command that resume by the stages' content keys, the last at commit c833dbe. It built both revisions of both levels to GDS at the pinned thread counts, and all four sign-off configurations gave SIGNOFF PASS on those layouts, and again with `signoff run --release` (each with its own output folder): `oct_engine` (28 passed), `oct_engine_revb` (29), `oland_oct` (29) and `oland_oct_revb` (30). Every project script passed on all four layouts except the clock report's R8 balance on both tops, which stays open, and `make compare-pins` and `make handoff` passed. `make signoff` itself ended with exit status 2, from those R8 items and from revision A's top target, whose own sign-off run stopped with SIGNOFF ERROR because a separate `make oland_oct-signoff` of the same layout held its output folder; that run gave SIGNOFF PASS. The figures below come from that run. `.ci/run` on a fresh clone of 362d3cd, with an empty HOME, passed in 569 s on this machine.
 
-Revision B's engine, which places revision A's netlist with revision A's scan chain order in the 14.202 um narrower outline, gave SIGNOFF PASS (29 checks) with every project script passing, at 55.8% utilization (record: runs/revision_b.rst). Its pins compare equal to revision A's on the abstract and the final DEF. Revision B's top is not signed off. Its first layout (flow of commit 7930d47) failed sign-off on setup from the reset inputs (-5.7 ps at SS), recovery (-2.7 ps) and slew at three buffers (343.6 ps against 320), and flat timing read -1.1 ps at a clock gate enable. Each was traced to its cause and fixed in commit e304645: the reset inputs' SDC counted a register's clock arrival as their launch time, the repair stage now re-drives loads that a detoured buffer run feeds on paths under its setup margin, and it upsizes buffers whose own output breaks the slew limit. A trial of the fixes, from the first layout's clock-stage database in a scratch copy of the build folder, passed every design check of sign-off (setup +20.6 ps at SS, hold +4.4 ps at FF, slew, drc, lvs, ir and the netlist checks) and flat timing (setup +23.1 ps), after one more fix that it found (commit a83fe08: each new repeater had its net's name, which the netlist can't hold). It is a trial on stages made with the earlier SDC, not a layout that make built, so it signs nothing off.
-
-The release run, `make signoff SIGNOFF_FLAGS=--record` in a clean clone, has made two invocations and resumes from its content keys (record: runs/release_1_0.rst). Both engines, rebuilt there from an empty folder, equal the signed-off engine layouts of revision A (engine run 5) and revision B byte for byte in their databases, netlists, LEF and Liberty, and both gave SIGNOFF PASS there with every project script passing. Commit e304645 changed the top's SDC, which enters every top stage, so both tops are rebuilt in it: both are routed with no marker, and their clock and repair stages, their sign-offs, the pin comparison, the hand-off and `signoff run --release` remain. Neither top has a sign-off at the current commit. `.ci/run` on a fresh clone of 54c05ea, with an empty HOME, passed in 611 s on this machine.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | engine: +12.5 ps; top: +28.7 ps, no latch borrowing | engine run 5, repeated in top run 4; top run 4 |
-| hold at FF | slack >= 0 | engine: +7.5 ps; top: +11.4 ps | engine run 5; top run 4 |
-| flat timing across both levels | slack >= 0 | setup +12.5 ps at SS, hold +3.1 ps at FF | `scripts/flat_timing.py` on top run 4 |
-| throughput, `tile_cycles` on the workload | at most 16,384 cycles | 7,687 | testbench `+test=workload` |
-| engine size | about 24,000 cells, 9 macros | 25,255 synthesized cells, 9 macros | engine run 5 |
-| top size | about 14,000 cells | 9,153 cells at synthesis, with the six engines as black boxes | top run 4 |
-| detailed routing | no marker | engine 0; top 0, after its route and after each ECO stage | top run 4 |
-| macros | 54 | 54 (six engines of nine) | RTL |
-| die area | engine at most 14,100 um2, top at most 112,600 um2 | engine 13,902.8 um2; top 112,555.5 um2 | top run 4 |
-| engine outline, revision A | about 1.6 to 1, 50% utilization | 148.392 x 93.69 um die, 50.6% of the 146.232 x 91.53 um core | engine run 5, floorplan check on the final layout |
-| top outline, revision A | | 185.112 x 608.04 um die, 77.0% of the core with the engines | top run 4 |
-| engine, revision B | 56% utilization, the same limits | 55.8% of the 132.03 x 91.53 um core (die 134.19 x 93.69 um, 12,572.3 um2); setup +20.8 ps at SS, hold +5.2 ps at FF, clock slew 55.8 ps, IR 0.37%, 11.24 mW, no routing marker; SIGNOFF PASS | engine revision B sign-off (runs/revision_b.rst) |
-| channels between engines | at most 10 um | 5.67 and 9.99 um | floorplan check |
-| static IR drop | 1.0% engine, 2.0% top | engine 0.44%; top 1.32% | top run 4 |
-| clock balance (R8) | engines and spine groups within 20 ps at SS and FF | 7 items over 20 ps (343 in run 3): clk lockup latches +83.9 ps at SS by their falling edge; ring_clk's chain output flop +36.4 ps at SS and +57.0 ps at FF; ring_clk engines 4 and 5 -25.3 and -24.4 ps at SS. clk engines -18.0 to -7.8 ps at SS and +8.6 to +19.5 ps at FF | `scripts/clock_report.py` on top run 4 |
-| clock slew | at most 60 ps | engine 48.7 ps at SS; top 43.3 ps (sign-off); no tree pin over 60 ps at any corner in either mode, the worst 50.3 ps at SS | sign-off; `scripts/clock_report.py` on top run 4 |
-| SLVT share | at most 25% of cells | 0% of 177,443 cells across both levels (LVT only) | `scripts/vt_share.py` on top run 4 |
-| SRAM power | 2 mW and 0.5 mW an instance | 0.84 mW at most (256x32), 0.15 mW (64x28) | `scripts/sram_power.py` on the engine in top run 4 |
-| mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20 | top run 4 |
-| coverage | 90% of lines and branches | 100% and 99.7% | top run 4 |
+| target | specification | revision A | revision B | run |
+|---|---|---|---|---|
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | engine +12.5 ps; top +31.6 ps | engine +20.8 ps; top +12.7 ps | release run, sign-off |
+| hold at FF | slack >= 0 | engine +7.5 ps; top +11.4 ps | engine +5.2 ps; top +11.4 ps | release run, sign-off |
+| flat timing across both levels | slack >= 0 | setup +12.5 ps at SS, hold +3.1 ps at FF | setup +12.7 ps at SS, hold +2.5 ps at FF | release run, `scripts/flat_timing.py` |
+| throughput, `tile_cycles` on the workload | at most 16,384 cycles | 7,687 | 7,687 (same netlist) | release run, sign-off bench `+test=workload` |
+| engine size | about 24,000 cells, 9 macros | 25,255 synthesized cells, 27,456 placed, 9 macros | same netlist, 27,077 placed | release run, sign-off |
+| top size | about 14,000 cells | 9,153 cells at synthesis with the engines as black boxes, 12,707 placed | same netlist, 14,260 placed | release run, sign-off |
+| detailed routing | no marker | engine 0; top 0 after its route and each change stage | engine 0; top 0 | release run |
+| macros | 54 | 54 (six engines of nine) | 54 | RTL |
+| die area | engine at most 14,100 um2, top at most 112,600 um2 | engine 13,902.8 um2; top 112,555.5 um2 | engine 12,572.3 um2; top 103,920.1 um2 | release run, sign-off goals |
+| engine outline | about 1.6 to 1 at 50% utilization (A); 56% (B) | 148.392 x 93.69 um die, 50.6% of the 146.232 x 91.53 um core | 134.19 x 93.69 um die, 55.8% of the 132.03 x 91.53 um core | release run, floorplan check |
+| top outline | the engine column, channels of at most 10 um, the spine | 185.112 x 608.04 um die, 77.0% of the core with the engines | 170.91 x 608.04 um die, 75.8% | release run, sign-off |
+| channels between engines | at most 10 um | 5.67 and 9.99 um | 5.67 and 9.99 um | release run, floorplan check |
+| pins between revisions | only east-edge pins move | | engine: 87 pins, none moved; top: 153 pins, the 43 east pins moved with the east edge in their order, none added or lost; PIN COMPARISON PASS on the LEF and the final DEF of each level | release run, `make compare-pins` |
+| static IR drop | 1.0% engine, 2.0% top | engine 0.43%; top 1.32% | engine 0.37%; top 1.38% | release run, sign-off |
+| clock slew | at most 60 ps | sign-off: engine 36.2 ps, top 43.3 ps; no tree pin over 60 ps at any corner or mode (worst 50.3 ps at SS) | sign-off: engine 55.8 ps, top 46.1 ps; no tree pin over 60 ps at any corner or mode (worst 56.4 ps at SS) | release run, sign-off and `scripts/clock_report.py` |
+| clock balance (R8) | engines and spine groups within 20 ps at SS and FF | 7 items over 20 ps: clk lockup latches +83.9 ps at SS by their falling edge; ring_clk's chain output flop +36.4 ps at SS and +57.0 ps at FF; ring_clk engines 4 and 5 -25.3 and -24.4 ps at SS | 23 items over 20 ps. At SS: clk at engines 4 and 5 -27.0 and -26.9 ps; three clk groups of 1, 2 and 4 sinks at +74.9 to +77.4 ps (seven sinks, as many as the clk lockup latches; their cells were not read); ring_clk's chain output flop and its group +30.2 ps, and one ring_clk group +26.3 ps. At FF: the seven clk chain output flops and their group +30.6 to +30.8 ps; ring_clk's chain output flop and its group +53.4 ps; clk engine 0 +20.4 ps; four clk groups +21.8 to +38.6 ps | release run, `scripts/clock_report.py` |
+| SLVT share | at most 25% of cells | 0% of 177,443 cells across both levels | 0% of 176,722 cells across both levels | release run, `scripts/vt_share.py` |
+| SRAM power | 2 mW and 0.5 mW an instance | 9 instances within budget | 9 instances within budget | release run, `scripts/sram_power.py` on each engine |
+| power | | engine 11.18 mW; top 72.6 mW with its engines | engine 11.24 mW; top 74.2 mW | release run, sign-off (TT) |
+| mutants | 26 of 30, 14 of 20 in control | engine 26 of 30, 17 of 20; top 29 of 30, 20 of 20 | the same draw | release run, sign-off |
+| coverage | 90% of lines and branches | top 100% and 99.7% | the same | release run, sign-off |
 
 The layout figures rest on the SRAMs' typical-only views and are estimates where a path or the power passes through a macro.
+
+## Release 1.0
+
+Version 1.0 contains both revisions of both levels, A and B, built from the committed files by `make signoff`: for each, its GDS, LEF abstract, Liberty at SS, TT and FF, functional and scan netlists with a file of each chain's order and length, SPEF at each corner, one whole SDC a mode (`func`, `shift`), and the sign-off report of the run that passed, collected by `make handoff` under build/handoff with a manifest that names the commit and run of each file. The integration notes cover both revisions. Nothing built is committed; the release is rebuilt from commit c833dbe or later by the commands below.
+
+What was run, in the release run (runs/release_1_0.rst): every stage of both revisions of both levels from an empty build folder; `signoff` on the four configurations with `--record`, and again with `--release`; on each of the four layouts the project's scripts (scan shift through every chain, flat timing across both levels, the clock report with slew and R8, SRAM power, SLVT share, strap ends, floorplan rules); `make compare-pins` on both levels; `make handoff`.
+
+What was not run or not judged: the build was three invocations, not one uninterrupted run (see the record); sign-off's `lock` check had no locked folder beside the clone and was not applicable there (`signoff run --only lock` in the working checkout passed on all four configurations, a partial run that signs nothing off); `antenna` was not applicable (the kit has no antenna rules), nor were `rebuilt` (no committed view is listed) and `faults` (no project fault is listed); the flow's own `make lvs`, which fails as installed, was not used (sign-off's `lvs` check was); the chip's drop from its bumps to the block's pins and any silicon measurement are outside this release.
+
+Listed misses: the R8 clock balance on both tops, and the weaknesses in the open list below.
 
 ## Closed and open
 
 Closed:
 - The specification (the plan, the interface, the review table with R1 to R16, the integration notes) and the Python reference model with its lidar workload generator and generated cases.
 - The RTL of both levels at full size, and a self-checking testbench of twelve runs from the specification, which passes at both levels, with mutants and coverage in CI. The bench checks the stack macro's access order and the settings answer after a core reset.
-- Revision A of both levels from an empty build folder to GDS and hand-off views under make at pinned thread counts, each signed off (SIGNOFF PASS) in top run 4, with scan stitching through both levels, clock trees split to a 60 um reach, clean detailed routes, scripted ECO stages on the routed databases, and flat timing across both levels.
-- The power grid's strap ends, checked on the grid's own geometry by `scripts/check_strap_ends.tcl` on both levels.
-- The pin comparison between two revisions, `scripts/compare_pins.py`, which the acceptance of revision B rests on, and `make handoff`, which collects each level's and revision's views, per-mode SDC and sign-off reports with a manifest; both with bad and good cases in `make script-tests`. `make handoff-a` collected both levels of revision A from top run 4's clean build, 70 files each, with sign-off verdict PASS.
-- Revision B's sign-off configurations, with `[frozen]` tables on revision A's netlists, and the outline: the engine's 14.202 um strip derived in the plan, and supply pins that both revisions share.
-- Revision B of the engine, signed off (SIGNOFF PASS, every project script passing), with revision A's scan chains kept by the stitching stage's `CHAIN_ORDER`, so that the frozen logic check passes with no exception.
+- Both revisions of both levels from an empty build folder to GDS and hand-off views under make at pinned thread counts, each signed off (SIGNOFF PASS, and SIGNOFF PASS with `--release`) in the release run, with scan stitching through both levels, clock trees split to a 60 um reach, clean detailed routes, scripted change stages on the routed databases, and flat timing across both levels.
+- Revision B's sign-off configurations, with `[frozen]` tables on revision A's netlists; the engine's 14.202 um strip derived in the plan; supply pins that both revisions share; revision A's scan chains kept in revision B by the stitching stage's `CHAIN_ORDER`.
+- The power grid's strap ends, checked on the grid's own geometry by `scripts/check_strap_ends.tcl` on all four layouts.
+- The pin comparison between two revisions, `scripts/compare_pins.py`, which the acceptance of revision B rests on, and `make handoff`, which collects each level's and revision's views, per-mode SDC and sign-off reports with a manifest; both with bad and good cases in `make script-tests`, and both run by the release run.
 
-Open (the first two stand in `signoff/pending` with their figures):
-- The top's clock balance (R8): seven items over 20 ps in top run 4, from the tree's duty-cycle distortion at the lockup latches, the far feed of ring_clk's chain output flop, and the reroute of ring_clk's north wires in the repair stage. Revision B's first top layout failed 25 items of the same kinds, and also clk at engines 4 and 5 (-27.7 ps at SS).
-- Revision B of the top: not signed off. Its first layout failed sign-off (see Status), the fixes of commit e304645 were tried on it from its clock-stage database, and the layout is rebuilt under make in the release run. The top's pin comparison, its revision B hand-off folder and the revision B columns of the integration notes' top tables wait for that layout.
-- One `make signoff` from a clean checkout has not finished. The release run has rebuilt both engines from an empty folder (identical to the signed-off layouts) and was building the tops at commit e304645 when this state was recorded; its first invocation, at commit 7930d47, lost revision A's engine change stage to the kernel's out-of-memory killer while trials ran beside it, and the stage was built again by the second. `signoff run --release` has not been run on any configuration, and the README's table does not yet give both revisions side by side.
+Open (the first stands in `signoff/pending` with its figures):
+- The top's clock balance (R8) fails on both revisions: revision A on seven items and revision B on 23 items over 20 ps. At SS: clk at engines 4 and 5 -27.0 and -26.9 ps; three clk groups of 1, 2 and 4 sinks at +74.9 to +77.4 ps (seven sinks, as many as the clk lockup latches; their cells were not read); ring_clk's chain output flop and its group +30.2 ps, and one ring_clk group +26.3 ps. At FF: the seven clk chain output flops and their group +30.6 to +30.8 ps; ring_clk's chain output flop and its group +53.4 ps; clk engine 0 +20.4 ps; four clk groups +21.8 to +38.6 ps_COUNT, from the tree's duty-cycle distortion at the lockup latches, the far feed of ring_clk's chain output flop, and the reroute of ring_clk's north wires in the repair stage. Three attempts are recorded in top run 4's record (runs/oland_oct_signoff_4.rst, Clock balance (R8)); none closed it.
+- The release run is three invocations of one command across commits 7930d47, e304645 and c833dbe, not one uninterrupted run: the whole build takes about six and a half hours here. Its engines were built in the first two and stood by their keys in the third. In the third, the invocation's own revision A top sign-off stopped with SIGNOFF ERROR because a separate `make oland_oct-signoff` of the same layout held its output folder; that separate run gave SIGNOFF PASS, and the invocation's project scripts ran on the layout (see the record).
 - The engine's SDC still gives its reset inputs an input delay against its mean-arrival register, so its one-period bound from the pin is shortened by that register's clock arrival. The engine meets the shorter bound, and changing its SDC would rebuild both engines, so it was left.
 - Mutant survivor 23 of the top's draw (a synchronizer's reset value) changes no output: a miter proved with SymbiYosys outside the project's checks says so, while the sign-off command's own proof timed out.
-- In revision B's first top layout the flow's engineering change stages, which read the SDC again after each extraction, did not show the reset input paths that the views stage (one corner a session) and sign-off showed at -5.7 ps. With the resets no longer referenced to a register, the question did not arise again in the trial; why those stages lost the paths was not traced.
+- In revision B's first top layout the flow's change stages, which read the SDC again after each extraction, did not show the reset input paths that the views stage (one corner a session) and sign-off showed at -5.7 ps. With the resets no longer referenced to a register, the question did not arise again; why those stages lost the paths was not traced.
+- Revision B's engine has 4.2 ps of clock slew left at its worst tree pin (55.8 ps against 60).
+- At the start of a clean `make signoff`, the root Makefile's key computation prints "cat: ... oct_engine_scan_chains.txt: No such file" once, before the engine's chains exist. The revision B stages that read the file start after it exists, so it changes no result; the message stands.
 
 ## Tools
 
