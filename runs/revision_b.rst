@@ -252,3 +252,8 @@ Pin comparison
    PIN COMPARISON PASS
 
 The DEF comparison gives the same lines.
+
+The top's layout built under make
+---------------------------------
+
+The release run (release_1_0.rst, invocation 3 at commit c833dbe) built revision B's top under make from an empty build folder, with the fixes of commits e304645 and a83fe08. Its repair stage upsized the same three buffers and re-drove the same four clock gate enables as the trial, and routed with no marker. Sign-off gave ``SIGNOFF PASS oland_oct_revb`` (29 passed, with ``--record``) and again with ``--release`` (30 passed): setup +12.7 ps at SS, hold +11.4 ps at FF, IR drop 1.38%, 74.2 mW with six revision B engines. Flat timing passed (setup +12.7 ps at SS, hold +2.5 ps at FF), and so did the scan shift through all eight chains, the SLVT share, the strap ends and the floorplan rules. The clock report passed slew (worst tree pin 56.4 ps at SS) and failed R8 on 23 items. ``make compare-pins`` passed on both levels: the top's 43 east pins moved with the east edge in their order, and no other pin moved. The layout is pictured in oland_oct_b_routed.png.
