@@ -59,7 +59,7 @@ Closed:
 - The pin comparison between two revisions, `scripts/compare_pins.py`, which the acceptance of revision B rests on, and `make handoff`, which collects each level's and revision's views, per-mode SDC and sign-off reports with a manifest; both with bad and good cases in `make script-tests`, and both run by the release run.
 
 Open (the first stands in `signoff/pending` with its figures):
-- The top's clock balance (R8) fails on both revisions: revision A on seven items and revision B on 23 items over 20 ps. At SS: clk at engines 4 and 5 -27.0 and -26.9 ps; three clk groups of 1, 2 and 4 sinks at +74.9 to +77.4 ps (seven sinks, as many as the clk lockup latches; their cells were not read); ring_clk's chain output flop and its group +30.2 ps, and one ring_clk group +26.3 ps. At FF: the seven clk chain output flops and their group +30.6 to +30.8 ps; ring_clk's chain output flop and its group +53.4 ps; clk engine 0 +20.4 ps; four clk groups +21.8 to +38.6 ps_COUNT, from the tree's duty-cycle distortion at the lockup latches, the far feed of ring_clk's chain output flop, and the reroute of ring_clk's north wires in the repair stage. Three attempts are recorded in top run 4's record (runs/oland_oct_signoff_4.rst, Clock balance (R8)); none closed it.
+- The top's clock balance (R8) fails on both revisions: revision A on seven items and revision B on 23 items over 20 ps. At SS: clk at engines 4 and 5 -27.0 and -26.9 ps; three clk groups of 1, 2 and 4 sinks at +74.9 to +77.4 ps (seven sinks, as many as the clk lockup latches; their cells were not read); ring_clk's chain output flop and its group +30.2 ps, and one ring_clk group +26.3 ps. At FF: the seven clk chain output flops and their group +30.6 to +30.8 ps; ring_clk's chain output flop and its group +53.4 ps; clk engine 0 +20.4 ps; four clk groups +21.8 to +38.6 ps, from the tree's duty-cycle distortion at the lockup latches, the far feed of ring_clk's chain output flop, and the reroute of ring_clk's north wires in the repair stage. Three attempts are recorded in top run 4's record (runs/oland_oct_signoff_4.rst, Clock balance (R8)); none closed it.
 - The release run is three invocations of one command across commits 7930d47, e304645 and c833dbe, not one uninterrupted run: the whole build takes about six and a half hours here. Its engines were built in the first two and stood by their keys in the third. In the third, the invocation's own revision A top sign-off stopped with SIGNOFF ERROR because a separate `make oland_oct-signoff` of the same layout held its output folder; that separate run gave SIGNOFF PASS, and the invocation's project scripts ran on the layout (see the record).
 - The engine's SDC still gives its reset inputs an input delay against its mean-arrival register, so its one-period bound from the pin is shortened by that register's clock arrival. The engine meets the shorter bound, and changing its SDC would rebuild both engines, so it was left.
 - Mutant survivor 23 of the top's draw (a synchronizer's reset value) changes no output: a miter proved with SymbiYosys outside the project's checks says so, while the sign-off command's own proof timed out.
