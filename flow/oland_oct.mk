@@ -1,7 +1,7 @@
 include flow/common/stages.mk
 
 .PHONY: oland_oct-synth oland_oct-views oland_oct-floorplan oland_oct-gpl oland_oct-place oland_oct-stitch \
-  oland_oct-cts oland_oct-route oland_oct-eco oland_oct-final oland_oct-flat oland_oct-signoff
+  oland_oct-cts oland_oct-route oland_oct-eco oland_oct-trim oland_oct-final oland_oct-flat oland_oct-signoff
 
 # Both revisions place the one netlist under OLAND_OCT_SYNTH_BUILD, each in a
 # build folder of its own.
@@ -330,23 +330,67 @@ $(oland_oct_repair): $(call flow_stale,$(oland_oct_repair),$(oland_oct_repair_ke
 	  ECO_STEPS=repair LABEL=5_4_repair INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_3_clock_markers.txt INPUT=$(oland_oct_clock) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_repair_key))
 
-# Every stage up to the repairs runs at eight threads, and the final database
+# CLOCK TRIM
+# A third stage on the repaired top brings the clock report's balance items
+# toward the register mean at both corners, where the clock stage's whole
+# delay buffers could not: the lockup latches move to a nearby net whose
+# falling edge is at the mean, the chains' output flops more than 16 ps off
+# move beside a group of their clock within 8 ps and get repeaters on their
+# data nets, and each engine or group still more than 12 ps off takes whole
+# delay buffers, then another size on its driver or the buffer ahead. Hold,
+# slew and setup are then repaired as in the repair stage, and the top is
+# routed again. The full route moves unchanged clock wires too, so the stage
+# runs a second time on the first's routed result; each run that finds no item
+# over the limit, or no edit to make, keeps its input as it is.
+# The trim is a trial, outside the chain unless OLAND_OCT_TRIM=1: on revision
+# A's top it has not yet brought the balance within the limit, and no trimmed
+# layout has been signed off. By default the final database takes the
+# repaired top, as in the release.
+OLAND_OCT_TRIM ?= 0
+oland_oct_trim_settings := $(oland_oct_repair_settings) BALANCE_LIMIT=20 TRIM_WINDOW=12 TRIM_TARGET_WINDOW=8 \
+  TRIM_TARGET_SINKS=4 TRIM_LATCH_REACH=60 TRIM_LATCH_WIRE_COST=0.1 TRIM_LATCH_LOADS=4 TRIM_MOVE_LIMIT=16 \
+  TRIM_REPEATER_STEP=80 TRIM_ROUNDS=2 TRIM_SLEW=50 TRIM_ROUTE=1 \
+  TRIM_SIZES='BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L HB1xp67_ASAP7_75t_L'
+oland_oct_trim1 := $(OLAND_OCT_BUILD)/5_5_trim.odb
+oland_oct_trim1_key := $(call flow_key,$(oland_oct_repair_key),flow/oland_oct/trim.tcl $(oland_oct_eco_files),$(oland_oct_trim_settings))
+oland_oct_trim := $(OLAND_OCT_BUILD)/5_6_trim.odb
+oland_oct_trim_key := $(call flow_key,$(oland_oct_trim1_key),,$(oland_oct_trim_settings))
+
+$(oland_oct_trim1): $(call flow_stale,$(oland_oct_trim1),$(oland_oct_trim1_key)) | $(oland_oct_repair)
+	$(call flow_openroad,flow/oland_oct/trim.tcl,$(OLAND_OCT_BUILD)/logs/5_5_trim.log,$(oland_oct_corner_env) $(oland_oct_trim_settings) \
+	  LABEL=5_5_trim TRIM_PREFIX=trim INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_4_repair_markers.txt \
+	  INPUT=$(oland_oct_repair) OUTPUT=$@)
+	$(call flow_done,$@,$(oland_oct_trim1_key))
+
+$(oland_oct_trim): $(call flow_stale,$(oland_oct_trim),$(oland_oct_trim_key)) | $(oland_oct_trim1)
+	$(call flow_openroad,flow/oland_oct/trim.tcl,$(OLAND_OCT_BUILD)/logs/5_6_trim.log,$(oland_oct_corner_env) $(oland_oct_trim_settings) \
+	  LABEL=5_6_trim TRIM_PREFIX=retrim INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_5_trim_markers.txt \
+	  INPUT=$(oland_oct_trim1) OUTPUT=$@)
+	$(call flow_done,$@,$(oland_oct_trim_key))
+
+# Every stage up to the trim runs at eight threads, and the final database
 # and views at four.
 $(oland_oct_floorplan) $(oland_oct_macros) $(oland_oct_pins) $(oland_oct_taps) $(oland_oct_pdn) $(oland_oct_scan) \
   $(oland_oct_gpl) $(oland_oct_dpl) $(oland_oct_stitch) $(oland_oct_cts) $(oland_oct_grt) $(oland_oct_route) \
-  $(oland_oct_clock) $(oland_oct_repair): private flow_stage_threads := 8
+  $(oland_oct_clock) $(oland_oct_repair) $(oland_oct_trim1) $(oland_oct_trim): private flow_stage_threads := 8
 
 oland_oct-eco: $(oland_oct_repair)
+oland_oct-trim: $(oland_oct_trim)
+
+# The last change stage, which the final database takes.
+oland_oct_last := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim),$(oland_oct_repair))
+oland_oct_last_key := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim_key),$(oland_oct_repair_key))
+oland_oct_last_markers := $(OLAND_OCT_BUILD)/reports/$(if $(filter 1,$(OLAND_OCT_TRIM)),5_6_trim,5_4_repair)_markers.txt
 
 # FILL AND FINAL DATABASE
 oland_oct_final_settings := FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L' KEEPOUT=$(oland_oct_keepout) \
   REVISION=$(OLAND_OCT_REVISION) EAST_STRIP=$(OLAND_OCT_EAST_STRIP) \
   DEF=$(OLAND_OCT_BUILD)/6_final.def NETLIST=$(OLAND_OCT_BUILD)/6_final.v
 oland_oct_final := $(OLAND_OCT_BUILD)/6_final.odb
-oland_oct_final_key := $(call flow_key,$(oland_oct_repair_key),flow/oland_oct/final.tcl,$(oland_oct_final_settings))
+oland_oct_final_key := $(call flow_key,$(oland_oct_last_key),flow/oland_oct/final.tcl,$(oland_oct_final_settings))
 
-$(oland_oct_final): $(call flow_stale,$(oland_oct_final),$(oland_oct_final_key)) | $(oland_oct_repair)
-	$(call flow_openroad,flow/oland_oct/final.tcl,$(OLAND_OCT_BUILD)/logs/6_final.log,$(oland_oct_env) $(oland_oct_final_settings) INPUT=$(oland_oct_repair) OUTPUT=$@)
+$(oland_oct_final): $(call flow_stale,$(oland_oct_final),$(oland_oct_final_key)) | $(oland_oct_last)
+	$(call flow_openroad,flow/oland_oct/final.tcl,$(OLAND_OCT_BUILD)/logs/6_final.log,$(oland_oct_env) $(oland_oct_final_settings) INPUT=$(oland_oct_last) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_final_key))
 
 # GDS
@@ -412,7 +456,7 @@ oland_oct_scan_shift = cat $(OLAND_OCT_BUILD)/6_final.v $(oland_oct_engine_netli
 
 oland_oct-signoff: oland_oct-final
 	@status=0; \
-	markers=$$(sed -n 's/^markers //p' $(OLAND_OCT_BUILD)/reports/5_4_repair_markers.txt 2>/dev/null); \
+	markers=$$(sed -n 's/^markers //p' $(oland_oct_last_markers) 2>/dev/null); \
 	if [ "$$markers" != 0 ]; then echo "ROUTE FAIL: $${markers:-an unknown number of} markers left by the detailed router"; status=1; fi; \
 	$(SIGNOFF) run $(oland_oct_signoff_config) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(OLAND_OCT_SIGNOFF_OUT) || status=1; \
 	$(call oland_oct_flat,$(OLAND_OCT_BUILD)/flat_timing) || status=1; \
