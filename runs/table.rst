@@ -178,5 +178,14 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
      - 0
      - 0 markers; no deck marker
      - top A 185.112 x 608.04 um die, 77.0%; top B 170.91 x 608.04 um die, 75.8%
+   * - top, revision A, clock trim trial (two trim runs after the repair stage)
+     - 8767b62 RTL, flow of 436aacb with ``OLAND_OCT_TRIM=1``, engine and top rebuilt to the repair stage from a7d9267
+     - final database and views; clock report FAIL (R8: 2 items; slew: 10 pins over 60 ps); not signed off
+     - 0.0 (a lockup latch borrowing), by the stage's extraction
+     - 0
+     - +14.2
+     - 0
+     - 0 markers
+     - 185.112 x 608.04 um die
 
 The runs that decided something each have a record in this folder.

@@ -29,7 +29,7 @@ Release 1.0 is the release run (record: runs/release_1_0.rst): `make signoff SIG
 | pins between revisions | only east-edge pins move | | engine: 87 pins, none moved; top: 153 pins, the 43 east pins moved with the east edge in their order, none added or lost; PIN COMPARISON PASS on the LEF and the final DEF of each level | release run, `make compare-pins` |
 | static IR drop | 1.0% engine, 2.0% top | engine 0.43%; top 1.32% | engine 0.37%; top 1.38% | release run, sign-off |
 | clock slew | at most 60 ps | sign-off: engine 36.2 ps, top 43.3 ps; no tree pin over 60 ps at any corner or mode (worst 50.3 ps at SS) | sign-off: engine 55.8 ps, top 46.1 ps; no tree pin over 60 ps at any corner or mode (worst 56.4 ps at SS) | release run, sign-off and `scripts/clock_report.py` |
-| clock balance (R8) | engines and spine groups within 20 ps at SS and FF | 7 items over 20 ps: clk lockup latches +83.9 ps at SS by their falling edge; ring_clk's chain output flop +36.4 ps at SS and +57.0 ps at FF; ring_clk engines 4 and 5 -25.3 and -24.4 ps at SS | 23 items over 20 ps. At SS: clk at engines 4 and 5 -27.0 and -26.9 ps; three clk groups of 1, 2 and 4 sinks at +74.9 to +77.4 ps (seven sinks, as many as the clk lockup latches; their cells were not read); ring_clk's chain output flop and its group +30.2 ps, and one ring_clk group +26.3 ps. At FF: the seven clk chain output flops and their group +30.6 to +30.8 ps; ring_clk's chain output flop and its group +53.4 ps; clk engine 0 +20.4 ps; four clk groups +21.8 to +38.6 ps | release run, `scripts/clock_report.py` |
+| clock balance (R8) | engines and spine groups within 20 ps at SS and FF | 7 items over 20 ps: clk lockup latches +83.9 ps at SS by their falling edge; ring_clk's chain output flop +36.4 ps at SS and +57.0 ps at FF; ring_clk engines 4 and 5 -25.3 and -24.4 ps at SS | 23 items over 20 ps. At SS: clk at engines 4 and 5 -27.0 and -26.9 ps; three clk groups of 1, 2 and 4 sinks at +74.9 to +77.4 ps (the seven clk lockup latches, counted by their falling edge); ring_clk's chain output flop and its group +30.2 ps, and one ring_clk group +26.3 ps. At FF: the seven clk chain output flops and their group +30.6 to +30.8 ps; ring_clk's chain output flop and its group +53.4 ps; clk engine 0 +20.4 ps; four clk groups +21.8 to +38.6 ps | release run, `scripts/clock_report.py` |
 | SLVT share | at most 25% of cells | 0% of 177,443 cells across both levels | 0% of 176,722 cells across both levels | release run, `scripts/vt_share.py` |
 | SRAM power | 2 mW and 0.5 mW an instance | 9 instances within budget | 9 instances within budget | release run, `scripts/sram_power.py` on each engine |
 | power | | engine 11.18 mW; top 72.6 mW with its engines | engine 11.24 mW; top 74.2 mW | release run, sign-off (TT) |
@@ -59,7 +59,7 @@ Closed:
 - The pin comparison between two revisions, `scripts/compare_pins.py`, which the acceptance of revision B rests on, and `make handoff`, which collects each level's and revision's views, per-mode SDC and sign-off reports with a manifest; both with bad and good cases in `make script-tests`, and both run by the release run.
 
 Open (the first stands in `signoff/pending` with its figures):
-- The top's clock balance (R8) fails on both revisions: revision A on seven items and revision B on 23 items over 20 ps. At SS: clk at engines 4 and 5 -27.0 and -26.9 ps; three clk groups of 1, 2 and 4 sinks at +74.9 to +77.4 ps (seven sinks, as many as the clk lockup latches; their cells were not read); ring_clk's chain output flop and its group +30.2 ps, and one ring_clk group +26.3 ps. At FF: the seven clk chain output flops and their group +30.6 to +30.8 ps; ring_clk's chain output flop and its group +53.4 ps; clk engine 0 +20.4 ps; four clk groups +21.8 to +38.6 ps, from the tree's duty-cycle distortion at the lockup latches, the far feed of ring_clk's chain output flop, and the reroute of ring_clk's north wires in the repair stage. Three attempts are recorded in top run 4's record (runs/oland_oct_signoff_4.rst, Clock balance (R8)); none closed it.
+- The top's clock balance (R8) fails on both revisions: revision A on seven items and revision B on 23 items over 20 ps. At SS: clk at engines 4 and 5 -27.0 and -26.9 ps; three clk groups of 1, 2 and 4 sinks at +74.9 to +77.4 ps (the seven clk lockup latches, counted by their falling edge); ring_clk's chain output flop and its group +30.2 ps, and one ring_clk group +26.3 ps. At FF: the seven clk chain output flops and their group +30.6 to +30.8 ps; ring_clk's chain output flop and its group +53.4 ps; clk engine 0 +20.4 ps; four clk groups +21.8 to +38.6 ps, from the tree's duty-cycle distortion at the lockup latches, the far feed of ring_clk's chain output flop, and the reroute of ring_clk's north wires in the repair stage. Three attempts are recorded in top run 4's record (runs/oland_oct_signoff_4.rst, Clock balance (R8)); none closed it. A fourth, a clock trim stage on the repaired top (`make oland_oct-trim`, outside the build chain unless `OLAND_OCT_TRIM=1`), was tried on revision A's top only (record: runs/oland_oct_trim_1.rst): it brought every engine and flop group within 17.1 ps at both corners, and ring_clk's chain output flop from +57.0 to within 12 ps, but left the lockup latches over (clk +24.0 ps and ring_clk +27.6 ps at SS), and its size step broke the clock slew limit at 10 pins (up to 76.7 ps at SS), so it did not go into the chain and its layout was not signed off.
 - The release run is three invocations of one command across commits 7930d47, e304645 and c833dbe, not one uninterrupted run: the whole build takes about six and a half hours here. Its engines were built in the first two and stood by their keys in the third. In the third, the invocation's own revision A top sign-off stopped with SIGNOFF ERROR because a separate `make oland_oct-signoff` of the same layout held its output folder; that separate run gave SIGNOFF PASS, and the invocation's project scripts ran on the layout (see the record).
 - The engine's SDC still gives its reset inputs an input delay against its mean-arrival register, so its one-period bound from the pin is shortened by that register's clock arrival. The engine meets the shorter bound, and changing its SDC would rebuild both engines, so it was left.
 - Mutant survivor 23 of the top's draw (a synchronizer's reset value) changes no output: a miter proved with SymbiYosys outside the project's checks says so, while the sign-off command's own proof timed out.
@@ -91,6 +91,7 @@ The project needs these installed tools, and installs nothing else but pytest:
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make oct_engine-place`, `make oland_oct-place` | each level through detailed placement, with the floorplan check and a picture |
 | `make oct_engine-final`, `make oland_oct-final` | each level to GDS and its hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC), through each level's ECO stages on the routed database |
+| `make oland_oct-trim` | the top's clock trim trial on the repaired top (two runs, each routed again); `OLAND_OCT_TRIM=1` makes the final database take its result instead of the repair stage's |
 | `make oct_engine-signoff`, `make oland_oct-signoff` | a level's whole sign-off run, then the project's scripts on its final layout |
 | `make signoff` | both revisions of both levels from the committed files to GDS, the four sign-off targets, `make compare-pins` and `make handoff` |
 | `make compare-pins` | the pin comparison of the two revisions at each level, on the abstracts and the final DEF |
