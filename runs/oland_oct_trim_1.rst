@@ -33,7 +33,7 @@ Changed nets are timed on placement estimates, all others on their extracted wir
 The build of this trial
 -----------------------
 
-The machine had been replaced, and its build folders were gone. A fresh clone of commit a7d9267 rebuilt both engines and revision A's top to its repair stage from an empty build folder, each stage at its pinned thread count. The repair stage gave the release's figures again: 0 markers, setup +31.6 ps at SS, hold +11.4 ps at FF, and the same clock balance lines (``ring_clk`` engines 4 and 5 at -25.3 and -24.4 ps at SS, port registers up to +36.4 ps at SS and +57.0 ps at FF). The trim then ran through make in the working build, on a copy of that build folder, at eight threads, with the stage's script and settings of commit 436aacb; make then still called it from ``oland_oct-eco``, where commit 436aacb names it ``oland_oct-trim``. Revision B's top was still in its clock stage when the session's runs ended and was not trimmed.
+The machine had been replaced, and its build folders were gone. A fresh clone of commit a7d9267 rebuilt both engines and revision A's top to its repair stage from an empty build folder, each stage at its pinned thread count. The repair stage gave the release's figures again: 0 markers, setup +31.6 ps at SS, hold +11.4 ps at FF, and the same clock balance lines (``ring_clk`` engines 4 and 5 at -25.3 and -24.4 ps at SS, port registers up to +36.4 ps at SS and +57.0 ps at FF). The trim then ran through make in the working build, on a copy of that build folder, at eight threads, with the stage's script and settings of commit 436aacb; make then still called it from ``oland_oct-eco``, where commit 436aacb names it ``oland_oct-trim``. Revision B's top was rebuilt beside it to its clock stage; its repair stage was still running when these runs were stopped, so revision B was not trimmed.
 
 A test of the edits on revision A's routed top before its clock stage (64 items over 20 ps), with the route turned off, stopped at the first buffer inserted after a bypass: ``[ERROR EST-0104] inconsistent parasitics state``. The stage now chooses every count on one timing, inserts buffers first and bypasses after. The corrected script then took that top from 64 items to 12 by estimate; the engines, which have no delay buffer of their own to bypass, kept the rest.
 
