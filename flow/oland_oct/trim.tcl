@@ -12,11 +12,9 @@ set units [$block getDbUnitsPerMicron]
 # clock report's balance check counts (an engine's registers, the sinks on one
 # clock net, a port register) is brought toward the register mean at both
 # corners by three kinds of edit:
-#  - a lockup latch, which opens on the falling edge, moves to a nearby net of
-#    its clock whose falling edge stands nearest the mean. Every tree
-#    buffer passes the falling edge slower than the rising one at SS, so the
-#    latches read up to 84 ps late by their opening edge while their rising
-#    edge was within the window;
+#  - the lockup latches of each clock, which open on the falling edge, move
+#    to a branch of inverters from a buffer of the clock's tree, whose number
+#    of inverter pairs sets their arrival (LOCKUP LATCH BRANCHES below);
 #  - a chain output flop that stands more than TRIM_MOVE_LIMIT off moves beside
 #    the nearest group of its clock that is within TRIM_TARGET_WINDOW at both
 #    corners and hangs on that group's net, and its data nets get repeaters.
@@ -178,12 +176,49 @@ proc sink_time {iterm clock corner} {
   return [edge_arrival $pin $corner rise]
 }
 
+# The sinks of one clock's tree grouped by net, as clock_groups gives them,
+# walking through the inverters of the latch branches as well: clock_groups
+# stops at an inverter, which no stage before the trim puts on the tree.
+proc trim_groups {clock} {
+  set block [ord::get_db_block]
+  set groups {}
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set cell [$master getName]
+      if {[$master isBlock]} {
+        lappend groups [list engine $net [list $iterm]]
+      } elseif {[string match ICG* $cell]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$master findMTerm CLK] ne "NULL"} {
+        lappend sinks $iterm
+      } else {
+        error "[$inst getName] ($cell) lies on the $clock tree"
+      }
+    }
+    if {[llength $sinks]} {
+      lappend groups [list spine $net $sinks]
+    }
+  }
+  return $groups
+}
+
 # The items of the balance check of one clock: each engine, the sinks on each
 # clock net, and each port register. Returns {key sinks} pairs.
 proc balance_items {clock} {
   set ports [lmap pin [port_registers $clock] {get_full_name $pin}]
   set items {}
-  foreach group [clock_groups $clock] {
+  foreach group [trim_groups $clock] {
     lassign $group kind net sinks
     if {$kind eq "engine"} {
       lappend items [list "engine [[[lindex $sinks 0] getInst] getName]" $sinks]
@@ -350,88 +385,6 @@ if {[report_trim $::env(LABEL)_start] == 0} {
 }
 set prefix $::env(TRIM_PREFIX)
 
-# LOCKUP LATCHES
-# Each latch moves to the net of its clock whose
-# driver, a buffer within TRIM_LATCH_REACH um of it, passes a falling edge
-# nearest the register mean at the worse corner, counting TRIM_LATCH_WIRE_COST
-# ps for each um to the latch. A net takes no more than TRIM_LATCH_LOADS
-# latches, so that its buffer keeps a sharp edge.
-proc tree_drivers {clock} {
-  set drivers {}
-  set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [loads_of $net] {
-      set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
-        set output [$inst findITerm Y]
-        lappend drivers $output
-        lappend nets [$output getNet]
-      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      }
-    }
-  }
-  return $drivers
-}
-set moved 0
-set taken [dict create]
-foreach clock {clk ring_clk} {
-  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
-  set means [dict create]
-  foreach corner $::env(CORNERS) {
-    dict set means $corner [mean_clock_arrival $clock $corner]
-  }
-  set drivers [tree_drivers $clock]
-  foreach group [clock_groups $clock] {
-    lassign $group kind net sinks
-    foreach latch $sinks {
-      if {![is_latch [$latch getInst]]} {
-        continue
-      }
-      set here [place_of [$latch getInst]]
-      set now [item_offsets [list $latch] $clock]
-      set best ""
-      set best_cost [worst_offset $now]
-      set best_text ""
-      foreach driver $drivers {
-        set candidate [$driver getNet]
-        set distance [distance_um [place_of [$driver getInst]] $here]
-        if {$candidate eq $net || $distance > $::env(TRIM_LATCH_REACH)} {
-          continue
-        }
-        set load [expr {1 + ([dict exists $taken [$candidate getName]] ? [dict get $taken [$candidate getName]] : 0)}]
-        if {$load > $::env(TRIM_LATCH_LOADS)} {
-          continue
-        }
-        set offsets [dict create]
-        foreach corner $::env(CORNERS) {
-          dict set offsets $corner [expr {[edge_arrival [sta_pin $driver] $corner fall] - $half - [dict get $means $corner]}]
-        }
-        set cost [expr {[worst_offset $offsets] + $::env(TRIM_LATCH_WIRE_COST) * $distance}]
-        if {$cost < $best_cost - 2.0} {
-          set best $candidate
-          set best_cost $cost
-          set best_text [format "%s ps at %.0f um" [offset_text $offsets] $distance]
-        }
-      }
-      set name [[$latch getInst] getName]
-      if {$best eq ""} {
-        puts [format "trim: %s latch %s stays at %s ps" $clock $name [offset_text $now]]
-        continue
-      }
-      $latch disconnect
-      $latch connect $best
-      incr moved
-      dict incr taken [$best getName]
-      puts [format "trim: %s latch %s from %s ps to %s, its driver's falling edge %s" $clock $name \
-        [offset_text $now] [$best getName] $best_text]
-    }
-  }
-}
-puts "trim: $moved latches moved, [remove_orphans $block] buffers left without loads removed"
-
 # CHAIN OUTPUT FLOPS
 # A chain's output flop more than TRIM_MOVE_LIMIT off moves beside the nearest
 # group of its clock, of TRIM_TARGET_SINKS flops or more, that is within
@@ -439,7 +392,7 @@ puts "trim: $moved latches moved, [remove_orphans $block] buffers left without l
 set relocated 0
 foreach clock {clk ring_clk} {
   set targets {}
-  foreach group [clock_groups $clock] {
+  foreach group [trim_groups $clock] {
     lassign $group kind net sinks
     if {$kind ne "spine" || [llength $sinks] < $::env(TRIM_TARGET_SINKS)
         || [llength [lsearch -all -inline -not [lmap iterm $sinks {is_latch [$iterm getInst]}] 0]] > 0} {
@@ -505,6 +458,328 @@ if {[catch {remove_orphans $block} removed]} {
   error $removed
 }
 puts "trim: $relocated chain output flops moved, $removed buffers left without loads removed"
+
+# LOCKUP LATCH BRANCHES
+# A lockup latch opens on the falling edge, and every tree buffer passes the
+# falling edge 1.6 to 4 ps slower than the rising one at SS, so that the
+# latches at the end of the tree read up to 84 ps late by their opening edge.
+# No net of the tree near them passes a falling edge within 20 ps of the mean
+# at both corners. Each clock's latches therefore hang on a branch of their
+# own, made of inverters, which pass as many rising as falling transitions:
+#  - the branch starts at the output of a buffer of the clock's tree;
+#  - a stack of pairs of TRIM_BRANCH_DELAY beside that buffer gives most of
+#    the delay;
+#  - TRIM_BRANCH_REPEATER inverters, no more than TRIM_BRANCH_STEP um apart and
+#    an even number of them, carry the edge to the latches, the last one amid
+#    them.
+# A pair passes the edge about 1.85 times slower at SS than at FF, and the
+# register mean only 1.73 times, because part of the tree's delay lies in its
+# wires, which are the same at both corners. Seen by the placement estimate on
+# revision A's top: a branch from the clock's root, where the falling edge is
+# within 1 ps of the rising one, came no nearer than 21 ps at the worse corner
+# for any number of pairs. The branch therefore starts at the buffer whose
+# falling edge, with the pairs and repeaters needed from there, is predicted
+# nearest the mean at both corners: its own mix of wire, buffers and their
+# slower falling edge makes up the difference.
+# The stack's last inverter, which drives the first repeater, takes the
+# weakest size of TRIM_BRANCH_SIZES that keeps its edges within TRIM_SLEW ps.
+# The number of pairs is then the whole number that leaves the latches
+# nearest the register mean at the worse corner, by the mean delay of the
+# stack's pairs, and the sizes that keep the edges are tried again on that
+# inverter as a finer step. A run that finds a branch already in place changes
+# only its number of pairs and that size.
+proc is_branch {inst} {
+  return [string match *_latch_branch_* [$inst getName]]
+}
+proc new_branch_cell {master name x y input output} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "no cell $master"
+  }
+  set area [$block getCoreArea]
+  set x [expr {min(max([ord::microns_to_dbu $x], [$area xMin]), [$area xMax] - 2000)}]
+  set y [expr {min(max([ord::microns_to_dbu $y], [$area yMin]), [$area yMax] - 300)}]
+  set inst [odb::dbInst_create $block $cell $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# The branch's stack, from the tap: the inverters of the branch named as delay
+# cells, in order.
+proc branch_stack {tap} {
+  set stack {}
+  set net $tap
+  while {1} {
+    set next ""
+    foreach iterm [loads_of $net] {
+      if {[is_branch [$iterm getInst]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "" || ![string match *_latch_branch_delay_* [$next getName]]} {
+      return $stack
+    }
+    lappend stack $next
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+# The output pins of every buffer of a clock's tree outside the latch
+# branches, walked from the port through buffers only: a branch behind a clock
+# gate would stop with it.
+proc tree_outputs {clock} {
+  set outputs {}
+  set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] && ![is_branch $inst]} {
+        set output [$inst findITerm Y]
+        lappend outputs $output
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $outputs
+}
+
+# Repeaters from a place to the latches, the first beside the stack and the
+# last amid the latches: an even number, at least two, no more than
+# TRIM_BRANCH_STEP um apart.
+proc branch_reach {from to} {
+  set distance [distance_um $from $to]
+  set reach [expr {int(ceil($distance / $::env(TRIM_BRANCH_STEP))) + 1}]
+  return [list [expr {max(2, $reach + $reach % 2)}] $distance]
+}
+
+# Builds the branch of one clock for the given latches, from the tree buffer
+# whose falling edge, with the pairs and repeaters that the branch needs from
+# there, is predicted to leave the latches nearest the register mean at the
+# worse corner. The prediction takes TRIM_BRANCH_PAIR_PS for each pair and
+# TRIM_BRANCH_STAGE_PS for each repeater, one figure for each corner. Returns
+# the tap net.
+proc build_branch {clock latches name} {
+  set block [ord::get_db_block]
+  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  lassign [pin_centroid $latches] lx ly
+  set to [list [ord::microns_to_dbu $lx] [ord::microns_to_dbu $ly]]
+  set means [lmap corner $::env(CORNERS) {mean_clock_arrival $clock $corner}]
+  set best ""
+  foreach output [tree_outputs $clock] {
+    lassign [branch_reach [place_of [$output getInst]] $to] reach distance
+    set base {}
+    foreach corner $::env(CORNERS) mean $means pair $::env(TRIM_BRANCH_PAIR_PS) stage $::env(TRIM_BRANCH_STAGE_PS) {
+      lappend base [expr {[edge_arrival [sta_pin $output] $corner fall] - $half + $reach * $stage - $mean}] $pair
+    }
+    for {set pairs 2} {$pairs <= $::env(TRIM_BRANCH_MAX_PAIRS)} {incr pairs} {
+      set off [tcl::mathfunc::max {*}[lmap {value pair} $base {expr {abs($value + $pairs * $pair)}}]]
+      set cells [expr {2 * $pairs + $reach}]
+      if {$best eq "" || $off < [lindex $best 0] - 0.5 || ($off < [lindex $best 0] + 0.5 && $cells < [lindex $best 1])} {
+        set best [list $off $cells $output $pairs $reach $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no buffer on the $clock tree"
+  }
+  lassign $best off cells tap pairs reach distance
+  lassign [lmap value [place_of [$tap getInst]] {ord::dbu_to_microns $value}] tx ty
+  # The stack stands beside the tap's driver, so the tap's net keeps its wires.
+  dict set ::trim_keep [[$tap getNet] getName] 1
+  foreach latch $latches {
+    $latch disconnect
+  }
+  set net [$tap getNet]
+  for {set index 0} {$index < 2 * $pairs} {incr index} {
+    set output [new_clock_net ${name}_delay_net_$index]
+    new_branch_cell $::env(TRIM_BRANCH_DELAY) ${name}_delay_$index [expr {$tx + 0.3 * $index}] $ty $net $output
+    set net $output
+  }
+  for {set index 1} {$index <= $reach} {incr index} {
+    set share [expr {double($index - 1) / ($reach - 1)}]
+    set output [new_clock_net ${name}_reach_net_$index]
+    new_branch_cell $::env(TRIM_BRANCH_REPEATER) ${name}_reach_$index [expr {$tx + ($lx - $tx) * $share}] \
+      [expr {$ty + ($ly - $ty) * $share}] $net $output
+    set net $output
+  }
+  foreach latch $latches {
+    $latch connect $net
+  }
+  puts [format "trim: %s branch of %d latches from %s, %d delay pairs and %d repeaters over %.0f um, predicted %.1f ps off" \
+    $clock [llength $latches] [[$tap getInst] getName] $pairs $reach $distance $off]
+  return [$tap getNet]
+}
+
+# Adds COUNT pairs at the head of a branch's stack, or removes -COUNT pairs.
+proc change_pairs {tap count name} {
+  set stack [branch_stack $tap]
+  if {$count > 0} {
+    set head [lindex $stack 0]
+    lassign [lmap value [place_of $head] {ord::dbu_to_microns $value}] x y
+    set input [$head findITerm A]
+    set net $tap
+    for {set index 0} {$index < 2 * $count} {incr index} {
+      set output [new_clock_net ${name}_delay_net_$index]
+      new_branch_cell $::env(TRIM_BRANCH_DELAY) ${name}_delay_$index [expr {$x - 0.3 * ($index + 1)}] $y $net $output
+      set net $output
+    }
+    $input disconnect
+    $input connect $net
+    return $count
+  }
+  set removed 0
+  while {$removed < -$count && [llength $stack] >= 4} {
+    lassign $stack a b
+    set stack [lrange $stack 2 end]
+    set next [lindex $stack 0]
+    [$next findITerm A] disconnect
+    foreach cell [list $a $b] {
+      set output [[$cell findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+    }
+    [$next findITerm A] connect $tap
+    incr removed
+  }
+  return -$removed
+}
+
+# Mean delay of a pair of the stack at each corner, falling edge to falling
+# edge.
+proc pair_delays {tap} {
+  set stack [branch_stack $tap]
+  set delays [dict create]
+  set pairs [expr {[llength $stack] / 2}]
+  foreach corner $::env(CORNERS) {
+    set from [edge_arrival [sta_pin [[lindex $stack 0] findITerm A]] $corner fall]
+    set to [edge_arrival [sta_pin [[lindex $stack [expr {2 * $pairs - 1}]] findITerm Y]] $corner fall]
+    dict set delays $corner [expr {($to - $from) / $pairs}]
+  }
+  return $delays
+}
+
+set branches 0
+set branch_taps [dict create]
+foreach clock {clk ring_clk} {
+  set latches {}
+  set tap ""
+  foreach group [trim_groups $clock] {
+    lassign $group kind net sinks
+    foreach sink $sinks {
+      if {[is_latch [$sink getInst]]} {
+        lappend latches $sink
+      }
+    }
+  }
+  if {[llength $latches] == 0} {
+    continue
+  }
+  # A branch already built is found from its latches' driver.
+  set driver [driver_of [[lindex $latches 0] getNet]]
+  if {$driver ne "" && [is_branch [$driver getInst]]} {
+    set net [[lindex $latches 0] getNet]
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_branch [$driver getInst]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set tap $net
+    set now [item_offsets $latches $clock]
+    if {[worst_offset $now] <= $::env(TRIM_WINDOW)} {
+      puts [format "trim: %s latch branch stays, latches at %s ps" $clock [offset_text $now]]
+      continue
+    }
+  } else {
+    set tap [build_branch $clock $latches ${clock}_${prefix}_latch_branch]
+    incr branches
+  }
+  dict set branch_taps $clock [list $tap $latches]
+}
+puts "trim: [dict size $branch_taps] latch branches to set, $branches built, [remove_orphans $block] buffers left without loads removed"
+
+# Sizes the stack's last inverter, which drives the first repeater: with
+# HOW weakest, the weakest size of TRIM_BRANCH_SIZES that keeps the edge at its
+# pins within TRIM_SLEW ps; with HOW nearest, the one of those sizes that
+# leaves the latches nearest the mean.
+proc size_branch_end {clock tap latches how} {
+  set last [lindex [branch_stack $tap] end]
+  set best ""
+  set best_off 0.0
+  foreach master $::env(TRIM_BRANCH_SIZES) {
+    replace_cell [$last getName] $master
+    sta::worst_slack_cmd max
+    set slew 0.0
+    foreach iterm [list [$last findITerm A] {*}[loads_of [[$last findITerm Y] getNet]]] {
+      set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max] * 1.0)}]
+    }
+    if {$slew > $::env(TRIM_SLEW)} {
+      continue
+    }
+    set off [worst_offset [item_offsets $latches $clock]]
+    if {$best eq "" || ($how eq "nearest" && $off < $best_off - 0.5)} {
+      set best $master
+      set best_off $off
+    }
+  }
+  if {$best eq ""} {
+    set best [lindex $::env(TRIM_BRANCH_SIZES) end]
+  }
+  replace_cell [$last getName] $best
+  sta::worst_slack_cmd max
+  set parts {}
+  foreach corner $::env(CORNERS) {
+    set start [edge_arrival [sta_pin [[lindex [branch_stack $tap] 0] findITerm A]] $corner fall]
+    set middle [edge_arrival [sta_pin [$last findITerm Y]] $corner fall]
+    set end [edge_arrival [sta_pin [lindex $latches 0]] $corner fall]
+    lappend parts [format "%.1f + %.1f" [expr {$middle - $start}] [expr {$end - $middle}]]
+  }
+  puts [format "trim: %s latch branch's last delay cell %s is %s (%s), stack + repeaters %s ps, latches at %s ps" \
+    $clock [$last getName] $best $how [join $parts " / "] [offset_text [item_offsets $latches $clock]]]
+}
+
+if {[dict size $branch_taps]} {
+  legalize_changed $block $cells_before
+  refresh $block $before
+  dict for {clock entry} $branch_taps {
+    lassign $entry tap latches
+    size_branch_end $clock $tap $latches weakest
+    set offsets [item_offsets $latches $clock]
+    set delays [pair_delays $tap]
+    set best 0
+    set best_off [worst_offset $offsets]
+    for {set step -$::env(TRIM_BRANCH_RANGE)} {$step <= $::env(TRIM_BRANCH_RANGE)} {incr step} {
+      set off [tcl::mathfunc::max {*}[lmap {corner value} $offsets {expr {abs($value + $step * [dict get $delays $corner])}}]]
+      if {$off < $best_off} {
+        set best $step
+        set best_off $off
+      }
+    }
+    set done [change_pairs $tap $best ${clock}_${prefix}_more_latch_branch]
+    puts [format "trim: %s latches at %s ps, pairs of %s ps, %+d pairs, expected %.1f ps off" $clock \
+      [offset_text $offsets] [offset_text $delays] $done $best_off]
+  }
+  legalize_changed $block $cells_before
+  refresh $block $before
+  dict for {clock entry} $branch_taps {
+    lassign $entry tap latches
+    size_branch_end $clock $tap $latches nearest
+  }
+}
+set moved [dict size $branch_taps]
+
 legalize_changed $block $cells_before
 refresh $block $before
 report_trim $::env(LABEL)_moved
@@ -621,11 +896,14 @@ for {set round 1} {$round <= $::env(TRIM_ROUNDS)} {incr round} {
   refresh $block $before
 
   # SIZES
-  # An item still more than TRIM_WINDOW off then tries each cell of
-  # TRIM_SIZES on its driver and on the buffer ahead of that, when that buffer
-  # drives the driver alone, and keeps the one that brings it nearest the mean
-  # at the worse corner, timed at once on the same wires. A size that leaves
-  # the driven pins' edge above TRIM_SLEW ps is not taken.
+  # An item still more than TRIM_WINDOW off then tries each larger cell of
+  # TRIM_SIZES, listed from the weakest, on its driver and on the buffer ahead
+  # of that, when that buffer drives the driver alone, and keeps the one that
+  # brings it nearest the mean at the worse corner, timed at once on the same
+  # wires. A size that leaves the edge at its input or at the driven pins
+  # above TRIM_SLEW ps is not taken. No driver is made smaller: in the first
+  # trial, drivers shrunk from BUFx12 to BUFx2 on a 50 ps edge by the estimate
+  # saw 68 to 77 ps once routed.
   foreach clock {clk ring_clk} {
     foreach item [balance_items $clock] {
       lassign $item key sinks
@@ -650,13 +928,14 @@ for {set round 1} {$round <= $::env(TRIM_ROUNDS)} {incr round} {
         set original [[$cell getMaster] getName]
         set best $original
         set best_off [worst_offset [item_offsets $sinks $clock]]
-        foreach master $::env(TRIM_SIZES) {
-          if {$master eq $original} {
-            continue
-          }
+        set place [lsearch -exact $::env(TRIM_SIZES) $original]
+        if {$place < 0} {
+          continue
+        }
+        foreach master [lrange $::env(TRIM_SIZES) [expr {$place + 1}] end] {
           replace_cell [$cell getName] $master
           sta::worst_slack_cmd max
-          set slew 0.0
+          set slew [expr {[get_property [sta_pin [$cell findITerm A]] slew_max] * 1.0}]
           foreach iterm [loads_of [[$cell findITerm Y] getNet]] {
             set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max] * 1.0)}]
           }
@@ -686,6 +965,7 @@ for {set round 1} {$round <= $::env(TRIM_ROUNDS)} {incr round} {
 
 if {!$::env(TRIM_ROUTE)} {
   report_corner_timing $::env(LABEL)_estimated
+  report_flop_setup $::env(LABEL)_estimated
   puts "trim: TRIM_ROUTE is 0, no database written"
   exit 0
 }
@@ -710,6 +990,7 @@ legalize_changed $block $cells_before
 check_placement -verbose
 refresh $block $before
 report_corner_timing $::env(LABEL)_placed
+report_flop_setup $::env(LABEL)_placed
 report_trim $::env(LABEL)_placed
 
 # ROUTING
@@ -756,4 +1037,5 @@ check_supplies
 write_db $::env(OUTPUT)
 extract_corners $::env(LABEL)_after read_corner_spef
 report_corner_timing $::env(LABEL)
+report_flop_setup $::env(LABEL)
 report_trim $::env(LABEL)
