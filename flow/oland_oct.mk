@@ -336,9 +336,11 @@ $(oland_oct_repair): $(call flow_stale,$(oland_oct_repair),$(oland_oct_repair_ke
 # delay buffers could not: the lockup latches of each clock move to a branch
 # of inverters from a buffer of the clock's tree (a stack of INVx1 pairs, then
 # INVx13 repeaters at most 60 um apart), whose number of pairs sets their
-# opening edge; the figures of a pair (15.6 ps at SS, 8.5 at FF) and of a
-# repeater (8.3 and 5.2 ps) that choose the buffer were read by the placement
-# estimate on revision A's top. The chains' output flops more than 16 ps off
+# opening edge. The figures that choose the buffer, a pair 20.5 ps at SS and
+# 10.7 ps at FF, and the repeaters 2.4 and 0 ps each and 0.455 and 0.40 ps for
+# each um, were read on the routed and extracted branches of a first run on
+# revision A's top, which the placement estimate had read 30% short for a pair
+# and 70% short for the repeaters. The chains' output flops more than 16 ps off
 # move beside a group of their clock within 8 ps and get repeaters on their
 # data nets, and each engine or group still more than 12 ps off takes whole
 # delay buffers, then another size on its driver or the buffer ahead. Hold,
@@ -355,7 +357,8 @@ oland_oct_trim_settings := $(oland_oct_repair_settings) BALANCE_LIMIT=20 TRIM_WI
   TRIM_TARGET_SINKS=4 TRIM_MOVE_LIMIT=16 TRIM_REPEATER_STEP=80 TRIM_ROUNDS=2 TRIM_SLEW=50 TRIM_ROUTE=1 \
   TRIM_SIZES='BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L' \
   TRIM_BRANCH_DELAY=INVx1_ASAP7_75t_L TRIM_BRANCH_REPEATER=INVx13_ASAP7_75t_L TRIM_BRANCH_STEP=60 \
-  TRIM_BRANCH_MAX_PAIRS=60 TRIM_BRANCH_RANGE=20 TRIM_BRANCH_PAIR_PS='15.6 8.5' TRIM_BRANCH_STAGE_PS='8.3 5.2' \
+  TRIM_BRANCH_MAX_PAIRS=60 TRIM_BRANCH_RANGE=20 TRIM_BRANCH_PAIR_PS='20.5 10.7' TRIM_BRANCH_STAGE_PS='2.4 0.0' \
+  TRIM_BRANCH_UM_PS='0.455 0.40' \
   TRIM_BRANCH_SIZES='INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx3_ASAP7_75t_L INVx4_ASAP7_75t_L INVx5_ASAP7_75t_L'
 oland_oct_trim1 := $(OLAND_OCT_BUILD)/5_5_trim.odb
 oland_oct_trim1_key := $(call flow_key,$(oland_oct_repair_key),flow/oland_oct/trim.tcl $(oland_oct_eco_files),$(oland_oct_trim_settings))

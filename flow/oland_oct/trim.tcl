@@ -483,11 +483,11 @@ puts "trim: $relocated chain output flops moved, $removed buffers left without l
 # slower falling edge makes up the difference.
 # The stack's last inverter, which drives the first repeater, takes the
 # weakest size of TRIM_BRANCH_SIZES that keeps its edges within TRIM_SLEW ps.
-# The number of pairs is then the whole number that leaves the latches
-# nearest the register mean at the worse corner, by the mean delay of the
-# stack's pairs, and the sizes that keep the edges are tried again on that
-# inverter as a finer step. A run that finds a branch already in place changes
-# only its number of pairs and that size.
+# A run that finds a branch already in place, on its extracted wires, and its
+# latches more than TRIM_WINDOW off, changes only its number of pairs, to the
+# whole number that leaves the latches nearest the register mean at the worse
+# corner by the mean delay of the stack's pairs, and then tries the sizes that
+# keep the edges on that inverter again as a finer step.
 proc is_branch {inst} {
   return [string match *_latch_branch_* [$inst getName]]
 }
@@ -566,9 +566,12 @@ proc branch_reach {from to} {
 # Builds the branch of one clock for the given latches, from the tree buffer
 # whose falling edge, with the pairs and repeaters that the branch needs from
 # there, is predicted to leave the latches nearest the register mean at the
-# worse corner. The prediction takes TRIM_BRANCH_PAIR_PS for each pair and
-# TRIM_BRANCH_STAGE_PS for each repeater, one figure for each corner. Returns
-# the tap net.
+# worse corner. The prediction takes TRIM_BRANCH_PAIR_PS for each pair,
+# TRIM_BRANCH_STAGE_PS for each repeater and TRIM_BRANCH_UM_PS for each um
+# from the tap to the latches, one figure for each corner, read on routed and
+# extracted branches: the placement estimate reads a routed pair about 30%
+# short and a repeater's 50 um of wire almost free, where it costs about
+# 12 ps at both corners. Returns the tap net.
 proc build_branch {clock latches name} {
   set block [ord::get_db_block]
   set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
@@ -579,8 +582,10 @@ proc build_branch {clock latches name} {
   foreach output [tree_outputs $clock] {
     lassign [branch_reach [place_of [$output getInst]] $to] reach distance
     set base {}
-    foreach corner $::env(CORNERS) mean $means pair $::env(TRIM_BRANCH_PAIR_PS) stage $::env(TRIM_BRANCH_STAGE_PS) {
-      lappend base [expr {[edge_arrival [sta_pin $output] $corner fall] - $half + $reach * $stage - $mean}] $pair
+    foreach corner $::env(CORNERS) mean $means pair $::env(TRIM_BRANCH_PAIR_PS) stage $::env(TRIM_BRANCH_STAGE_PS) \
+        wire $::env(TRIM_BRANCH_UM_PS) {
+      lappend base [expr {[edge_arrival [sta_pin $output] $corner fall] - $half + $reach * $stage + $distance * $wire
+        - $mean}] $pair
     }
     for {set pairs 2} {$pairs <= $::env(TRIM_BRANCH_MAX_PAIRS)} {incr pairs} {
       set off [tcl::mathfunc::max {*}[lmap {value pair} $base {expr {abs($value + $pairs * $pair)}}]]
@@ -671,6 +676,7 @@ proc pair_delays {tap} {
 
 set branches 0
 set branch_taps [dict create]
+set built [dict create]
 foreach clock {clk ring_clk} {
   set latches {}
   set tap ""
@@ -702,13 +708,14 @@ foreach clock {clk ring_clk} {
       puts [format "trim: %s latch branch stays, latches at %s ps" $clock [offset_text $now]]
       continue
     }
+    dict set branch_taps $clock [list $tap $latches]
   } else {
     set tap [build_branch $clock $latches ${clock}_${prefix}_latch_branch]
+    dict set built $clock [list $tap $latches]
     incr branches
   }
-  dict set branch_taps $clock [list $tap $latches]
 }
-puts "trim: [dict size $branch_taps] latch branches to set, $branches built, [remove_orphans $block] buffers left without loads removed"
+puts "trim: $branches latch branches built, [dict size $branch_taps] to set, [remove_orphans $block] buffers left without loads removed"
 
 # Sizes the stack's last inverter, which drives the first repeater: with
 # HOW weakest, the weakest size of TRIM_BRANCH_SIZES that keeps the edge at its
@@ -750,9 +757,17 @@ proc size_branch_end {clock tap latches how} {
     $clock [$last getName] $best $how [join $parts " / "] [offset_text [item_offsets $latches $clock]]]
 }
 
-if {[dict size $branch_taps]} {
+# A new branch is timed on estimated wires, which read it short, so it takes
+# only the size that keeps its edges; a branch on extracted wires takes its
+# number of pairs and the nearest size.
+if {[dict size $built]} {
   legalize_changed $block $cells_before
   refresh $block $before
+  dict for {clock entry} $built {
+    size_branch_end $clock {*}$entry weakest
+  }
+}
+if {[dict size $branch_taps]} {
   dict for {clock entry} $branch_taps {
     lassign $entry tap latches
     size_branch_end $clock $tap $latches weakest
@@ -778,7 +793,7 @@ if {[dict size $branch_taps]} {
     size_branch_end $clock $tap $latches nearest
   }
 }
-set moved [dict size $branch_taps]
+set moved [expr {[dict size $built] + [dict size $branch_taps]}]
 
 legalize_changed $block $cells_before
 refresh $block $before
