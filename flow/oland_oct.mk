@@ -348,10 +348,10 @@ $(oland_oct_repair): $(call flow_stale,$(oland_oct_repair),$(oland_oct_repair_ke
 # routed again. The full route moves unchanged clock wires too, so the stage
 # runs a second time on the first's routed result; each run that finds no item
 # over the limit, or no edit to make, keeps its input as it is.
-# The trim is a trial, outside the chain unless OLAND_OCT_TRIM=1: on revision
-# A's top it has not yet brought the balance within the limit, and no trimmed
-# layout has been signed off. By default the final database takes the
-# repaired top, as in the release.
+# The trim is a trial, outside the chain unless OLAND_OCT_TRIM=1: it has not
+# yet brought the balance within the limit on either top (one engine 1.8 ps
+# over on revision A's, in the second trial). By default the final database
+# takes the repaired top, as in the release.
 OLAND_OCT_TRIM ?= 0
 oland_oct_trim_settings := $(oland_oct_repair_settings) BALANCE_LIMIT=20 TRIM_WINDOW=12 TRIM_TARGET_WINDOW=8 \
   TRIM_TARGET_SINKS=4 TRIM_MOVE_LIMIT=16 TRIM_REPEATER_STEP=80 TRIM_ROUNDS=2 TRIM_SLEW=50 TRIM_ROUTE=1 \

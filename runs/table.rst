@@ -187,5 +187,23 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
      - 0
      - 0 markers
      - 185.112 x 608.04 um die
+   * - top, revision A, second clock trim trial (latch branches)
+     - 8767b62 RTL, flow of fd40427 with ``OLAND_OCT_TRIM=1``, repair stage rebuilt from a7d9267
+     - final database and views; clock report FAIL (R8: 1 item, clk engine 0 -21.8 ps at SS; slew PASS, worst 58.2 ps); sign-off 27 passed, ``levels`` failed (engine not yet signed off in that clone); not signed off
+     - 0.0 (a lockup latch borrowing); +45.6 without borrowing
+     - 0
+     - +13.9 (sign-off); +7.5 at FF in flat timing
+     - 0
+     - 0 markers
+     - 185.112 x 608.04 um die
+   * - top, revision B, second clock trim trial (latch branches)
+     - 8767b62 RTL, flow of fd40427 with revision B's variables, repair stage rebuilt from a7d9267
+     - ``5_6_trim`` routed; R8 by the stage's count: 2 items (-22.2 and -22.0 ps at SS); no final database
+     - +0.3, by the stage's extraction
+     - 0
+     - +12.7 at FF, by the stage's extraction
+     - 0
+     - 0 markers
+     - 170.91 x 608.04 um die
 
 The runs that decided something each have a record in this folder.

@@ -59,7 +59,7 @@ Closed:
 - The pin comparison between two revisions, `scripts/compare_pins.py`, which the acceptance of revision B rests on, and `make handoff`, which collects each level's and revision's views, per-mode SDC and sign-off reports with a manifest; both with bad and good cases in `make script-tests`, and both run by the release run.
 
 Open (the first stands in `signoff/pending` with its figures):
-- The top's clock balance (R8) fails on both revisions: revision A on seven items and revision B on 23 items over 20 ps. At SS: clk at engines 4 and 5 -27.0 and -26.9 ps; three clk groups of 1, 2 and 4 sinks at +74.9 to +77.4 ps (the seven clk lockup latches, counted by their falling edge); ring_clk's chain output flop and its group +30.2 ps, and one ring_clk group +26.3 ps. At FF: the seven clk chain output flops and their group +30.6 to +30.8 ps; ring_clk's chain output flop and its group +53.4 ps; clk engine 0 +20.4 ps; four clk groups +21.8 to +38.6 ps, from the tree's duty-cycle distortion at the lockup latches, the far feed of ring_clk's chain output flop, and the reroute of ring_clk's north wires in the repair stage. Three attempts are recorded in top run 4's record (runs/oland_oct_signoff_4.rst, Clock balance (R8)); none closed it. A fourth, a clock trim stage on the repaired top (`make oland_oct-trim`, outside the build chain unless `OLAND_OCT_TRIM=1`), was tried on revision A's top only (record: runs/oland_oct_trim_1.rst): it brought every engine and flop group within 17.1 ps at both corners, and ring_clk's chain output flop from +57.0 to within 12 ps, but left the lockup latches over (clk +24.0 ps and ring_clk +27.6 ps at SS), and its size step broke the clock slew limit at 10 pins (up to 76.7 ps at SS), so it did not go into the chain and its layout was not signed off.
+- The top's clock balance (R8) fails on both revisions: revision A on seven items and revision B on 23 items over 20 ps. At SS: clk at engines 4 and 5 -27.0 and -26.9 ps; three clk groups of 1, 2 and 4 sinks at +74.9 to +77.4 ps (the seven clk lockup latches, counted by their falling edge); ring_clk's chain output flop and its group +30.2 ps, and one ring_clk group +26.3 ps. At FF: the seven clk chain output flops and their group +30.6 to +30.8 ps; ring_clk's chain output flop and its group +53.4 ps; clk engine 0 +20.4 ps; four clk groups +21.8 to +38.6 ps, from the tree's duty-cycle distortion at the lockup latches, the far feed of ring_clk's chain output flop, and the reroute of ring_clk's north wires in the repair stage. Three attempts are recorded in top run 4's record (runs/oland_oct_signoff_4.rst, Clock balance (R8)); none closed it. A fourth, a clock trim stage on the repaired top (`make oland_oct-trim`, outside the build chain unless `OLAND_OCT_TRIM=1`), was tried on revision A's top only (record: runs/oland_oct_trim_1.rst): it brought every engine and flop group within 17.1 ps at both corners, and ring_clk's chain output flop from +57.0 to within 12 ps, but left the lockup latches over (clk +24.0 ps and ring_clk +27.6 ps at SS), and its size step broke the clock slew limit at 10 pins (up to 76.7 ps at SS). A fifth, the same stage with the lockup latches on branches of inverter pairs of their own (commit fd40427, record: runs/oland_oct_trim_2.rst), ran on both tops in the release run's clone. On revision A's top it left one item over 20 ps: clk engine 0 at -21.8 ps at SS, with both latch branches within 12 ps, every other item within 20 ps, 0 markers and clock slew at most 58.2 ps; on that layout flat timing, scan shift, SLVT share, strap ends and the floorplan rules passed, and the sign-off command passed 27 checks and failed `levels`, because the engine's own sign-off had not yet been run in that clone (it then passed, and the top's `levels` check alone passed; the top's full sign-off was not run again), so that layout is not signed off. On revision B's top its stage count left two clk groups at -22.2 and -22.0 ps at SS; that top was not taken to its final database. The trim stays outside the chain.
 - The release run is three invocations of one command across commits 7930d47, e304645 and c833dbe, not one uninterrupted run: the whole build takes about six and a half hours here. Its engines were built in the first two and stood by their keys in the third. In the third, the invocation's own revision A top sign-off stopped with SIGNOFF ERROR because a separate `make oland_oct-signoff` of the same layout held its output folder; that separate run gave SIGNOFF PASS, and the invocation's project scripts ran on the layout (see the record).
 - The engine's SDC still gives its reset inputs an input delay against its mean-arrival register, so its one-period bound from the pin is shortened by that register's clock arrival. The engine meets the shorter bound, and changing its SDC would rebuild both engines, so it was left.
 - Mutant survivor 23 of the top's draw (a synchronizer's reset value) changes no output: a miter proved with SymbiYosys outside the project's checks says so, while the sign-off command's own proof timed out.
