@@ -10,7 +10,7 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 The RTL is frozen at commit 8767b62. The engine's RTL is unchanged since commit 8e2e32d. The top's RTL changed once after it, at commits 25bede9 and 8767b62, where the occupancy stream buffers take their ready from a flop of their own, so that no reset or merged flop reaches the engines' `oc_ready` across the die. Revision B of both levels places revision A's netlist in an outline 14.202 um narrower, with no new synthesis, and the frozen logic and port checks prove it the same.
 
-Release 1.0 is the release run (record: runs/release_1_0.rst): `make signoff SIGNOFF_FLAGS=--record JOBS=6` in a fresh clone with an empty build folder, made of three invocations of the same command that resume by the stages' content keys, the last at commit c833dbe. It built both revisions of both levels to GDS at the pinned thread counts, and all four sign-off configurations gave SIGNOFF PASS on those layouts, and again with `signoff run --release` (each with its own output folder): `oct_engine` (28 passed), `oct_engine_revb` (29), `oland_oct` (29) and `oland_oct_revb` (30). Every project script passed on all four layouts except the clock report's R8 balance on both tops, which stays open, and `make compare-pins` and `make handoff` passed. `make signoff` itself ended with exit status 2, from those R8 items and from revision A's top target, whose own sign-off run stopped with SIGNOFF ERROR because a separate `make oland_oct-signoff` of the same layout held its output folder; that run gave SIGNOFF PASS. The figures below come from that run. `.ci/run` on a fresh clone of 2076efb, with an empty HOME, passed in 383 s on this machine (the commit after it changes the README and a record only).
+Release 1.0 is the release run (record: runs/release_1_0.rst): `make signoff SIGNOFF_FLAGS=--record JOBS=6` in a fresh clone with an empty build folder, made of three invocations of the same command that resume by the stages' content keys, the last at commit c833dbe. It built both revisions of both levels to GDS at the pinned thread counts, and all four sign-off configurations gave SIGNOFF PASS on those layouts, and again with `signoff run --release` (each with its own output folder): `oct_engine` (28 passed), `oct_engine_revb` (29), `oland_oct` (29) and `oland_oct_revb` (30). Every project script passed on all four layouts except the clock report's R8 balance on both tops, which stays open, and `make compare-pins` and `make handoff` passed. `make signoff` itself ended with exit status 2, from those R8 items and from revision A's top target, whose own sign-off run stopped with SIGNOFF ERROR because a separate `make oland_oct-signoff` of the same layout held its output folder; that run gave SIGNOFF PASS. The figures below come from that run. `.ci/run` on a fresh clone of 33cc890, with an empty HOME, passed in 373 s on this machine (the commit after it changes this line only).
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
