@@ -377,19 +377,32 @@ $(oland_oct_trim): $(call flow_stale,$(oland_oct_trim),$(oland_oct_trim_key)) | 
 	  INPUT=$(oland_oct_trim1) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_trim_key))
 
-# Every stage up to the trim runs at eight threads, and the final database
+# The trim ECO then sizes, larger or smaller, the drivers of the engines and
+# groups that the second run left more than 12 ps off, on their extracted
+# wires, repairs and routes the top again as the trim does, and likewise keeps
+# its input when no item is over the limit.
+oland_oct_trim_eco := $(OLAND_OCT_BUILD)/5_7_trim_eco.odb
+oland_oct_trim_eco_key := $(call flow_key,$(oland_oct_trim_key),flow/oland_oct/trim_eco.tcl flow/oland_oct/trim.tcl $(oland_oct_eco_files),$(oland_oct_trim_settings))
+
+$(oland_oct_trim_eco): $(call flow_stale,$(oland_oct_trim_eco),$(oland_oct_trim_eco_key)) | $(oland_oct_trim)
+	$(call flow_openroad,flow/oland_oct/trim_eco.tcl,$(OLAND_OCT_BUILD)/logs/5_7_trim_eco.log,$(oland_oct_corner_env) $(oland_oct_trim_settings) \
+	  LABEL=5_7_trim_eco INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_6_trim_markers.txt \
+	  INPUT=$(oland_oct_trim) OUTPUT=$@)
+	$(call flow_done,$@,$(oland_oct_trim_eco_key))
+
+# Every stage up to the trim ECO runs at eight threads, and the final database
 # and views at four.
 $(oland_oct_floorplan) $(oland_oct_macros) $(oland_oct_pins) $(oland_oct_taps) $(oland_oct_pdn) $(oland_oct_scan) \
   $(oland_oct_gpl) $(oland_oct_dpl) $(oland_oct_stitch) $(oland_oct_cts) $(oland_oct_grt) $(oland_oct_route) \
-  $(oland_oct_clock) $(oland_oct_repair) $(oland_oct_trim1) $(oland_oct_trim): private flow_stage_threads := 8
+  $(oland_oct_clock) $(oland_oct_repair) $(oland_oct_trim1) $(oland_oct_trim) $(oland_oct_trim_eco): private flow_stage_threads := 8
 
 oland_oct-eco: $(oland_oct_repair)
-oland_oct-trim: $(oland_oct_trim)
+oland_oct-trim: $(oland_oct_trim_eco)
 
 # The last change stage, which the final database takes.
-oland_oct_last := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim),$(oland_oct_repair))
-oland_oct_last_key := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim_key),$(oland_oct_repair_key))
-oland_oct_last_markers := $(OLAND_OCT_BUILD)/reports/$(if $(filter 1,$(OLAND_OCT_TRIM)),5_6_trim,5_4_repair)_markers.txt
+oland_oct_last := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim_eco),$(oland_oct_repair))
+oland_oct_last_key := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim_eco_key),$(oland_oct_repair_key))
+oland_oct_last_markers := $(OLAND_OCT_BUILD)/reports/$(if $(filter 1,$(OLAND_OCT_TRIM)),5_7_trim_eco,5_4_repair)_markers.txt
 
 # FILL AND FINAL DATABASE
 oland_oct_final_settings := FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L' KEEPOUT=$(oland_oct_keepout) \

@@ -1,0 +1,162 @@
+source flow/common/corners.tcl
+source flow/common/checks.tcl
+source flow/common/eco.tcl
+source flow/oland_oct/checks.tcl
+source flow/oland_oct/clocks.tcl
+set ::clock_tree_built 1
+source flow/oland_oct/constraints.tcl
+set units [$block getDbUnitsPerMicron]
+
+# CLOCK TRIM ECO ON THE TRIMMED TOP
+# The last change stage of the clock trim, on the second trim run's routed
+# and extracted top. Each engine or register group that the clock report's
+# balance check counts, and that still stands more than TRIM_WINDOW ps from
+# the register mean, takes another size of TRIM_SIZES on its driver, or on the
+# buffer ahead of that when that buffer drives the driver alone, larger or
+# smaller: the one that leaves it nearest the mean at the worse corner, by at
+# least 1 ps, with the edge at the cell's input and at the pins that it drives
+# within TRIM_SLEW ps. A resized cell keeps its pins and its nets' extracted
+# wires, so each size is judged on the routed wires, which the trim's own size
+# step could not do for a smaller driver: there, a driver's nets had changed
+# and took estimated wires, which read the edge short.
+# The steps are finer than the trim's whole delay buffers: on revision A's
+# top, the second trim run left clk engine 0 at -21.8 ps at SS, where one more
+# delay buffer would have left it further off at FF. Lockup latch groups and
+# port registers are left as the trim set them.
+# Hold, slew and setup are then repaired, and the top is routed again, by the
+# trim's own sections HOLD, SLEW AND SETUP and ROUTING, which are taken from
+# its script. A run that finds no item over BALANCE_LIMIT, or that makes no
+# edit, keeps its input as it is; with TRIM_ROUTE=0 it stops after the sizes,
+# with the balance of the resized cells on their extracted wires.
+
+# The trim's procedures, evaluated from its script without running it: every
+# complete top-level command of flow/oland_oct/trim.tcl that is a proc.
+set trim_script flow/oland_oct/trim.tcl
+set file [open $trim_script]
+set trim_text [read $file]
+close $file
+set command ""
+set procs 0
+foreach line [split $trim_text \n] {
+  append command $line \n
+  if {[info complete $command]} {
+    if {[regexp {^proc\s} $command]} {
+      uplevel #0 $command
+      incr procs
+    }
+    set command ""
+  }
+}
+foreach name {read_corner_spef pin_state refresh legalize_changed balance_items item_offsets worst_offset
+    offset_text report_trim driver_of loads_of is_buffer is_latch keep_input} {
+  if {[info procs $name] eq ""} {
+    error "$trim_script defines no proc $name"
+  }
+}
+puts "trim eco: $procs procedures taken from $trim_script"
+
+extract_corners $::env(LABEL)_before read_corner_spef
+set before [net_state $block]
+set cells_before [cell_state $block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUSTMENT)
+global_route -start_incremental
+set pins_before [pin_state $block]
+set ::trim_keep [dict create]
+if {[report_trim $::env(LABEL)_start] == 0} {
+  keep_input $block "no item over $::env(BALANCE_LIMIT) ps"
+}
+
+# The edge at a cell's input and at the pins that it drives, in ps.
+proc cell_slew {cell} {
+  set slew [expr {[get_property [sta_pin [$cell findITerm A]] slew_max] * 1.0}]
+  foreach iterm [loads_of [[$cell findITerm Y] getNet]] {
+    set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max] * 1.0)}]
+  }
+  return $slew
+}
+
+# SIZES, LARGER OR SMALLER
+set all_edits 0
+for {set round 1} {$round <= $::env(TRIM_ROUNDS)} {incr round} {
+  set edits 0
+  foreach clock {clk ring_clk} {
+    foreach item [balance_items $clock] {
+      lassign $item key sinks
+      lassign $key kind
+      if {$kind eq "port" || [llength [lsearch -all -inline -not [lmap iterm $sinks {is_latch [$iterm getInst]}] 0]] > 0} {
+        continue
+      }
+      set offsets [item_offsets $sinks $clock]
+      if {[worst_offset $offsets] <= $::env(TRIM_WINDOW)} {
+        continue
+      }
+      set cells {}
+      set driver [driver_of [[lindex $sinks 0] getNet]]
+      if {$driver ne "" && [is_buffer [$driver getInst]]} {
+        lappend cells [$driver getInst]
+        set feeder [driver_of [[[$driver getInst] findITerm A] getNet]]
+        if {$feeder ne "" && [is_buffer [$feeder getInst]] && [llength [loads_of [$feeder getNet]]] == 1} {
+          lappend cells [$feeder getInst]
+        }
+      }
+      if {[llength $cells] == 0} {
+        puts "trim eco: $clock $key has no buffer driver to size"
+        continue
+      }
+      foreach cell $cells {
+        set original [[$cell getMaster] getName]
+        if {[lsearch -exact $::env(TRIM_SIZES) $original] < 0} {
+          puts "trim eco: $clock $key: [$cell getName] is $original, not among the sizes"
+          continue
+        }
+        set best $original
+        set start [item_offsets $sinks $clock]
+        set best_off [worst_offset $start]
+        foreach master $::env(TRIM_SIZES) {
+          if {$master eq $original} {
+            continue
+          }
+          replace_cell [$cell getName] $master
+          sta::worst_slack_cmd max
+          set off [worst_offset [item_offsets $sinks $clock]]
+          if {[cell_slew $cell] <= $::env(TRIM_SLEW) && $off < $best_off - 1.0} {
+            set best $master
+            set best_off $off
+          }
+        }
+        replace_cell [$cell getName] $best
+        sta::worst_slack_cmd max
+        if {$best ne $original} {
+          incr edits
+          puts [format "trim eco: round %d, %s %s at %s ps: %s from %s to %s, %s ps, edge %.1f ps" $round $clock $key \
+            [offset_text $start] [$cell getName] $original $best [offset_text [item_offsets $sinks $clock]] [cell_slew $cell]]
+        }
+      }
+    }
+  }
+  legalize_changed $block $cells_before
+  refresh $block $before
+  report_trim $::env(LABEL)_round_$round
+  incr all_edits $edits
+  if {$edits == 0} {
+    break
+  }
+}
+if {!$::env(TRIM_ROUTE)} {
+  report_corner_timing $::env(LABEL)_estimated
+  report_flop_setup $::env(LABEL)_estimated
+  puts "trim eco: TRIM_ROUTE is 0, no database written"
+  exit 0
+}
+if {$all_edits == 0} {
+  keep_input $block "no size brings an item nearer the mean"
+}
+
+# HOLD, SLEW AND SETUP, and ROUTING: the trim's sections, from its heading
+# HOLD, SLEW AND SETUP to the end of its script.
+set start [string first "\n# HOLD, SLEW AND SETUP\n" $trim_text]
+if {$start < 0 || [string first "\n# ROUTING\n" $trim_text] < $start} {
+  error "$trim_script has no section HOLD, SLEW AND SETUP followed by ROUTING"
+}
+uplevel #0 [string range $trim_text $start end]
