@@ -348,11 +348,10 @@ $(oland_oct_repair): $(call flow_stale,$(oland_oct_repair),$(oland_oct_repair_ke
 # routed again. The full route moves unchanged clock wires too, so the stage
 # runs a second time on the first's routed result; each run that finds no item
 # over the limit, or no edit to make, keeps its input as it is.
-# The trim is a trial, outside the chain unless OLAND_OCT_TRIM=1: it has not
-# yet brought the balance within the limit on either top (one engine 1.8 ps
-# over on revision A's, in the second trial). By default the final database
-# takes the repaired top, as in the release.
-OLAND_OCT_TRIM ?= 0
+# The trim, with the trim ECO below, is in the chain: the final database takes
+# the trim ECO's result. OLAND_OCT_TRIM=0 gives the final database the repaired
+# top instead, as in release 1.0.
+OLAND_OCT_TRIM ?= 1
 oland_oct_trim_settings := $(oland_oct_repair_settings) BALANCE_LIMIT=20 TRIM_WINDOW=12 TRIM_TARGET_WINDOW=8 \
   TRIM_TARGET_SINKS=4 TRIM_MOVE_LIMIT=16 TRIM_REPEATER_STEP=80 TRIM_ROUNDS=2 TRIM_SLEW=50 TRIM_ROUTE=1 \
   TRIM_SIZES='BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L' \
