@@ -376,15 +376,18 @@ $(oland_oct_trim): $(call flow_stale,$(oland_oct_trim),$(oland_oct_trim_key)) | 
 	  INPUT=$(oland_oct_trim1) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_trim_key))
 
-# The trim ECO then sizes, larger or smaller, the drivers of the engines and
-# groups that the second run left more than 12 ps off, on their extracted
-# wires, repairs and routes the top again as the trim does, and likewise keeps
-# its input when no item is over the limit.
+# The trim ECO then takes, from the engines and groups that the second run
+# left more than 12 ps off, a driver that stands within 10 um of its one sink
+# where that is predicted to bring the sink nearer the mean, and sizes their
+# drivers larger or smaller, on their extracted wires; it repairs and routes
+# the top again as the trim does, and likewise keeps its input when no item is
+# over the limit.
+oland_oct_trim_eco_settings := $(oland_oct_trim_settings) TRIM_ECO_REACH=10
 oland_oct_trim_eco := $(OLAND_OCT_BUILD)/5_7_trim_eco.odb
-oland_oct_trim_eco_key := $(call flow_key,$(oland_oct_trim_key),flow/oland_oct/trim_eco.tcl flow/oland_oct/trim.tcl $(oland_oct_eco_files),$(oland_oct_trim_settings))
+oland_oct_trim_eco_key := $(call flow_key,$(oland_oct_trim_key),flow/oland_oct/trim_eco.tcl flow/oland_oct/trim.tcl $(oland_oct_eco_files),$(oland_oct_trim_eco_settings))
 
 $(oland_oct_trim_eco): $(call flow_stale,$(oland_oct_trim_eco),$(oland_oct_trim_eco_key)) | $(oland_oct_trim)
-	$(call flow_openroad,flow/oland_oct/trim_eco.tcl,$(OLAND_OCT_BUILD)/logs/5_7_trim_eco.log,$(oland_oct_corner_env) $(oland_oct_trim_settings) \
+	$(call flow_openroad,flow/oland_oct/trim_eco.tcl,$(OLAND_OCT_BUILD)/logs/5_7_trim_eco.log,$(oland_oct_corner_env) $(oland_oct_trim_eco_settings) \
 	  LABEL=5_7_trim_eco INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_6_trim_markers.txt \
 	  INPUT=$(oland_oct_trim) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_trim_eco_key))

@@ -23,6 +23,8 @@ set units [$block getDbUnitsPerMicron]
 # top, the second trim run left clk engine 0 at -21.8 ps at SS, where one more
 # delay buffer would have left it further off at FF. Lockup latch groups and
 # port registers are left as the trim set them.
+# Before the sizes, an engine or a one-sink group whose driver drives it alone
+# may drop that driver (DROPPED DRIVERS below).
 # Hold, slew and setup are then repaired, and the top is routed again, by the
 # trim's own sections HOLD, SLEW AND SETUP and ROUTING, which are taken from
 # its script. A run that finds no item over BALANCE_LIMIT, or that makes no
@@ -47,8 +49,8 @@ foreach line [split $trim_text \n] {
     set command ""
   }
 }
-foreach name {read_corner_spef pin_state refresh legalize_changed balance_items item_offsets worst_offset
-    offset_text report_trim driver_of loads_of is_buffer is_latch keep_input} {
+foreach name {read_corner_spef pin_state refresh legalize_changed edge_arrival balance_items item_offsets worst_offset
+    offset_text report_trim driver_of loads_of place_of pin_place distance_um is_buffer is_latch remove_orphans keep_input} {
   if {[info procs $name] eq ""} {
     error "$trim_script defines no proc $name"
   }
@@ -76,8 +78,69 @@ proc cell_slew {cell} {
   return $slew
 }
 
-# SIZES, LARGER OR SMALLER
+# DROPPED DRIVERS
+# An engine, or a group of one sink, more than TRIM_WINDOW off, whose driver
+# is a buffer that drives it alone, stands within TRIM_ECO_REACH um of it and
+# is fed by another buffer, drops that driver where its sink, hung on the
+# driver's input net, is predicted nearer the mean at the worse corner by more
+# than 2 ps. The prediction takes off the driver's delay, from its input to
+# the sink, at each corner; the input net keeps its extracted wire, which
+# ends beside the sink. On revision B's top the second trim run had given clk
+# engine 4 a delay buffer that left it at +19.2 ps at FF, and no size of that
+# buffer or the one ahead of it brought it nearer by 1 ps.
 set all_edits 0
+set drops {}
+foreach clock {clk ring_clk} {
+  foreach item [balance_items $clock] {
+    lassign $item key sinks
+    lassign $key kind
+    if {$kind eq "port" || [llength $sinks] != 1 || [is_latch [[lindex $sinks 0] getInst]]} {
+      continue
+    }
+    set offsets [item_offsets $sinks $clock]
+    set now [worst_offset $offsets]
+    if {$now <= $::env(TRIM_WINDOW)} {
+      continue
+    }
+    set sink [lindex $sinks 0]
+    set driver [driver_of [$sink getNet]]
+    if {$driver eq "" || ![is_buffer [$driver getInst]] || [llength [loads_of [$sink getNet]]] != 1} {
+      continue
+    }
+    set cell [$driver getInst]
+    set input [$cell findITerm A]
+    set feeder [driver_of [$input getNet]]
+    if {$feeder eq "" || ![is_buffer [$feeder getInst]]
+        || [distance_um [place_of $cell] [pin_place $sink]] > $::env(TRIM_ECO_REACH)} {
+      continue
+    }
+    set predicted [dict create]
+    foreach corner $::env(CORNERS) {
+      set delay [expr {[edge_arrival [sta_pin $sink] $corner rise] - [edge_arrival [sta_pin $input] $corner rise]}]
+      dict set predicted $corner [expr {[dict get $offsets $corner] - $delay}]
+    }
+    if {[worst_offset $predicted] < $now - 2.0} {
+      lappend drops [list $clock $key $sink $cell $offsets $predicted]
+    }
+  }
+}
+foreach drop $drops {
+  lassign $drop clock key sink cell offsets predicted
+  set upstream [[$cell findITerm A] getNet]
+  dict set ::trim_keep [$upstream getName] 1
+  $sink disconnect
+  $sink connect $upstream
+  incr all_edits
+  puts [format "trim eco: %s %s at %s ps drops its driver %s (%s), predicted %s ps" $clock $key \
+    [offset_text $offsets] [$cell getName] [[$cell getMaster] getName] [offset_text $predicted]]
+}
+if {[llength $drops]} {
+  puts "trim eco: [remove_orphans $block] buffers left without loads removed"
+  refresh $block $before
+  report_trim $::env(LABEL)_dropped
+}
+
+# SIZES, LARGER OR SMALLER
 for {set round 1} {$round <= $::env(TRIM_ROUNDS)} {incr round} {
   set edits 0
   foreach clock {clk ring_clk} {
