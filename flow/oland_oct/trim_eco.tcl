@@ -82,12 +82,15 @@ proc cell_slew {cell} {
 # An engine, or a group of one sink, more than TRIM_WINDOW off, whose driver
 # is a buffer that drives it alone, stands within TRIM_ECO_REACH um of it and
 # is fed by another buffer, drops that driver where its sink, hung on the
-# driver's input net, is predicted nearer the mean at the worse corner by more
-# than 2 ps. The prediction takes off the driver's delay, from its input to
+# driver's input net, is predicted within BALANCE_LIMIT at both corners and
+# its mean offset over the corners nearer zero by more than 2 ps: the sizes
+# that follow then move it by a few ps, with the ratio of a cell's delay at
+# the corners. The prediction takes off the driver's delay, from its input to
 # the sink, at each corner; the input net keeps its extracted wire, which
 # ends beside the sink. On revision B's top the second trim run had given clk
-# engine 4 a delay buffer that left it at +19.2 ps at FF, and no size of that
-# buffer or the one ahead of it brought it nearer by 1 ps.
+# engine 4 a delay buffer that left it at -4.0/+19.2 ps, whose delay is
+# 15.7/9.0 ps, and no size of that buffer or the one ahead of it brought the
+# engine nearer by 1 ps.
 set all_edits 0
 set drops {}
 foreach clock {clk ring_clk} {
@@ -119,8 +122,13 @@ foreach clock {clk ring_clk} {
       set delay [expr {[edge_arrival [sta_pin $sink] $corner rise] - [edge_arrival [sta_pin $input] $corner rise]}]
       dict set predicted $corner [expr {[dict get $offsets $corner] - $delay}]
     }
-    if {[worst_offset $predicted] < $now - 2.0} {
+    set centre [expr {[mean [dict values $offsets]]}]
+    set moved [expr {[mean [dict values $predicted]]}]
+    if {[worst_offset $predicted] <= $::env(BALANCE_LIMIT) && abs($moved) < abs($centre) - 2.0} {
       lappend drops [list $clock $key $sink $cell $offsets $predicted]
+    } else {
+      puts [format "trim eco: %s %s at %s ps keeps its driver %s, predicted %s ps without it" $clock $key \
+        [offset_text $offsets] [$cell getName] [offset_text $predicted]]
     }
   }
 }
@@ -131,7 +139,7 @@ foreach drop $drops {
   $sink disconnect
   $sink connect $upstream
   incr all_edits
-  puts [format "trim eco: %s %s at %s ps drops its driver %s (%s), predicted %s ps" $clock $key \
+  puts [format "trim eco: %s %s at %s ps drops its driver %s (%s), predicted %s ps without it" $clock $key \
     [offset_text $offsets] [$cell getName] [[$cell getMaster] getName] [offset_text $predicted]]
 }
 if {[llength $drops]} {
