@@ -28,30 +28,30 @@ oct_engine_revb,synth_cells,25255
 oct_engine_revb,timed_endpoints,17098
 oct_engine_revb,wire_length_um,192506
 oland_oct,bench_tile_cycles,7687
-oland_oct,cell_area_um2,1791.82
+oland_oct,cell_area_um2,1796.87
 oland_oct,core_area_um2,110847
 oland_oct,die_area_um2,112556
 oland_oct,excepted_endpoints,452
 oland_oct,exceptions,10
-oland_oct,hold_slack_ns,0.011401
+oland_oct,hold_slack_ns,0.013502
 oland_oct,max_delays_ns,1
 oland_oct,period_ns,1
-oland_oct,power_mw,72.6219
-oland_oct,setup_slack_ns,0.031586
+oland_oct,power_mw,72.6313
+oland_oct,setup_slack_ns,0
 oland_oct,synth_cells,9153
 oland_oct,timed_endpoints,8858
-oland_oct,wire_length_um,107361
+oland_oct,wire_length_um,108088
 oland_oct_revb,bench_tile_cycles,7687
-oland_oct_revb,cell_area_um2,1925.23
+oland_oct_revb,cell_area_um2,1932.61
 oland_oct_revb,core_area_um2,102242
 oland_oct_revb,die_area_um2,103920
 oland_oct_revb,excepted_endpoints,452
 oland_oct_revb,exceptions,10
-oland_oct_revb,hold_slack_ns,0.011359
+oland_oct_revb,hold_slack_ns,0.012085
 oland_oct_revb,max_delays_ns,1
 oland_oct_revb,period_ns,1
-oland_oct_revb,power_mw,74.1864
-oland_oct_revb,setup_slack_ns,0.01268
+oland_oct_revb,power_mw,74.0402
+oland_oct_revb,setup_slack_ns,0.009069
 oland_oct_revb,synth_cells,9153
 oland_oct_revb,timed_endpoints,8858
-oland_oct_revb,wire_length_um,127315
+oland_oct_revb,wire_length_um,131217

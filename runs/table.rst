@@ -205,5 +205,23 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
      - 0
      - 0 markers
      - 170.91 x 608.04 um die
+   * - top, revision B, trim ECO of commit c8b14fd (sizes only)
+     - 8767b62 RTL, flow of c8b14fd, on the second trim trial's ``5_6_trim``
+     - ``5_7_trim_eco`` routed; R8 by the stage's count: 1 item (clk engine 4 +20.1 ps at FF); no final database
+     - +15.0, by the stage's extraction
+     - 0
+     - +14.7 at FF, by the stage's extraction
+     - 0
+     - 0 markers
+     - 170.91 x 608.04 um die
+   * - release 1.1: both tops through the trim ECO, the engines and earlier top stages of release 1.0
+     - 8767b62 RTL, flow of 9fcba34 (trim runs built at fd40427, whose trim stages are the same)
+     - sign-off, SIGNOFF PASS on all four configurations; R8 PASS on revision A's top, FAIL on revision B's (9 items up to +20.7 ps at FF)
+     - engine A +12.5, B +20.8; top A 0.0 (a lockup latch borrowing; +45.4 without), B +9.1
+     - 0
+     - engine A +7.5, B +5.2; top A +13.5, B +12.1
+     - 0
+     - 0 markers; no deck marker
+     - top A 185.112 x 608.04 um die, 77.0%; top B 170.91 x 608.04 um die, 75.8%
 
 The runs that decided something each have a record in this folder.
