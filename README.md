@@ -10,7 +10,7 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 The RTL is frozen at commit 8767b62. The engine's RTL is unchanged since commit 8e2e32d. The top's RTL changed once after it, at commits 25bede9 and 8767b62, where the occupancy stream buffers take their ready from a flop of their own, so that no reset or merged flop reaches the engines' `oc_ready` across the die. Revision B of both levels places revision A's netlist in an outline 14.202 um narrower, with no new synthesis, and the frozen logic and port checks prove it the same.
 
-Release 1.1 (record: runs/release_1_1.rst) puts the top's clock trim in the chain: after the repair stage, two trim runs and the trim ECO, whose top the final database takes. Its layouts were built in the release run's clone, each stage resumed by its content key: the engines and the tops up to their repair stages are release 1.0's (runs/release_1_0.rst, last invocation at commit c833dbe), the trim runs were built at commit fd40427 and the trim ECO at commit 9fcba34, and `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 9fcba34 then built the final databases and views and ran everything after them. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, the clock report's R8 balance on revision A's top included, except R8 on revision B's top, where nine items stand up to 0.7 ps over the limit at FF; `make compare-pins` and `make handoff` passed, and `make signoff` ended with exit status 2 from that R8 fail. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of CICOMMIT, with an empty HOME, passed in CISECONDS s on this machine (the commit after it changes this line only).
+Release 1.1 (record: runs/release_1_1.rst) puts the top's clock trim in the chain: after the repair stage, two trim runs and the trim ECO, whose top the final database takes. Its layouts were built in the release run's clone, each stage resumed by its content key: the engines and the tops up to their repair stages are release 1.0's (runs/release_1_0.rst, last invocation at commit c833dbe), the trim runs were built at commit fd40427 and the trim ECO at commit 9fcba34, and `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 9fcba34 then built the final databases and views and ran everything after them. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, the clock report's R8 balance on revision A's top included, except R8 on revision B's top, where nine items stand up to 0.7 ps over the limit at FF; `make compare-pins` and `make handoff` passed, and `make signoff` ended with exit status 2 from that R8 fail. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of 9a80231, with an empty HOME, passed in 403 s on this machine (the commit after it changes this line only).
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
