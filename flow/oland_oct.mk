@@ -348,8 +348,8 @@ $(oland_oct_repair): $(call flow_stale,$(oland_oct_repair),$(oland_oct_repair_ke
 # routed again. The full route moves unchanged clock wires too, so the stage
 # runs a second time on the first's routed result; each run that finds no item
 # over the limit, or no edit to make, keeps its input as it is.
-# The trim, with the trim ECO below, is in the chain: the final database takes
-# the trim ECO's result. OLAND_OCT_TRIM=0 gives the final database the repaired
+# The trim, with the trim ECO's two runs below, is in the chain: the final
+# database takes the second trim ECO's result. OLAND_OCT_TRIM=0 gives the final database the repaired
 # top instead, as in release 1.0.
 OLAND_OCT_TRIM ?= 1
 oland_oct_trim_settings := $(oland_oct_repair_settings) BALANCE_LIMIT=20 TRIM_WINDOW=12 TRIM_TARGET_WINDOW=8 \
@@ -392,19 +392,38 @@ $(oland_oct_trim_eco): $(call flow_stale,$(oland_oct_trim_eco),$(oland_oct_trim_
 	  INPUT=$(oland_oct_trim) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_trim_eco_key))
 
-# Every stage up to the trim ECO runs at eight threads, and the final database
-# and views at four.
+# The trim ECO runs a second time, on its own routed and extracted result,
+# where an item is still over the limit; otherwise it keeps its input. This
+# time it touches only the items within 3 ps of the limit, over 17 ps. The
+# full route of the first run moves the wires beside the clock nets that it
+# keeps: on revision B's top in release 1.1 the route added 2.5 and 2.7 fF of
+# coupling to two spine nets, whose wires stayed as they were, and the two
+# register groups below them came out 5 to 10 ps later than the first run's
+# estimate on the wires that it read.
+oland_oct_trim_eco2_settings := $(filter-out TRIM_WINDOW=%,$(oland_oct_trim_eco_settings)) TRIM_WINDOW=17
+oland_oct_trim_eco2 := $(OLAND_OCT_BUILD)/5_8_trim_eco.odb
+oland_oct_trim_eco2_key := $(call flow_key,$(oland_oct_trim_eco_key),flow/oland_oct/trim_eco.tcl flow/oland_oct/trim.tcl $(oland_oct_eco_files),$(oland_oct_trim_eco2_settings))
+
+$(oland_oct_trim_eco2): $(call flow_stale,$(oland_oct_trim_eco2),$(oland_oct_trim_eco2_key)) | $(oland_oct_trim_eco)
+	$(call flow_openroad,flow/oland_oct/trim_eco.tcl,$(OLAND_OCT_BUILD)/logs/5_8_trim_eco.log,$(oland_oct_corner_env) $(oland_oct_trim_eco2_settings) \
+	  LABEL=5_8_trim_eco INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_7_trim_eco_markers.txt \
+	  INPUT=$(oland_oct_trim_eco) OUTPUT=$@)
+	$(call flow_done,$@,$(oland_oct_trim_eco2_key))
+
+# Every stage up to the second trim ECO runs at eight threads, and the final
+# database and views at four.
 $(oland_oct_floorplan) $(oland_oct_macros) $(oland_oct_pins) $(oland_oct_taps) $(oland_oct_pdn) $(oland_oct_scan) \
   $(oland_oct_gpl) $(oland_oct_dpl) $(oland_oct_stitch) $(oland_oct_cts) $(oland_oct_grt) $(oland_oct_route) \
-  $(oland_oct_clock) $(oland_oct_repair) $(oland_oct_trim1) $(oland_oct_trim) $(oland_oct_trim_eco): private flow_stage_threads := 8
+  $(oland_oct_clock) $(oland_oct_repair) $(oland_oct_trim1) $(oland_oct_trim) $(oland_oct_trim_eco) \
+  $(oland_oct_trim_eco2): private flow_stage_threads := 8
 
 oland_oct-eco: $(oland_oct_repair)
-oland_oct-trim: $(oland_oct_trim_eco)
+oland_oct-trim: $(oland_oct_trim_eco2)
 
 # The last change stage, which the final database takes.
-oland_oct_last := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim_eco),$(oland_oct_repair))
-oland_oct_last_key := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim_eco_key),$(oland_oct_repair_key))
-oland_oct_last_markers := $(OLAND_OCT_BUILD)/reports/$(if $(filter 1,$(OLAND_OCT_TRIM)),5_7_trim_eco,5_4_repair)_markers.txt
+oland_oct_last := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim_eco2),$(oland_oct_repair))
+oland_oct_last_key := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim_eco2_key),$(oland_oct_repair_key))
+oland_oct_last_markers := $(OLAND_OCT_BUILD)/reports/$(if $(filter 1,$(OLAND_OCT_TRIM)),5_8_trim_eco,5_4_repair)_markers.txt
 
 # FILL AND FINAL DATABASE
 oland_oct_final_settings := FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L' KEEPOUT=$(oland_oct_keepout) \
