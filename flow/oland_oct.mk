@@ -352,6 +352,19 @@ $(oland_oct_repair): $(call flow_stale,$(oland_oct_repair),$(oland_oct_repair_ke
 # database takes the second trim ECO's result. OLAND_OCT_TRIM=0 gives the final database the repaired
 # top instead, as in release 1.0.
 OLAND_OCT_TRIM ?= 1
+
+# A trim run that finds no item over the limit, or no edit to make, keeps its
+# input. The trim's script then writes the database after its extraction,
+# and extract_parasitics drops the router's patches: on revision A's top the
+# second trim ECO run's database had lost them, and sign-off's routing check
+# read 10,564 minimum-area markers on M2 alone. Each trim rule therefore
+# copies its input database over such a run's output. The script stays as it
+# is, since it is in the keys of the trim runs that the release keeps.
+define oland_oct_trim_kept
+	@if grep -q "the input's wires and markers are kept" $(1); then \
+	  cp $(2) $(3); echo "$(3): the input kept, copied from $(2)" | tee -a $(1); \
+	fi
+endef
 oland_oct_trim_settings := $(oland_oct_repair_settings) BALANCE_LIMIT=20 TRIM_WINDOW=12 TRIM_TARGET_WINDOW=8 \
   TRIM_TARGET_SINKS=4 TRIM_MOVE_LIMIT=16 TRIM_REPEATER_STEP=80 TRIM_ROUNDS=2 TRIM_SLEW=50 TRIM_ROUTE=1 \
   TRIM_SIZES='BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L' \
@@ -368,12 +381,14 @@ $(oland_oct_trim1): $(call flow_stale,$(oland_oct_trim1),$(oland_oct_trim1_key))
 	$(call flow_openroad,flow/oland_oct/trim.tcl,$(OLAND_OCT_BUILD)/logs/5_5_trim.log,$(oland_oct_corner_env) $(oland_oct_trim_settings) \
 	  LABEL=5_5_trim TRIM_PREFIX=trim INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_4_repair_markers.txt \
 	  INPUT=$(oland_oct_repair) OUTPUT=$@)
+	$(call oland_oct_trim_kept,$(OLAND_OCT_BUILD)/logs/5_5_trim.log,$(oland_oct_repair),$@)
 	$(call flow_done,$@,$(oland_oct_trim1_key))
 
 $(oland_oct_trim): $(call flow_stale,$(oland_oct_trim),$(oland_oct_trim_key)) | $(oland_oct_trim1)
 	$(call flow_openroad,flow/oland_oct/trim.tcl,$(OLAND_OCT_BUILD)/logs/5_6_trim.log,$(oland_oct_corner_env) $(oland_oct_trim_settings) \
 	  LABEL=5_6_trim TRIM_PREFIX=retrim INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_5_trim_markers.txt \
 	  INPUT=$(oland_oct_trim1) OUTPUT=$@)
+	$(call oland_oct_trim_kept,$(OLAND_OCT_BUILD)/logs/5_6_trim.log,$(oland_oct_trim1),$@)
 	$(call flow_done,$@,$(oland_oct_trim_key))
 
 # The trim ECO then takes, from the engines and groups that the second run
@@ -390,6 +405,7 @@ $(oland_oct_trim_eco): $(call flow_stale,$(oland_oct_trim_eco),$(oland_oct_trim_
 	$(call flow_openroad,flow/oland_oct/trim_eco.tcl,$(OLAND_OCT_BUILD)/logs/5_7_trim_eco.log,$(oland_oct_corner_env) $(oland_oct_trim_eco_settings) \
 	  LABEL=5_7_trim_eco INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_6_trim_markers.txt \
 	  INPUT=$(oland_oct_trim) OUTPUT=$@)
+	$(call oland_oct_trim_kept,$(OLAND_OCT_BUILD)/logs/5_7_trim_eco.log,$(oland_oct_trim),$@)
 	$(call flow_done,$@,$(oland_oct_trim_eco_key))
 
 # The trim ECO runs a second time, on its own routed and extracted result,
@@ -408,6 +424,7 @@ $(oland_oct_trim_eco2): $(call flow_stale,$(oland_oct_trim_eco2),$(oland_oct_tri
 	$(call flow_openroad,flow/oland_oct/trim_eco.tcl,$(OLAND_OCT_BUILD)/logs/5_8_trim_eco.log,$(oland_oct_corner_env) $(oland_oct_trim_eco2_settings) \
 	  LABEL=5_8_trim_eco INPUT_MARKERS=$(OLAND_OCT_BUILD)/reports/5_7_trim_eco_markers.txt \
 	  INPUT=$(oland_oct_trim_eco) OUTPUT=$@)
+	$(call oland_oct_trim_kept,$(OLAND_OCT_BUILD)/logs/5_8_trim_eco.log,$(oland_oct_trim_eco),$@)
 	$(call flow_done,$@,$(oland_oct_trim_eco2_key))
 
 # Every stage up to the second trim ECO runs at eight threads, and the final
