@@ -42,16 +42,16 @@ oland_oct,synth_cells,9153
 oland_oct,timed_endpoints,8858
 oland_oct,wire_length_um,108088
 oland_oct_revb,bench_tile_cycles,7687
-oland_oct_revb,cell_area_um2,1932.61
+oland_oct_revb,cell_area_um2,1932.72
 oland_oct_revb,core_area_um2,102242
 oland_oct_revb,die_area_um2,103920
 oland_oct_revb,excepted_endpoints,452
 oland_oct_revb,exceptions,10
-oland_oct_revb,hold_slack_ns,0.012085
+oland_oct_revb,hold_slack_ns,0.012678
 oland_oct_revb,max_delays_ns,1
 oland_oct_revb,period_ns,1
-oland_oct_revb,power_mw,74.0402
-oland_oct_revb,setup_slack_ns,0.009069
+oland_oct_revb,power_mw,74.0372
+oland_oct_revb,setup_slack_ns,0.023973
 oland_oct_revb,synth_cells,9153
 oland_oct_revb,timed_endpoints,8858
-oland_oct_revb,wire_length_um,131217
+oland_oct_revb,wire_length_um,131203

@@ -2,7 +2,7 @@
 
 Oland-OCT is the geometry front end of a point-cloud encoder for automotive lidar recorders. It voxelizes a 64-bit AXI4-Stream of points into 10-bit tile coordinates, deals each tile of up to 1,024 points to one of six identical octree engines, and merges the engines' occupancy bytes, with a header for each tile, onto a 32-bit AXI4-Stream to the entropy coder. It is built in ASAP7 at 1.0 GHz as two levels: the engine `oct_engine`, hardened once and placed six times, and the top `oland_oct`, which holds the spine logic west of the engine column.
 
-![Top level of release 1.1, revision A: spine on the west, six engines in a column, engine 0 at the south](runs/oland_oct_trim_eco.png) ![Top level of release 1.1, revision B, 14.202 um narrower](runs/oland_oct_b_trim_eco.png)
+![Top level of release 1.2, revision A: spine on the west, six engines in a column, engine 0 at the south](runs/oland_oct_trim_eco.png) ![Top level of release 1.2, revision B, 14.202 um narrower](runs/oland_oct_b_trim_eco.png)
 
 The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every port and register), the design review table and the integration notes.
 
@@ -10,61 +10,62 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 The RTL is frozen at commit 8767b62. The engine's RTL is unchanged since commit 8e2e32d. The top's RTL changed once after it, at commits 25bede9 and 8767b62, where the occupancy stream buffers take their ready from a flop of their own, so that no reset or merged flop reaches the engines' `oc_ready` across the die. Revision B of both levels places revision A's netlist in an outline 14.202 um narrower, with no new synthesis, and the frozen logic and port checks prove it the same.
 
-Release 1.1 (record: runs/release_1_1.rst) puts the top's clock trim in the chain: after the repair stage, two trim runs and the trim ECO, whose top the final database takes. Its layouts were built in the release run's clone, each stage resumed by its content key: the engines and the tops up to their repair stages are release 1.0's (runs/release_1_0.rst, last invocation at commit c833dbe), the trim runs were built at commit fd40427 and the trim ECO at commit 9fcba34, and `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 9fcba34 then built the final databases and views and ran everything after them. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, the clock report's R8 balance on revision A's top included, except R8 on revision B's top, where nine items stand up to 0.7 ps over the limit at FF; `make compare-pins` and `make handoff` passed, and `make signoff` ended with exit status 2 from that R8 fail. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of 9a80231, with an empty HOME, passed in 403 s on this machine (the commit after it changes this line only).
+Release 1.2 (record: runs/release_1_2.rst) runs the trim ECO a second time on its own routed result, where an item is still over the limit, and the final database takes that run's top: on revision A's top no item was over, and the run kept its input (release 1.1's top); on revision B's top it brought the two groups over the limit within it. Its layouts were built in the release run's clone, each stage resumed by its content key: the engines and the tops up to the first trim ECO run are release 1.1's (runs/release_1_1.rst), revision B's second trim ECO run was built at commit 93a4923, and `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 4a64a7d built revision A's second run, the final databases and views, and ran everything after them. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, the clock report's R8 balance on both tops included, except flat timing on revision B's top, which reads hold -1.7 ps at FF on one path from engine 3 to the spine, where sign-off through the engines' views reads +12.7 ps; `make compare-pins` and `make handoff` passed, and `make signoff` ended with exit status 2 from that flat timing fail. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of CI_COMMIT, with an empty HOME, passed in CI_SECONDS s on this machine (the commit after it changes this line only).
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | engine +12.5 ps; top 0.0 ps, where a lockup latch borrows (+45.4 ps at the worst flop without borrowing, by the trim ECO's extraction) | engine +20.8 ps; top +9.1 ps | release 1.1, sign-off |
-| hold at FF | slack >= 0 | engine +7.5 ps; top +13.5 ps | engine +5.2 ps; top +12.1 ps | release 1.1, sign-off |
-| flat timing across both levels | slack >= 0 | setup 0.0 ps at SS (a lockup latch borrowing), hold +7.5 ps at FF | setup +20.7 ps at SS, hold +4.9 ps at FF | release 1.1, `scripts/flat_timing.py` |
-| throughput, `tile_cycles` on the workload | at most 16,384 cycles | 7,687 | 7,687 (same netlist) | release 1.1, sign-off bench `+test=workload` |
-| engine size | about 24,000 cells, 9 macros | 25,255 synthesized cells, 27,456 placed, 9 macros | same netlist, 27,077 placed | release 1.1 (release 1.0's engines), sign-off |
-| top size | about 14,000 cells | 9,153 cells at synthesis with the engines as black boxes, 12,777 placed | same netlist, 14,367 placed | release 1.1, sign-off |
-| detailed routing | no marker | engine 0; top 0 after its route and each change stage, the trim's included | engine 0; top 0, the same | release 1.1 and the stages that it took from release 1.0 |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | engine +12.5 ps; top 0.0 ps, where a lockup latch borrows (+45.4 ps at the worst flop without borrowing, by the trim ECO's extraction) | engine +20.8 ps; top +24.0 ps | release 1.2, sign-off |
+| hold at FF | slack >= 0 | engine +7.5 ps; top +13.5 ps | engine +5.2 ps; top +12.7 ps | release 1.2, sign-off |
+| flat timing across both levels | slack >= 0 | setup 0.0 ps at SS (a lockup latch borrowing), hold +7.5 ps at FF | FAIL: setup +24.0 ps at SS, hold -1.7 ps at FF (TNS -2.2 ps), in func and shift, from engine 3's output register `u_emitter.out_data[4]` to the spine's `u_spine.g_stream[3].u_buffer.skid_data[4]` | release 1.2, `scripts/flat_timing.py` |
+| throughput, `tile_cycles` on the workload | at most 16,384 cycles | 7,687 | 7,687 (same netlist) | release 1.2, sign-off bench `+test=workload` |
+| engine size | about 24,000 cells, 9 macros | 25,255 synthesized cells, 27,456 placed, 9 macros | same netlist, 27,077 placed | release 1.2 (release 1.0's engines), sign-off |
+| top size | about 14,000 cells | 9,153 cells at synthesis with the engines as black boxes, 12,777 placed | same netlist, 14,367 placed | release 1.2, sign-off |
+| detailed routing | no marker | engine 0; top 0 after its route and each change stage, the trim's included | engine 0; top 0, the same | release 1.2 and the stages that it took from releases 1.0 and 1.1 |
 | macros | 54 | 54 (six engines of nine) | 54 | RTL |
-| die area | engine at most 14,100 um2, top at most 112,600 um2 | engine 13,902.8 um2; top 112,555.5 um2 | engine 12,572.3 um2; top 103,920.1 um2 | release 1.1, sign-off goals |
-| engine outline | about 1.6 to 1 at 50% utilization (A); 56% (B) | 148.392 x 93.69 um die, 50.6% of the 146.232 x 91.53 um core | 134.19 x 93.69 um die, 55.8% of the 132.03 x 91.53 um core | release 1.1, floorplan check |
-| top outline | the engine column, channels of at most 10 um, the spine | 185.112 x 608.04 um die, 77.0% of the core with the engines | 170.91 x 608.04 um die, 75.8% | release 1.1, sign-off |
-| channels between engines | at most 10 um | 5.67 and 9.99 um | 5.67 and 9.99 um | release 1.1, floorplan check |
-| pins between revisions | only east-edge pins move | | engine: 87 pins, none moved; top: 153 pins, the 43 east pins moved with the east edge in their order, none added or lost; PIN COMPARISON PASS on the LEF and the final DEF of each level | release 1.1, `make compare-pins` |
-| static IR drop | 1.0% engine, 2.0% top | engine 0.43%; top 1.32% | engine 0.37%; top 1.38% | release 1.1, sign-off |
-| clock slew | at most 60 ps | sign-off: engine 36.2 ps, top 47.0 ps; no tree pin over 60 ps at any corner or mode (worst 58.2 ps at SS, on ring_clk's lockup latch branch) | sign-off: engine 55.8 ps, top 46.1 ps; no tree pin over 60 ps at any corner or mode (worst 56.4 ps at SS) | release 1.1, sign-off and `scripts/clock_report.py` |
-| clock balance (R8) | engines and spine groups within 20 ps at SS and FF | PASS: every engine, group and port register within 20 ps at SS and FF; the furthest are clk engines 4 and 5 at -17.3 and -17.5 ps at SS | FAIL, 9 items over at FF by at most 0.7 ps: `clknet_leaf_17_clk_regs` +20.0 ps and `clknet_leaf_18_clk_regs` +20.3 ps, and seven of the merger's output port registers on those two nets +20.0 to +20.7 ps; every engine within 19.3 ps | release 1.1, `scripts/clock_report.py` |
-| SLVT share | at most 25% of cells | 0% of 177,513 cells across both levels | 0% of 176,829 cells across both levels | release 1.1, `scripts/vt_share.py` |
-| SRAM power | 2 mW and 0.5 mW an instance | 9 instances within budget | 9 instances within budget | release 1.1, `scripts/sram_power.py` on each engine |
-| power | | engine 11.18 mW; top 72.6 mW with its engines | engine 11.24 mW; top 74.0 mW | release 1.1, sign-off (TT) |
-| mutants | 26 of 30, 14 of 20 in control | engine 26 of 30, 17 of 20; top 29 of 30, 20 of 20 | the same draw | release 1.1, sign-off |
-| coverage | 90% of lines and branches | top 100% and 99.7% | the same | release 1.1, sign-off |
+| die area | engine at most 14,100 um2, top at most 112,600 um2 | engine 13,902.8 um2; top 112,555.5 um2 | engine 12,572.3 um2; top 103,920.1 um2 | release 1.2, sign-off goals |
+| engine outline | about 1.6 to 1 at 50% utilization (A); 56% (B) | 148.392 x 93.69 um die, 50.6% of the 146.232 x 91.53 um core | 134.19 x 93.69 um die, 55.8% of the 132.03 x 91.53 um core | release 1.2, floorplan check |
+| top outline | the engine column, channels of at most 10 um, the spine | 185.112 x 608.04 um die, 77.0% of the core with the engines | 170.91 x 608.04 um die, 75.8% | release 1.2, sign-off |
+| channels between engines | at most 10 um | 5.67 and 9.99 um | 5.67 and 9.99 um | release 1.2, floorplan check |
+| pins between revisions | only east-edge pins move | | engine: 87 pins, none moved; top: 153 pins, the 43 east pins moved with the east edge in their order, none added or lost; PIN COMPARISON PASS on the LEF and the final DEF of each level | release 1.2, `make compare-pins` |
+| static IR drop | 1.0% engine, 2.0% top | engine 0.43%; top 1.32% | engine 0.37%; top 1.38% | release 1.2, sign-off |
+| clock slew | at most 60 ps | sign-off: engine 36.2 ps, top 47.0 ps; no tree pin over 60 ps at any corner or mode (worst 58.2 ps at SS, on ring_clk's lockup latch branch) | sign-off: engine 55.8 ps, top 46.1 ps; no tree pin over 60 ps at any corner or mode (worst 56.7 ps at SS) | release 1.2, sign-off and `scripts/clock_report.py` |
+| clock balance (R8) | engines and spine groups within 20 ps at SS and FF | PASS: every engine, group and port register within 20 ps at SS and FF; the furthest are clk engines 4 and 5 at -17.3 and -17.5 ps at SS | PASS: every engine, group and port register within 20 ps at SS and FF; the furthest, by the trim ECO's own extraction, is `clknet_leaf_17_clk_regs` at +19.7 ps at FF | release 1.2, `scripts/clock_report.py` and the trim ECO's second run |
+| SLVT share | at most 25% of cells | 0% of 177,513 cells across both levels | 0% of 176,829 cells across both levels | release 1.2, `scripts/vt_share.py` |
+| SRAM power | 2 mW and 0.5 mW an instance | 9 instances within budget | 9 instances within budget | release 1.2, `scripts/sram_power.py` on each engine |
+| power | | engine 11.18 mW; top 72.6 mW with its engines | engine 11.24 mW; top 74.0 mW | release 1.2, sign-off (TT) |
+| mutants | 26 of 30, 14 of 20 in control | engine 26 of 30, 17 of 20; top 29 of 30, 20 of 20 | the same draw | release 1.2, sign-off |
+| coverage | 90% of lines and branches | top 100% and 99.7% | the same | release 1.2, sign-off |
 
 The layout figures rest on the SRAMs' typical-only views and are estimates where a path or the power passes through a macro.
 
-## Release 1.1
+## Release 1.2
 
-Version 1.1 contains both revisions of both levels, A and B, built from the committed files by `make signoff`: for each, its GDS, LEF abstract, Liberty at SS, TT and FF, functional and scan netlists with a file of each chain's order and length, SPEF at each corner, one whole SDC a mode (`func`, `shift`), and the sign-off report of the run that passed, collected by `make handoff` under build/handoff with a manifest that names the commit and run of each file. The integration notes cover both revisions; their tables come from release 1.1's layouts. Nothing built is committed; the release is rebuilt from commit 9fcba34 or later by the commands below. Version 1.0 (commit c833dbe, runs/release_1_0.rst) differs only in the tops, whose final databases took the repair stage's result (`OLAND_OCT_TRIM=0` builds it again).
+Version 1.2 contains both revisions of both levels, A and B, built from the committed files by `make signoff`: for each, its GDS, LEF abstract, Liberty at SS, TT and FF, functional and scan netlists with a file of each chain's order and length, SPEF at each corner, one whole SDC a mode (`func`, `shift`), and the sign-off report of the run that passed, collected by `make handoff` under build/handoff with a manifest that names the commit and run of each file. The integration notes cover both revisions; their tables come from release 1.2's layouts. Nothing built is committed; the release is rebuilt from commit 4a64a7d or later by the commands below. Version 1.1 (commit 9fcba34, runs/release_1_1.rst) differs only in revision B's top, whose final database took the first trim ECO run's result; revision A's top is the same layout in both. Version 1.0 (commit c833dbe, runs/release_1_0.rst) took the repair stage's tops (`OLAND_OCT_TRIM=0` builds them again).
 
-What was run for release 1.1 (runs/release_1_1.rst): the stages of both revisions of both levels under make at their pinned thread counts, in the release run's clone, each resumed by its content key (the engines and the tops to their repair stages in release 1.0's invocations, the trim runs at commit fd40427, the trim ECO at commit 9fcba34); then, in one invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 9fcba34, the final databases and views, `signoff` on the four configurations with `--record`, on each of the four layouts the project's scripts (scan shift through every chain, flat timing across both levels, the clock report with slew and R8, SRAM power, SLVT share, strap ends, floorplan rules), `make compare-pins` on both levels and `make handoff`. Then `signoff run --release` on the four configurations, each with its own output folder.
+What was run for release 1.2 (runs/release_1_2.rst): the stages of both revisions of both levels under make at their pinned thread counts, in the release run's clone, each resumed by its content key (the engines and the tops to their repair stages in release 1.0's invocations, the trim runs at commit fd40427, the first trim ECO run at commit 9fcba34, revision B's second at commit 93a4923); then, in one invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 4a64a7d, revision A's second trim ECO run, the final databases and views, `signoff` on the four configurations with `--record`, on each of the four layouts the project's scripts (scan shift through every chain, flat timing across both levels, the clock report with slew and R8, SRAM power, SLVT share, strap ends, floorplan rules), `make compare-pins` on both levels and `make handoff`. Then `signoff run --release` on the four configurations, each with its own output folder. A first invocation at commit 93a4923 was stopped after sign-off had failed revision A's top on the routing rules, which the second trim ECO run's kept input had caused (see the record and the open list).
 
-What was not run or not judged: no single uninterrupted run from an empty folder built release 1.1 (see the record); sign-off's `lock` check had no locked folder beside the clone and was not applicable there; `antenna` was not applicable (the kit has no antenna rules), nor were `rebuilt` (no committed view is listed) and `faults` (no project fault is listed); the flow's own `make lvs`, which fails as installed, was not used (sign-off's `lvs` check was); the chip's drop from its bumps to the block's pins and any silicon measurement are outside this release.
+What was not run or not judged: no single uninterrupted run from an empty folder built release 1.2 (see the record); sign-off's `lock` check had no locked folder beside the clone and was not applicable there; `antenna` was not applicable (the kit has no antenna rules), nor were `rebuilt` (no committed view is listed) and `faults` (no project fault is listed); the flow's own `make lvs`, which fails as installed, was not used (sign-off's `lvs` check was); the chip's drop from its bumps to the block's pins and any silicon measurement are outside this release.
 
-Listed misses: the R8 clock balance on revision B's top (nine items up to 0.7 ps over at FF), and the weaknesses in the open list below.
+Listed misses: flat timing on revision B's top (hold -1.7 ps at FF on one path), and the weaknesses in the open list below.
 
 ## Closed and open
 
 Closed:
 - The specification (the plan, the interface, the review table with R1 to R16, the integration notes) and the Python reference model with its lidar workload generator and generated cases.
 - The RTL of both levels at full size, and a self-checking testbench of twelve runs from the specification, which passes at both levels, with mutants and coverage in CI. The bench checks the stack macro's access order and the settings answer after a core reset.
-- Both revisions of both levels to GDS and hand-off views under make at pinned thread counts, each signed off (SIGNOFF PASS, and SIGNOFF PASS with `--release`) in release 1.0 and again in release 1.1, with scan stitching through both levels, clock trees split to a 60 um reach, clean detailed routes, scripted change stages on the routed databases, and flat timing across both levels.
+- Both revisions of both levels to GDS and hand-off views under make at pinned thread counts, each signed off (SIGNOFF PASS, and SIGNOFF PASS with `--release`) in releases 1.0, 1.1 and 1.2, with scan stitching through both levels, clock trees split to a 60 um reach, clean detailed routes, scripted change stages on the routed databases, and flat timing across both levels.
 - Revision B's sign-off configurations, with `[frozen]` tables on revision A's netlists; the engine's 14.202 um strip derived in the plan; supply pins that both revisions share; revision A's scan chains kept in revision B by the stitching stage's `CHAIN_ORDER`.
-- The top's clock balance (R8) on revision A: the clock trim (two trim runs, the lockup latches of each clock on a branch of inverter pairs of their own, then the trim ECO's dropped drivers and sizes on the extracted wires) brings every item within 20 ps at SS and FF (release 1.1).
+- The top's clock balance (R8) on both revisions: the clock trim (two trim runs, the lockup latches of each clock on a branch of inverter pairs of their own, then the trim ECO's dropped drivers and sizes on the extracted wires, run a second time on its own routed result where an item is still over) brings every item within 20 ps at SS and FF (revision A since release 1.1, revision B in release 1.2).
 - The power grid's strap ends, checked on the grid's own geometry by `scripts/check_strap_ends.tcl` on all four layouts.
 - The pin comparison between two revisions, `scripts/compare_pins.py`, which the acceptance of revision B rests on, and `make handoff`, which collects each level's and revision's views, per-mode SDC and sign-off reports with a manifest; both with bad and good cases in `make script-tests`, and both run by the release run.
 
 Open (the first stands in `signoff/pending` with its figures):
-- The top's clock balance (R8) fails on revision B's top in release 1.1, by at most 0.7 ps: at FF, `clknet_leaf_17_clk_regs` +20.0 ps, `clknet_leaf_18_clk_regs` +20.3 ps, and seven of the merger's output port registers on those two nets +20.0 to +20.7 ps; every engine is within 19.3 ps and revision A's top passes. Both leaf groups' drivers were made smaller by the trim ECO (BUFx12f to BUFx10 and BUFx4), and once routed those two groups came out 6.3 and 9.9 ps later at SS and 3.9 and 7.0 ps later at FF than the stage's estimate on their kept wires (runs/release_1_1.rst). Release 1.0 failed R8 on seven items (A) and 23 (B); the attempts before the trim are in top run 4's record (runs/oland_oct_signoff_4.rst, Clock balance (R8)), and the trim's trials in runs/oland_oct_trim_1.rst and runs/oland_oct_trim_2.rst.
-- The trim ECO's estimate of a driver made smaller: on revision B its groups came out later once routed (up to 6.1 ps at SS and 4.2 ps at FF in its run of commit c8b14fd, up to 9.9 and 7.0 ps in that of commit 9fcba34), which its choice does not allow for; a second run of the stage on its own result, or a margin below the limit for such sizes, was not tried.
-- The trim ECO takes the trim's procedures and its repair and routing sections from the trim's script as text, and its choice of the cells to size repeats 18 lines of the trim's size step: the trim's script is in the keys of both trim runs, whose layouts release 1.1 keeps, so it was not split into a shared file.
+- Flat timing fails on revision B's top in release 1.2: hold -1.7 ps at FF, in func and shift (TNS -2.2 ps), from clk engine 3's output register `u_emitter.out_data[4]` to the spine's stream buffer register `u_spine.g_stream[3].u_buffer.skid_data[4]` on `clknet_leaf_16_clk_regs`. Sign-off's timing of the same layout through the engines' views reads hold +12.7 ps, and the change stages repair hold with a 16 ps margin on those views, so the path was never repaired. The trim ECO's second run left engine 3's clock 4.2 ps earlier at FF and that group 2.7 ps later, against the register mean by the stages' extraction; release 1.1's revision B top passed flat timing (+4.9 ps) and failed R8. The difference lies in the engine: sign-off's hold report takes 321.9 ps from engine 3's clock pin to `oc_data[4]` from the engine's FF view, where flat timing's path through the engine takes 307.1 ps (256.0 ps of the engine's tree, 51.2 ps through the register and the output buffer). Why the view's arc is 14.8 ps longer was not traced, nor was a hold ECO on flat timing's paths tried.
+- Each trim change stage routes the whole top again, which lays anew the wires beside the clock wires that it keeps and moves their coupling: in release 1.1 two spine nets on revision B's top gained 2.5 and 2.7 fF with the same wires, and the groups below them came out 5 to 10 ps later than the trim ECO's estimate; in the second run the engines moved by up to 6.3 ps at SS. The second run leaves `clknet_leaf_17_clk_regs` 0.3 ps within the limit at FF, by its own extraction. Spacing rules on the spine's wires, which would hold that coupling, were not tried: they would rebuild the tops from their clock stage.
+- A trim run that keeps its input writes it, from the trim's script, after its extraction, which drops the router's patches; the trim's rules copy the input database over such a run's output, and the script still writes the other. It is in the keys of the trim runs that the release keeps.
+- The trim ECO takes the trim's procedures and its repair and routing sections from the trim's script as text, and its choice of the cells to size repeats 18 lines of the trim's size step: the trim's script is in the keys of both trim runs, whose layouts releases 1.1 and 1.2 keep, so it was not split into a shared file.
 - The lockup latch branch of ring_clk on revision A's top has its repeaters up to 60 um apart, which gives 58.2 ps of edge at SS against the 60 ps limit.
-- Neither release was built by one uninterrupted run: release 1.0 is three invocations of one command across commits 7930d47, e304645 and c833dbe, and release 1.1 adds the trim stages (commits fd40427 and 9fcba34) and one more invocation at commit 9fcba34; the whole build takes about six and a half hours here without the trim, and the trim adds about three hours on revision A and four and a half on revision B at eight threads with the other top beside it. In release 1.0 the engines were built in the first two invocations and stood by their keys in the third. In the third, the invocation's own revision A top sign-off stopped with SIGNOFF ERROR because a separate `make oland_oct-signoff` of the same layout held its output folder; that separate run gave SIGNOFF PASS, and the invocation's project scripts ran on the layout (see the record).
+- No release was built by one uninterrupted run: release 1.0 is three invocations of one command across commits 7930d47, e304645 and c833dbe, release 1.1 adds the trim stages (commits fd40427 and 9fcba34) and one more invocation at commit 9fcba34, and release 1.2 the second trim ECO run (commit 93a4923) and an invocation at commit 4a64a7d; the whole build takes about six and a half hours here without the trim, and the trim adds about three hours on revision A and five and a half on revision B at eight threads with the other top beside it. In release 1.0 the engines were built in the first two invocations and stood by their keys in the third. In the third, the invocation's own revision A top sign-off stopped with SIGNOFF ERROR because a separate `make oland_oct-signoff` of the same layout held its output folder; that separate run gave SIGNOFF PASS, and the invocation's project scripts ran on the layout (see the record).
 - The engine's SDC still gives its reset inputs an input delay against its mean-arrival register, so its one-period bound from the pin is shortened by that register's clock arrival. The engine meets the shorter bound, and changing its SDC would rebuild both engines, so it was left.
 - Mutant survivor 23 of the top's draw (a synchronizer's reset value) changes no output: a miter proved with SymbiYosys outside the project's checks says so, while the sign-off command's own proof timed out.
 - In revision B's first top layout the flow's change stages, which read the SDC again after each extraction, did not show the reset input paths that the views stage (one corner a session) and sign-off showed at -5.7 ps. With the resets no longer referenced to a register, the question did not arise again; why those stages lost the paths was not traced.
@@ -95,7 +96,7 @@ The project needs these installed tools, and installs nothing else but pytest:
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make oct_engine-place`, `make oland_oct-place` | each level through detailed placement, with the floorplan check and a picture |
 | `make oct_engine-final`, `make oland_oct-final` | each level to GDS and its hand-off views (LEF, Liberty a corner, netlist, SPEF, SDC), through each level's ECO stages on the routed database |
-| `make oland_oct-trim` | the top's clock trim on the repaired top: two trim runs and the trim ECO, each routed again. It is in the chain: the final database takes the trim ECO's top, and `OLAND_OCT_TRIM=0` gives it the repair stage's top instead, as in release 1.0 |
+| `make oland_oct-trim` | the top's clock trim on the repaired top: two trim runs and two runs of the trim ECO, each routed again where it changes anything. It is in the chain: the final database takes the second trim ECO run's top, and `OLAND_OCT_TRIM=0` gives it the repair stage's top instead, as in release 1.0 |
 | `make oct_engine-signoff`, `make oland_oct-signoff` | a level's whole sign-off run, then the project's scripts on its final layout |
 | `make signoff` | both revisions of both levels from the committed files to GDS, the four sign-off targets, `make compare-pins` and `make handoff` |
 | `make compare-pins` | the pin comparison of the two revisions at each level, on the abstracts and the final DEF |
@@ -103,7 +104,7 @@ The project needs these installed tools, and installs nothing else but pytest:
 | `make handoff`, `make handoff-a`, `make handoff-b` | each level's and revision's hand-off folder under build/handoff, from a passing sign-off run, with its manifest |
 | `make script-tests` | the project's own scripts on bad and good inputs from tests/cases/scripts |
 
-Build results go to build/, which is never committed. Most of a whole `make signoff` from a clean checkout goes to detailed routing and the ECO stages: in top run 4, with other runs beside it on this machine, the engine's route took 62 minutes at four threads and its ECO stage 43 at eight, and the top's route 29 minutes, its clock stage 47 and its repair stage 36 at eight. The top's clock trim adds, at eight threads with another top beside it, 60 and 64 minutes for its two runs and 53 for the trim ECO on revision A, and 90, 88 and 85 minutes on revision B. Every stage runs at a thread count that its level pins in the Makefile, so that a rebuild repeats the layout: the engine built from an empty folder matched engine run 5 file for file. `SIGNOFF_FLAGS=--record` writes a sign-off run's figures to runs/signoff.csv.
+Build results go to build/, which is never committed. Most of a whole `make signoff` from a clean checkout goes to detailed routing and the ECO stages: in top run 4, with other runs beside it on this machine, the engine's route took 62 minutes at four threads and its ECO stage 43 at eight, and the top's route 29 minutes, its clock stage 47 and its repair stage 36 at eight. The top's clock trim adds, at eight threads with another top beside it, 60 and 64 minutes for its two runs and 53 for the trim ECO on revision A, and 90, 88 and 85 minutes on revision B; the trim ECO's second run took 3.5 minutes on revision A, where it kept its input, and 74 on revision B. Every stage runs at a thread count that its level pins in the Makefile, so that a rebuild repeats the layout: the engine built from an empty folder matched engine run 5 file for file. `SIGNOFF_FLAGS=--record` writes a sign-off run's figures to runs/signoff.csv.
 
 ## Repository
 
