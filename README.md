@@ -10,7 +10,7 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 The RTL is frozen at commit 8767b62. The engine's RTL is unchanged since commit 8e2e32d. The top's RTL changed once after it, at commits 25bede9 and 8767b62, where the occupancy stream buffers take their ready from a flop of their own, so that no reset or merged flop reaches the engines' `oc_ready` across the die. Revision B of both levels places revision A's netlist in an outline 14.202 um narrower, with no new synthesis, and the frozen logic and port checks prove it the same.
 
-Release 1.2 (record: runs/release_1_2.rst) runs the trim ECO a second time on its own routed result, where an item is still over the limit, and the final database takes that run's top: on revision A's top no item was over, and the run kept its input (release 1.1's top); on revision B's top it brought the two groups over the limit within it. Its layouts were built in the release run's clone, each stage resumed by its content key: the engines and the tops up to the first trim ECO run are release 1.1's (runs/release_1_1.rst), revision B's second trim ECO run was built at commit 93a4923, and `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 4a64a7d built revision A's second run, the final databases and views, and ran everything after them. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, the clock report's R8 balance on both tops included, except flat timing on revision B's top, which reads hold -1.7 ps at FF on one path from engine 3 to the spine, where sign-off through the engines' views reads +12.7 ps; `make compare-pins` and `make handoff` passed, and `make signoff` ended with exit status 2 from that flat timing fail. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of CI_COMMIT, with an empty HOME, passed in CI_SECONDS s on this machine (the commit after it changes this line only).
+Release 1.2 (record: runs/release_1_2.rst) runs the trim ECO a second time on its own routed result, where an item is still over the limit, and the final database takes that run's top: on revision A's top no item was over, and the run kept its input (release 1.1's top); on revision B's top it brought the two groups over the limit within it. Its layouts were built in the release run's clone, each stage resumed by its content key: the engines and the tops up to the first trim ECO run are release 1.1's (runs/release_1_1.rst), revision B's second trim ECO run was built at commit 93a4923, and `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 4a64a7d built revision A's second run, the final databases and views, and ran everything after them. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, the clock report's R8 balance on both tops included, except flat timing on revision B's top, which reads hold -1.7 ps at FF on one path from engine 3 to the spine, where sign-off through the engines' views reads +12.7 ps; `make compare-pins` and `make handoff` passed, and `make signoff` ended with exit status 2 from that flat timing fail. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of cdc4422, with an empty HOME, passed in 388 s on this machine (the commit after it changes this line only).
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
