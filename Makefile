@@ -39,7 +39,31 @@ xcheck:
 expect = if $(2) > /dev/null; then result=pass; else result=fail; fi; \
   if [ $$result = $(1) ]; then echo "PASS expected $(1): $(2)"; else echo "FAIL expected $(1), got $$result: $(2)"; exit 1; fi
 
+# The top's hold stage selection on a one-block case: the block's output
+# reaches the output port through a top-level LVT buffer, which a margin over
+# the path's hold slack swaps for its RVT twin and a margin under it leaves
+# alone; a setup margin over the path's setup slack undoes the swap, and an
+# unreadable swap list stops the session.
+# $(call hold_case,step,hold margin,setup margin,kit corner,corner,swap list)
+hold_case = { ( env TOP=hold_top MODE=func SDC_FILE=tests/cases/scripts/flat_tiny.sdc HOLD_VT_STEP=$(1) \
+  HOLD_VT_MARGIN=$(2) HOLD_VT_SETUP_MARGIN=$(3) HOLD_VT_ROUNDS=3 \
+  LIB_FILES='$(call flow_cell_libs,LVT,$(4)) $(call oland_oct_rvt_libs,$(4))' \
+  TOP_NETLIST=tests/cases/scripts/hold_top.v TOP_SPEF=tests/cases/scripts/hold_top.spef \
+  BLOCK_NETLIST=tests/cases/scripts/flat_block.v BLOCK_SPEF=tests/cases/scripts/flat_block_$(5).spef \
+  INSTANCES=u_block0 SWAPS=$(6) $(STA) -no_init -no_splash -exit -threads 2 flow/oland_oct/hold_vt_select.tcl ) > $(6).log 2>&1; }
+hold_swapped = grep -qx 'u_out BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R' $(1)
+hold_tests := build/script-tests/hold
+
 script-tests:
+	@rm -rf $(hold_tests); mkdir -p $(hold_tests)
+	@$(call expect,pass,$(call hold_case,select,1000,25,FF,fast,$(hold_tests)/wide.txt) && $(call hold_swapped,$(hold_tests)/wide.txt))
+	@$(call expect,fail,$(call hold_case,select,0,25,FF,fast,$(hold_tests)/narrow.txt) && $(call hold_swapped,$(hold_tests)/narrow.txt))
+	@cp $(hold_tests)/wide.txt $(hold_tests)/checked.txt
+	@$(call expect,pass,$(call hold_case,check,1000,25,SS,slow,$(hold_tests)/checked.txt) && $(call hold_swapped,$(hold_tests)/checked.txt))
+	@cp $(hold_tests)/wide.txt $(hold_tests)/undone.txt
+	@$(call expect,fail,$(call hold_case,check,1000,100000,SS,slow,$(hold_tests)/undone.txt) && $(call hold_swapped,$(hold_tests)/undone.txt))
+	@cp tests/cases/scripts/hold_swaps_bad.txt $(hold_tests)/bad.txt
+	@$(call expect,fail,$(call hold_case,select,1000,25,FF,fast,$(hold_tests)/bad.txt))
 	@$(call expect,fail,$(PYTHON) scripts/sram_power.py --instances tests/cases/scripts/sram_over_budget.tsv --expect 3)
 	@$(call expect,pass,$(PYTHON) scripts/sram_power.py --instances tests/cases/scripts/sram_within_budget.tsv --expect 3)
 	@$(call expect,fail,$(PYTHON) scripts/sram_power.py --instances tests/cases/scripts/sram_within_budget.tsv --expect 9)

@@ -58,15 +58,20 @@ endif
 
 # KIT
 # The port drivers of the constraints are RVT buffers. Their Liberty is read for
-# timing only: with no LEF loaded, no RVT cell is ever placed. Up to detailed
-# placement the top is timed at SS alone, and from the scan chains on at SS and
-# FF together.
+# timing only: with no LEF loaded, no RVT cell is ever placed before the hold
+# stage, the last change stage, which loads the RVT LEF and swaps cells for
+# their RVT twins. From that stage on every session reads the RVT twins of the
+# combinational groups too. Up to detailed placement the top is timed at SS
+# alone, and from the scan chains on at SS and FF together.
 oland_oct_lefs := $(flow_kit)/lef/asap7_tech_1x_201209.lef \
   $(flow_kit)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(oland_oct_engine_lef)
 oland_oct_corner_libs = $(call flow_cell_libs,LVT,$(2)) \
   $(wildcard $(flow_kit)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_2*.lib*) \
   $(call oland_oct_engine_lib,$(1))
+oland_oct_rvt_libs = $(subst _LVT_,_RVT_,$(filter-out %_SEQ_LVT_$(1)_nldm_220123.lib,$(call flow_cell_libs,LVT,$(1))))
+oland_oct_rvt_extra = $(filter-out %_INVBUF_RVT_$(1)_nldm_220122.lib.gz,$(call oland_oct_rvt_libs,$(1)))
+oland_oct_rvt_lef := $(flow_kit)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 oland_oct_slow_libs := $(call oland_oct_corner_libs,slow,SS)
 oland_oct_fast_libs := $(call oland_oct_corner_libs,fast,FF)
 oland_oct_typical_libs := $(call oland_oct_corner_libs,typical,TT)
@@ -427,30 +432,90 @@ $(oland_oct_trim_eco2): $(call flow_stale,$(oland_oct_trim_eco2),$(oland_oct_tri
 	$(call oland_oct_trim_kept,$(OLAND_OCT_BUILD)/logs/5_8_trim_eco.log,$(oland_oct_trim_eco),$@)
 	$(call flow_done,$@,$(oland_oct_trim_eco2_key))
 
-# Every stage up to the second trim ECO runs at eight threads, and the final
+# The routed top that the hold stage takes.
+oland_oct_routed := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim_eco2),$(oland_oct_repair))
+oland_oct_routed_key := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim_eco2_key),$(oland_oct_repair_key))
+oland_oct_routed_markers := $(OLAND_OCT_BUILD)/reports/$(if $(filter 1,$(OLAND_OCT_TRIM)),5_8_trim_eco,5_4_repair)_markers.txt
+
+# HOLD BY THRESHOLD SWAPS
+# The change stages time the top on the engines' views, whose clock-to-output
+# arcs at FF read above the flat netlist's, and flat timing on revision B's
+# top in release 1.2 missed hold by 1.7 ps at FF on a path that they had left
+# over their margin. The last change stage therefore takes each top-level
+# endpoint whose flat hold slack at FF is under HOLD_VT_MARGIN ps, in func and
+# then in shift mode, and swaps the LVT combinational cells of the top on its
+# worst path for their RVT twins, which have the same size, pins and metal;
+# a swap stays only where setup through the cell at SS keeps
+# HOLD_VT_SETUP_MARGIN ps, in both modes. The choice is made on the flat
+# design (the routed top's netlist and extracted parasitics, and the engine's
+# final netlist and parasitics under each copy), one corner a session, by sta.
+# No wire changes, so the routed top's markers stand. A run that lists no swap
+# keeps its input.
+oland_oct_hold_settings := HOLD_VT_MARGIN=5 HOLD_VT_SETUP_MARGIN=25 HOLD_VT_ROUNDS=3
+oland_oct_hold := $(OLAND_OCT_BUILD)/5_9_hold_vt.odb
+oland_oct_hold_work := $(OLAND_OCT_BUILD)/hold_vt
+oland_oct_hold_key := $(call flow_key,$(oland_oct_routed_key),flow/oland_oct/hold_vt.tcl flow/oland_oct/hold_vt_select.tcl scripts/flat_design.tcl,$(oland_oct_hold_settings))
+oland_oct_hold_env := FLOW_HOME=$(FLOW_HOME) DESIGN=oland_oct CORNERS='slow fast' \
+  SLOW_LIB_FILES='$(oland_oct_slow_libs) $(call oland_oct_rvt_extra,SS)' \
+  FAST_LIB_FILES='$(oland_oct_fast_libs) $(call oland_oct_rvt_extra,FF)' \
+  $(oland_oct_eco_settings) $(oland_oct_hold_settings) HOLD_VT_WORK=$(oland_oct_hold_work) \
+  SWAPS=$(oland_oct_hold_work)/swaps.txt RVT_LEF=$(oland_oct_rvt_lef) LABEL=5_9_hold_vt
+# $(call oland_oct_hold_select,step,mode,kit corner,corner): one sta session of the selection.
+define oland_oct_hold_select
+	@echo "sta flow/oland_oct/hold_vt_select.tcl > $(oland_oct_hold_work)/$(1)_$(2).log"
+	@env TOP=oland_oct MODE=$(2) SDC_FILE=$(OLAND_OCT_SDC) HOLD_VT_STEP=$(1) $(oland_oct_hold_settings) \
+	  LIB_FILES='$(call flow_cell_libs,LVT,$(3)) $(call oland_oct_rvt_libs,$(3)) $(flow_kit)/lib/NLDM/fakeram7_256x32.lib $(flow_kit)/lib/NLDM/fakeram7_64x28.lib' \
+	  TOP_NETLIST=$(oland_oct_hold_work)/oland_oct.v TOP_SPEF=$(oland_oct_hold_work)/oland_oct.spef \
+	  BLOCK_NETLIST=$(oland_oct_engine_netlist) BLOCK_SPEF=$(OCT_ENGINE_BUILD)/oct_engine_$(4).spef \
+	  INSTANCES='u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5' SWAPS=$(oland_oct_hold_work)/swaps.txt \
+	  $(STA) -no_init -no_splash -exit -threads $(flow_stage_threads) flow/oland_oct/hold_vt_select.tcl \
+	  > $(oland_oct_hold_work)/$(1)_$(2).log 2>&1 && ! grep -q "^Error" $(oland_oct_hold_work)/$(1)_$(2).log \
+	  || { tail -n 20 $(oland_oct_hold_work)/$(1)_$(2).log; echo "failed: hold_vt_select.tcl $(1) $(2)"; exit 1; }
+	@grep "^hold vt" $(oland_oct_hold_work)/$(1)_$(2).log | tail -n 3
+endef
+
+$(oland_oct_hold): $(call flow_stale,$(oland_oct_hold),$(oland_oct_hold_key)) | $(oland_oct_routed)
+	@rm -rf $(oland_oct_hold_work); mkdir -p $(oland_oct_hold_work)
+	$(call flow_openroad,flow/oland_oct/hold_vt.tcl,$(OLAND_OCT_BUILD)/logs/5_9_hold_vt_extract.log,$(oland_oct_hold_env) \
+	  HOLD_VT_STEP=extract INPUT=$(oland_oct_routed))
+	$(call oland_oct_hold_select,select,func,FF,fast)
+	$(call oland_oct_hold_select,select,shift,FF,fast)
+	$(call oland_oct_hold_select,check,func,SS,slow)
+	$(call oland_oct_hold_select,check,shift,SS,slow)
+	$(call flow_openroad,flow/oland_oct/hold_vt.tcl,$(OLAND_OCT_BUILD)/logs/5_9_hold_vt.log,$(oland_oct_hold_env) \
+	  HOLD_VT_STEP=swap INPUT_MARKERS=$(oland_oct_routed_markers) INPUT=$(oland_oct_routed) OUTPUT=$@)
+	@if grep -q "the input's wires and markers are kept" $(OLAND_OCT_BUILD)/logs/5_9_hold_vt.log; then \
+	  cp $(oland_oct_routed) $@; cp $(oland_oct_routed_markers) $(OLAND_OCT_BUILD)/reports/5_9_hold_vt_markers.txt; \
+	  echo "$@: the input kept, copied from $(oland_oct_routed)" | tee -a $(OLAND_OCT_BUILD)/logs/5_9_hold_vt.log; \
+	fi
+	$(call flow_done,$@,$(oland_oct_hold_key))
+
+# Every stage up to the hold stage runs at eight threads, and the final
 # database and views at four.
 $(oland_oct_floorplan) $(oland_oct_macros) $(oland_oct_pins) $(oland_oct_taps) $(oland_oct_pdn) $(oland_oct_scan) \
   $(oland_oct_gpl) $(oland_oct_dpl) $(oland_oct_stitch) $(oland_oct_cts) $(oland_oct_grt) $(oland_oct_route) \
   $(oland_oct_clock) $(oland_oct_repair) $(oland_oct_trim1) $(oland_oct_trim) $(oland_oct_trim_eco) \
-  $(oland_oct_trim_eco2): private flow_stage_threads := 8
+  $(oland_oct_trim_eco2) $(oland_oct_hold): private flow_stage_threads := 8
 
 oland_oct-eco: $(oland_oct_repair)
 oland_oct-trim: $(oland_oct_trim_eco2)
+oland_oct-hold: $(oland_oct_hold)
 
 # The last change stage, which the final database takes.
-oland_oct_last := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim_eco2),$(oland_oct_repair))
-oland_oct_last_key := $(if $(filter 1,$(OLAND_OCT_TRIM)),$(oland_oct_trim_eco2_key),$(oland_oct_repair_key))
-oland_oct_last_markers := $(OLAND_OCT_BUILD)/reports/$(if $(filter 1,$(OLAND_OCT_TRIM)),5_8_trim_eco,5_4_repair)_markers.txt
+oland_oct_last := $(oland_oct_hold)
+oland_oct_last_key := $(oland_oct_hold_key)
+oland_oct_last_markers := $(OLAND_OCT_BUILD)/reports/5_9_hold_vt_markers.txt
 
 # FILL AND FINAL DATABASE
-oland_oct_final_settings := FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L' KEEPOUT=$(oland_oct_keepout) \
+oland_oct_final_settings := FILL_CELLS='FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R' KEEPOUT=$(oland_oct_keepout) \
   REVISION=$(OLAND_OCT_REVISION) EAST_STRIP=$(OLAND_OCT_EAST_STRIP) \
   DEF=$(OLAND_OCT_BUILD)/6_final.def NETLIST=$(OLAND_OCT_BUILD)/6_final.v
 oland_oct_final := $(OLAND_OCT_BUILD)/6_final.odb
 oland_oct_final_key := $(call flow_key,$(oland_oct_last_key),flow/oland_oct/final.tcl,$(oland_oct_final_settings))
 
 $(oland_oct_final): $(call flow_stale,$(oland_oct_final),$(oland_oct_final_key)) | $(oland_oct_last)
-	$(call flow_openroad,flow/oland_oct/final.tcl,$(OLAND_OCT_BUILD)/logs/6_final.log,$(oland_oct_env) $(oland_oct_final_settings) INPUT=$(oland_oct_last) OUTPUT=$@)
+	$(call flow_openroad,flow/oland_oct/final.tcl,$(OLAND_OCT_BUILD)/logs/6_final.log,$(oland_oct_env) \
+	  LIB_FILES='$(oland_oct_libs) $(call oland_oct_rvt_extra,SS)' $(oland_oct_final_settings) INPUT=$(oland_oct_last) OUTPUT=$@)
 	$(call flow_done,$@,$(oland_oct_final_key))
 
 # GDS
@@ -460,15 +525,15 @@ $(oland_oct_final): $(call flow_stale,$(oland_oct_final),$(oland_oct_final_key))
 # DEF.
 oland_oct_gds := $(OLAND_OCT_BUILD)/6_final.gds
 oland_oct_lyt := $(OLAND_OCT_BUILD)/oland_oct.lyt
-oland_oct_cell_gds := $(flow_kit)/gds/asap7sc7p5t_28_L_220121a.gds
-oland_oct_gds_key := $(call flow_key,$(oland_oct_final_key)$(oct_engine_gds_key),flow/oland_oct/gds.py $(oland_oct_cell_gds) $(flow_kit)/KLayout/asap7.lyt,)
+oland_oct_cell_gds := $(flow_kit)/gds/asap7sc7p5t_28_L_220121a.gds $(flow_kit)/gds/asap7sc7p5t_28_R_220121a.gds
+oland_oct_gds_key := $(call flow_key,$(oland_oct_final_key)$(oct_engine_gds_key),flow/oland_oct/gds.py $(oland_oct_cell_gds) $(oland_oct_rvt_lef) $(flow_kit)/KLayout/asap7.lyt,)
 
 $(oland_oct_gds): $(call flow_stale,$(oland_oct_gds),$(oland_oct_gds_key)) | $(oland_oct_final)
 	$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(flow_kit)/KLayout/asap7.lyt \
-	  --output $(oland_oct_lyt) --lef-files $(oland_oct_lefs) --reference-dir $(OLAND_OCT_BUILD)
+	  --output $(oland_oct_lyt) --lef-files $(oland_oct_lefs) $(oland_oct_rvt_lef) --reference-dir $(OLAND_OCT_BUILD)
 	@echo "klayout gds.py > $(OLAND_OCT_BUILD)/logs/6_gds.log"
 	$(KLAYOUT) -zz -rd design_name=oland_oct -rd in_def=$(OLAND_OCT_BUILD)/6_final.def \
-	  -rd cell_gds=$(oland_oct_cell_gds) -rd block_gds=$(oland_oct_engine_gds) -rd block_name=oct_engine \
+	  -rd cell_gds='$(oland_oct_cell_gds)' -rd block_gds=$(oland_oct_engine_gds) -rd block_name=oct_engine \
 	  -rd allow_empty='fakeram7_.*' -rd tech_file=$(oland_oct_lyt) -rd out_file=$@ \
 	  -r flow/oland_oct/gds.py > $(OLAND_OCT_BUILD)/logs/6_gds.log 2>&1 \
 	  || { tail -n 20 $(OLAND_OCT_BUILD)/logs/6_gds.log; exit 1; }
@@ -480,7 +545,10 @@ oland_oct_views_settings := $(oland_oct_place_settings) VIEWS=$(OLAND_OCT_BUILD)
 oland_oct_handoff := $(OLAND_OCT_BUILD)/oland_oct_slow.lib
 oland_oct_handoff_key := $(call flow_key,$(oland_oct_final_key),flow/oland_oct/views.tcl $(oland_oct_corner_files),$(oland_oct_views_settings))
 oland_oct_view_env = FLOW_HOME=$(FLOW_HOME) DESIGN=oland_oct CORNERS=$(1) \
-  $(call flow_upper,$(1))_LIB_FILES='$(oland_oct_$(1)_libs)'
+  $(call flow_upper,$(1))_LIB_FILES='$(oland_oct_$(1)_libs) $(call oland_oct_rvt_extra,$(oland_oct_kit_$(1)))'
+oland_oct_kit_slow := SS
+oland_oct_kit_fast := FF
+oland_oct_kit_typical := TT
 
 $(oland_oct_handoff): $(call flow_stale,$(oland_oct_handoff),$(oland_oct_handoff_key)) | $(oland_oct_final)
 	$(call flow_openroad,flow/oland_oct/views.tcl,$(OLAND_OCT_BUILD)/logs/6_views_slow.log,$(call oland_oct_view_env,slow) $(oland_oct_views_settings) INPUT=$(oland_oct_final))

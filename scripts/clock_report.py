@@ -21,8 +21,15 @@ def liberty(flow_home, corner, memories):
         if len(found) != 1:
             fail(f"expected one {corner} LVT Liberty file of group {group}, found {len(found)}")
         files += found
-    # The RVT buffers that the top's constraints name as port drivers
-    files += glob.glob(f"{flow_home}/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_{CORNERS[corner]}_nldm_2*.lib*")
+    # The RVT twins of the combinational groups: the buffers that the top's
+    # constraints name as port drivers, and the cells that the top's hold stage
+    # swaps.
+    for path in list(files):
+        if "_SEQ_" not in path:
+            twin = path.replace("_LVT_", "_RVT_")
+            if not os.path.isfile(twin):
+                fail(f"no RVT twin {twin} of {path}")
+            files.append(twin)
     return files + memories
 
 

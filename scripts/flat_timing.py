@@ -15,7 +15,8 @@ def fail(message):
 
 
 def liberty(flow_home, corner):
-    """The LVT cells, the RVT buffers that drive the ports in the constraints, and the SRAMs."""
+    """The LVT cells, the RVT twins of the combinational groups (the port drivers that the
+    constraints name, and the cells that the top's hold stage swaps), and the SRAMs."""
     kit = f"{flow_home}/platforms/asap7/lib/NLDM"
     files = []
     for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
@@ -23,10 +24,13 @@ def liberty(flow_home, corner):
         if len(found) != 1:
             fail(f"expected one {corner} LVT Liberty file of group {group}, found {len(found)}")
         files += found
-    found = glob.glob(f"{kit}/asap7sc7p5t_INVBUF_RVT_{CORNERS[corner]}_nldm_2*.lib*")
-    if len(found) != 1:
-        fail(f"expected one {corner} RVT buffer Liberty file, found {len(found)}")
-    return files + found + [f"{kit}/fakeram7_256x32.lib", f"{kit}/fakeram7_64x28.lib"]
+    for path in list(files):
+        if "_SEQ_" not in path:
+            twin = path.replace("_LVT_", "_RVT_")
+            if not os.path.isfile(twin):
+                fail(f"no RVT twin {twin} of {path}")
+            files.append(twin)
+    return files + [f"{kit}/fakeram7_256x32.lib", f"{kit}/fakeram7_64x28.lib"]
 
 
 def unannotated(path):

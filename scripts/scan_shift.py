@@ -63,13 +63,19 @@ def read_ports(netlist, top):
 
 
 def cell_models(work, flow_home):
-    """Cell modules from the kit's typical LVT Liberty, and the clock gates that read_liberty leaves out."""
+    """Cell modules from the kit's typical LVT Liberty and the RVT twins of its combinational
+    groups, which the top's hold stage swaps in, and the clock gates that read_liberty leaves out."""
     libraries = []
     for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
         found = sorted(glob.glob(f"{flow_home}/platforms/asap7/lib/NLDM/asap7sc7p5t_{group}_LVT_TT_nldm_2*.lib*"))
         if len(found) != 1:
             fail(f"expected one typical LVT Liberty file of group {group}, found {len(found)}")
         libraries += found
+        if group != "SEQ":
+            twin = found[0].replace("_LVT_", "_RVT_")
+            if not os.path.isfile(twin):
+                fail(f"no RVT twin {twin} of {found[0]}")
+            libraries.append(twin)
     models = os.path.join(work, "cells.v")
     reads = "; ".join(f"read_liberty -ignore_miss_func {path}" for path in libraries)
     result = subprocess.run(["yosys", "-q", "-p", f"{reads}; write_verilog -noattr {models}"],

@@ -4,6 +4,7 @@ flow_common_stages := 1
 # TOOLS
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
+STA ?= sta
 YOSYS ?= yosys
 KLAYOUT ?= klayout
 FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -5,8 +5,17 @@ source flow/oland_oct/checks.tcl
 # FILL
 # Every free site of every row is filled, so that wells and rails run unbroken
 # between taps. Decap cells are left out, since after routing they can break
-# spacing to the wires.
-filler_placement $::env(FILL_CELLS)
+# spacing to the wires. The filler placer wants fillers of each threshold
+# implant that the placed cells carry, so the RVT fillers count where the hold
+# stage loaded the RVT library; FILL_CELLS names both, and only the loaded
+# ones are given.
+set fillers {}
+foreach name $::env(FILL_CELLS) {
+  if {[[ord::get_db] findMaster $name] ne "NULL"} {
+    lappend fillers $name
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies

@@ -4,7 +4,8 @@ import sys
 import pya
 
 # SETTINGS
-# klayout -zz -r gds.py sets these by -rd NAME=VALUE.
+# klayout -zz -r gds.py sets these by -rd NAME=VALUE. cell_gds names the cell
+# libraries' GDS files, separated by spaces.
 names = ("tech_file", "in_def", "design_name", "cell_gds", "block_gds", "block_name", "allow_empty", "out_file")
 missing = [name for name in names if name not in globals()]
 if missing:
@@ -60,7 +61,7 @@ for cell in block.each_cell():
 # MERGE
 options = pya.LoadLayoutOptions()
 options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
-for path in (settings["cell_gds"], settings["block_gds"]):
+for path in settings["cell_gds"].split() + [settings["block_gds"]]:
     print(f"[INFO] reading {path}")
     layout.read(path, options)
 
