@@ -17,6 +17,11 @@ Revision B
 
 In revision B the west, north and south pins of both levels keep their coordinates, and so do the supply pins. The top's 43 east pins move with the east edge from x = 185.112 um to x = 170.910 um, keep their y and their order. Revision A's grid has one more M9 pair, at x = 175.08 to 178.68 um inside the strip, which is metal of the grid but not a pin, so that both revisions have the same eight M9 straps a rail as supply pins. The engine's M6 supply pins end at x = 131.652 um in both revisions. The engine has no east pins, so none of its pins move. ``scripts/compare_pins.py`` checks all of this on the abstracts and the final DEF of each level, and ``make signoff`` runs it.
 
+Cells
+-----
+
+Both levels are built from the kit's LVT cells, with no SLVT cell. Revision B's top also has seven RVT cells, ``AO21x1_ASAP7_75t_R`` on the data paths from engines 2 and 3 into the spine's stream buffers, which its hold stage took in place of their LVT twins, and 23 RVT fillers beside them; revision A has none. Each GDS holds its cells' layouts. Timing either netlist needs the kit's LVT Liberty and, for revision B's top, the RVT Liberty of the AO, INVBUF, OA and SIMPLE groups.
+
 Power
 -----
 

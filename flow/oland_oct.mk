@@ -353,9 +353,10 @@ $(oland_oct_repair): $(call flow_stale,$(oland_oct_repair),$(oland_oct_repair_ke
 # routed again. The full route moves unchanged clock wires too, so the stage
 # runs a second time on the first's routed result; each run that finds no item
 # over the limit, or no edit to make, keeps its input as it is.
-# The trim, with the trim ECO's two runs below, is in the chain: the final
-# database takes the second trim ECO's result. OLAND_OCT_TRIM=0 gives the final database the repaired
-# top instead, as in release 1.0.
+# The trim, with the trim ECO's two runs below, is in the chain: the hold
+# stage takes the second trim ECO's result, and the final database the hold
+# stage's. OLAND_OCT_TRIM=0 gives the hold stage the repaired top instead, as
+# the final database had it in release 1.0.
 OLAND_OCT_TRIM ?= 1
 
 # A trim run that finds no item over the limit, or no edit to make, keeps its

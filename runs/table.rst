@@ -232,5 +232,14 @@ Each row is one run of a level's flow, with the commit of its RTL and flow. Setu
      - 0
      - 0 markers; no deck marker
      - top A 185.112 x 608.04 um die, 77.0%; top B 170.91 x 608.04 um die, 75.8%
+   * - release 1.3: the hold stage's RVT swaps on both tops (revision A kept its input), the rest of release 1.2
+     - 8767b62 RTL, flow of 65ce232
+     - sign-off, SIGNOFF PASS on all four configurations; R8 PASS and flat timing PASS on both tops
+     - engine A +12.5, B +20.8; top A 0.0 (a lockup latch borrowing; +45.4 without), B +24.0
+     - 0
+     - engine A +7.5, B +5.2; top A +13.5, B +12.7 (flat timing: A +7.5, B +0.9)
+     - 0
+     - 0 markers; no deck marker
+     - top A 185.112 x 608.04 um die, 77.0%; top B 170.91 x 608.04 um die, 75.8%
 
 The runs that decided something each have a record in this folder.
