@@ -10,7 +10,7 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 The RTL is frozen at commit 8767b62. The engine's RTL is unchanged since commit 8e2e32d. The top's RTL changed once after it, at commits 25bede9 and 8767b62, where the occupancy stream buffers take their ready from a flop of their own, so that no reset or merged flop reaches the engines' `oc_ready` across the die. Revision B of both levels places revision A's netlist in an outline 14.202 um narrower, with no new synthesis, and the frozen logic and port checks prove it the same.
 
-Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, which swaps LVT cells of the top for their RVT twins, with the same outline, pins and metal, on paths whose flat hold slack at FF is under 5 ps, and leaves every wire as it is. On revision B's top it swapped seven AO21x1 cells on the paths from engines 2 and 3 into the spine's stream buffers, and flat timing there, which read hold -1.7 ps at FF in release 1.2, reads +0.9 ps; on revision A's top it found nothing to swap and kept its input. Everything before that stage is release 1.2's layouts (runs/release_1_2.rst), built in the release run's clone and resumed by their content keys. One invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 65ce232 built the hold stage, the final databases and views, and ran everything after them, in 78 min 37 s with exit status 0. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, flat timing and the clock report's R8 balance on both tops included, and so did `make compare-pins` and `make handoff`. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of 65ce232, with an empty HOME, passed in 631 s on this machine, beside the release run.
+Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, which swaps LVT cells of the top for their RVT twins, with the same outline, pins and metal, on paths whose flat hold slack at FF is under 5 ps, and leaves every wire as it is. On revision B's top it swapped seven AO21x1 cells on the paths from engines 2 and 3 into the spine's stream buffers, and flat timing there, which read hold -1.7 ps at FF in release 1.2, reads +0.9 ps; on revision A's top it found nothing to swap and kept its input. Everything before that stage is release 1.2's layouts (runs/release_1_2.rst), built in the release run's clone and resumed by their content keys. One invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 65ce232 built the hold stage, the final databases and views, and ran everything after them, in 78 min 37 s with exit status 0. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, flat timing and the clock report's R8 balance on both tops included, and so did `make compare-pins` and `make handoff`. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of b1c96b7, with an empty HOME, passed in 447 s on this machine (the commit after it changes this line only); on 65ce232, the release's commit, it passed in 631 s beside the release run.
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
