@@ -1,5 +1,7 @@
 // Two-flop synchronizer for a level crossing into the clk domain.
-module bit_sync (
+module bit_sync #(
+  parameter logic RESET = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -11,8 +13,8 @@ module bit_sync (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first <= 1'b0;
-      second <= 1'b0;
+      first <= RESET;
+      second <= RESET;
     end else begin
       first <= d;
       second <= first;

@@ -71,7 +71,12 @@ module settings_link #(
   logic request_sync;
   logic capture;
 
-  bit_sync u_request_sync (
+  // The request synchronizer and the acknowledge reset to 1. After a core reset the
+  // core acknowledges a request that is still high without taking its word, and takes
+  // only a transfer that the ring side starts after the release, from the committed copy.
+  bit_sync #(
+    .RESET (1'b1)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
@@ -82,7 +87,7 @@ module settings_link #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack <= 1'b0;
+      ack <= 1'b1;
       need <= 1'b1;
       word <= DEFAULT;
       word_ready <= 1'b0;

@@ -47,7 +47,12 @@ module snapshot_link #(
   logic pending_sync;
   logic capture;
 
-  bit_sync u_pending_sync (
+  // The pending synchronizer and the acknowledge reset to 1. After a core reset the
+  // core acknowledges a request that is still pending without copying again, so the
+  // holding register stays still until the ring side has loaded it.
+  bit_sync #(
+    .RESET (1'b1)
+  ) u_pending_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (pending),
@@ -58,7 +63,7 @@ module snapshot_link #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack <= 1'b0;
+      ack <= 1'b1;
     end else begin
       ack <= pending_sync;
     end
