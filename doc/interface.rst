@@ -47,15 +47,15 @@ Each level synchronizes both resets itself. Assertion is asynchronous, and relea
      - effect
    * - ``rst_n`` alone
      - 8 ``clk`` cycles
-     - Clears the voxelizer, dealer, spine, merger and every engine. Tiles in flight are dropped. Ring registers keep their values. After release the top and each engine request the committed settings from the ring side and hold ``s_pts_tready`` (top) or ``ld_ready`` (engine) low until they have arrived.
+     - Clears the voxelizer, dealer, spine, merger and every engine. Tiles in flight are dropped. Ring registers keep their values. The counters that ``SNAPSHOT`` copies (``TILES``, ``DROPPED``, ``OVERFLOW`` and each engine's ``TILES`` and ``LAST_CYCLES``) restart from 0. After release the top and each engine request the committed settings from the ring side and hold ``s_pts_tready`` (top) or ``ld_ready`` (engine) low until they have arrived.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - Returns every shadow and committed register to its default and cancels a frame in progress. The ring side then sends the default settings to the core side, which applies them at the next packet start. Core traffic continues.
+     - Returns every register of the ring nodes, the status registers included, to its reset value and cancels a frame in progress. The ring side then sends the default settings to the core side, which applies them at the next packet start. Core traffic continues.
    * - both
      - 8 ``clk`` cycles and 4 ``ring_clk`` cycles
      - Both of the above. The core starts with the default settings.
 
-While a reset is asserted no port completes a transfer. ``s_pts_tready``, ``m_occ_tvalid`` and ``ring_out_valid`` at the top, and ``ld_ready``, ``oc_valid`` and ``ring_out_valid`` at each engine, are forced low by the reset synchronizer's output, which asserts asynchronously, so a reset that arrives just before a clock edge cannot complete a beat at that edge. Input on ``ring_in`` is ignored during a ring reset.
+While a reset is asserted, no port of the logic behind it completes a transfer. The ring keeps serving frames during ``rst_n`` alone. ``s_pts_tready``, ``m_occ_tvalid`` and ``ring_out_valid`` at the top, and ``ld_ready``, ``oc_valid`` and ``ring_out_valid`` at each engine, are forced low by the reset synchronizer's output, which asserts asynchronously, so a reset that arrives just before a clock edge cannot complete a beat at that edge. Input on ``ring_in`` is ignored during a ring reset.
 
 The lengths above cover the two synchronizer flops, one edge with every clock gate open for the synchronous reset behind them, and the settings handshake, which recovers from a reset of either side at any step (see Settings transfer).
 
@@ -213,14 +213,22 @@ Engine ports
      - out
      - ring to the north neighbour
 
-The engine takes one point a cycle with no back-pressure once a tile has started, and never receives a tile without points. A tile holds 1 to 1,024 points. ``ld_done`` follows the tile's last bank access, so the next tile's load can start while the emitter is still sending bytes. Its bytes then follow the previous tile's ``oc_last`` in the same stream. At most two tiles are open in an engine, one emitting and one loading or processing, and ``ld_ready`` is low while two are open.
+The engine takes one point a cycle with no back-pressure once a tile has started, and never receives a tile without points. A tile holds 1 to 1,024 points. ``ld_done`` follows the tile's last bank access, so the next tile's load can start while the emitter is still sending bytes. Its bytes then follow the previous tile's ``oc_last`` in the same stream. At most two tiles are open in an engine, one emitting and one loading or processing, and ``ld_ready`` is low while two are open. A tile may start only once ``ld_ready`` has been 1 since the previous tile's ``ld_done``, and at most 16 cycles after ``ld_ready`` fell. A byte on ``oc_*``, once valid, stays valid with the same content until ``oc_ready`` accepts it.
 
 Engine timing bounds. These hold in every cycle and are asserted in the RTL:
 
 - A popped node whose reads use the set that the previous move pass wrote issues its first read at most four cycles after that move's last write.
 - A point that finds its destination queue empty is written at most six cycles after its read. A point that finds k points ahead of it in its queue is written at most 6 + k cycles after its read.
 
-Throughput. The figure ``tile_cycles`` of a tile is the number of ``clk`` cycles from the acceptance of its first input beat to the acceptance of its packet's last output beat, with the packet's input beats offered back to back and ``m_occ_tready`` held at 1. On the sustained workload (1,024-point tiles sampled on ground and wall surfaces along scan lines) the largest figure must not exceed 16,384 cycles at ``QUEUE_DEPTH`` 5 to 12, or 20,000 cycles at 4.
+Throughput. The figure ``tile_cycles`` of a tile is the number of ``clk`` cycles from the acceptance of its first input beat to the acceptance of its packet's last output beat, with the packet's input beats offered back to back and ``m_occ_tready`` held at 1. On the sustained workload, defined below, the largest figure must not exceed 16,384 cycles at ``QUEUE_DEPTH`` 5 to 12, or 20,000 cycles at 4.
+
+The workload is a lidar scan of a street, as the reference model generates it:
+
+- The sensor stands 1.8 m above flat ground, between two walls 12 m high that run along x at y = +7 m and y = -9 m.
+- 64 beams are spread evenly from +2.0 to -24.8 degrees of elevation and all fire at each azimuth step. The steps of one tile are equal, drawn uniformly from 0.1 to 0.2 degrees.
+- A return is the first ground or wall surface within 100 m, with a range noise of 1 cm (one sigma), quantized to coordinates of 5 mm with the sensor at x = y = 32768.
+- The settings are ``ORIGIN_X`` = ``ORIGIN_Y`` = 2048, ``ORIGIN_Z`` = 3696 and ``SHIFT`` = 2, which put the sensor at the centre of its tile in x and y and 2 m above the tile's floor.
+- Tiles are taken in turn from the sensor's own tile and its two neighbours in x. Each holds the first 1,024 returns that fall in it, in the order of arrival, with the sweep starting at a random azimuth in the sensor's tile and toward a random point of the tile otherwise.
 
 Register ring
 -------------
@@ -241,7 +249,7 @@ A frame is three bytes on three consecutive cycles with ``ring_in_valid`` = 1: t
    * - 2
      - data: the value to write, or any value for a read
 
-A node that receives hop count 0 performs the access and sends 8'hFF on. A node that receives 8'hFF passes it on unchanged, and any other value is passed on less one. For a read the selected node replaces the data byte with the register's value, and for a write it passes the data byte on unchanged. A frame that finds no node leaves the ring with its hop count less seven. Unmapped addresses read as 0 and ignore writes. After a ring reset a node ignores ``ring_in`` until ``ring_in_valid`` has been low for a cycle, so the rest of an interrupted frame has no effect. Its own reset releases two ``ring_clk`` edges after ``ring_rst_n`` rises, so a frame whose first byte arrives in the first three cycles after the release is ignored whole, and a later one is served.
+A node that receives hop count 0 performs the access and sends 8'hFF on. A node that receives 8'hFF passes it on unchanged, and any other value is passed on less one. For a read the selected node replaces the data byte with the register's value, and for a write it passes the data byte on unchanged. A frame that finds no node leaves the ring with its hop count less seven. Unmapped addresses read as 0 and ignore writes. After a ring reset a node ignores ``ring_in``, and passes nothing on, until ``ring_in_valid`` has been low for a cycle, so the rest of an interrupted frame has no effect. Its own reset releases two ``ring_clk`` edges after ``ring_rst_n`` rises, so a frame whose first byte arrives in the first three cycles after the release is ignored whole, and a later one is served.
 
 .. list-table:: Top node registers
    :header-rows: 1
@@ -255,7 +263,7 @@ A node that receives hop count 0 performs the access and sends 8'hFF on. A node 
      - ``ORIGIN_X``
      - read, write
      - 0
-     - shadow x origin, low byte first
+     - shadow x origin
    * - 8'h02, 8'h03
      - ``ORIGIN_Y``
      - read, write
@@ -270,7 +278,7 @@ A node that receives hop count 0 performs the access and sends 8'hFF on. A node 
      - ``SHIFT``
      - read, write
      - 0
-     - shadow shift in bits [2:0]; a write of 7 stores 6
+     - shadow shift in bits [2:0]; a write whose bits [2:0] are 7 stores 6
    * - 8'h07
      - ``COMMIT``
      - write; read gives bit 0 = transfer busy
@@ -351,6 +359,8 @@ A node that receives hop count 0 performs the access and sends 8'hFF on. A node 
      - 1
      - the committed enable
 
+Every two-byte register holds its low byte at the lower address. Bits that a register does not define read 0 and ignore writes.
+
 Settings transfer
 -----------------
 
@@ -358,11 +368,11 @@ Ring writes change only the shadow registers. A write to ``COMMIT`` copies them 
 
 - A commit during a transfer updates the committed copy at once, and one more transfer follows the current one.
 - The core holds the word it received and applies it when a packet's first beat is accepted. Every point of a packet uses the word in force at its first beat, so a tile never sees half of an update. A transfer that completes in the same cycle as a packet's first beat applies from the next packet.
-- After a core reset the core side requests the settings and the ring side answers with the committed copy. The word arrives at most 12 ``ring_clk`` cycles after the core reset's release, or after the end of a transfer already under way. The request is a level, so the ring side may answer more than once, always with the same committed word.
-- After a ring reset the ring side sends the defaults to the core side, which applies them at the next packet start.
+- After a core reset the core side requests the settings and the ring side answers with the committed copy. The core side acknowledges a transfer already under way at the release without using it and takes only a transfer that the ring side starts after the release. The first packet after a core reset therefore uses the committed copy as it stands after the release, with every ``COMMIT`` written before the release. The word arrives at most 12 ``ring_clk`` cycles after the core reset's release. With an idle enabled engine, ``s_pts_tready`` (at an engine, ``ld_ready``) rises at most 12 ``ring_clk`` cycles and 16 ``clk`` cycles after the release. The request is a level, so the ring side may answer more than once, always with the same committed word.
+- After a ring reset the ring side sends the defaults to the core side, which applies them at the next packet start. The defaults arrive at most 12 ``ring_clk`` cycles after the ring reset's release.
 - Either side, reset in any step of the handshake, returns to idle and the other side completes or restarts its step, because the request and acknowledge are levels that each side reads only through its synchronizer.
 
-A snapshot works the same way in the other direction. A write to ``SNAPSHOT`` raises a request; the core side copies its counters into a holding register and acknowledges, and the ring side loads the status registers from it. A multi-byte counter therefore never tears. A ``SNAPSHOT`` write during a snapshot is ignored.
+A snapshot works the same way in the other direction. A write to ``SNAPSHOT`` raises a request; the core side copies its counters into a holding register and acknowledges, and the ring side loads the status registers from it. A multi-byte counter therefore never tears. A ``SNAPSHOT`` write during a snapshot is ignored. A core reset during a snapshot leaves the holding register as it is until the ring side has loaded it, so a reset that comes before the core side's copy ends the snapshot with the previous copy.
 
 Where requests meet
 -------------------

@@ -374,7 +374,7 @@ The row is 4 x 26.72 um of pairs with 3 um between them and 4 um at the west edg
      - M5
      - ``ring_out_data[7:0]``, ``ring_out_valid``, ``scan_out[7:0]``
 
-The power grid has M1 and M2 rails and M5 and M6 straps, and the M5 straps over the macro row land on the banks' M4 supply pins. The supply pins are segments of the M6 straps within x = 0 to 125 um, the part of the outline common to both revisions, so they are identical in both and the top's vias land only there. Signals route on M1 to M6.
+The power grid has M1 and M2 rails and M5 and M6 straps, and the M5 straps over the macro row land on the banks' M4 supply pins. The supply pins are segments of the M6 straps within x = 0 to 131.652 um, the part of the outline common to both revisions, so they are identical in both and the top's vias land only there. Signals route on M1 to M6.
 
 Top floorplan
 ~~~~~~~~~~~~~
