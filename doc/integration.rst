@@ -29,7 +29,7 @@ The top's supply pins are its M9 straps, which run south to north over the full 
 
 The static IR drop is limited to 3% per rail, split as 2.0% in the top and 1.0% in each engine, because the drops of the two levels add. The chip's own drop from the bumps to our M9 pins is outside that figure.
 
-We assume the chip feeds each rail from bumps on a 50 um square lattice that lines up with the block's origin: VSS bumps at (50i, 50j) um and VDD bumps at (25 + 50i, 25 + 50j) um. The IR analysis of the top places a feed point for each bump that falls on the outline, on the nearest M9 strap of its rail, which gives 52 VSS and 48 VDD points in revision A. Revision B's outline ends at x = 170.910 um, so its column of VDD bumps at x = 175 um falls outside it, and its analysis has 52 VSS and 36 VDD points on the same lattice. If the chip's bumps are sparser or placed otherwise, the top's drop must be analysed again with the chip's feed points.
+We assume the chip feeds each rail from bumps on a 50 um square lattice that lines up with the block's origin: VSS bumps at (50i, 50j) um and VDD bumps at (25 + 50i, 25 + 50j) um. The IR analysis of the top places a feed point for each bump that falls on the outline, on the nearest M9 strap of its rail, where that strap is a supply pin, since the chip feeds the block only through its pins. Both revisions then have 52 VSS and 36 VDD points. The column of VDD bumps at x = 175 um has none: it falls outside revision B's outline, which ends at x = 170.910 um, and in revision A its nearest VDD strap, at x = 177.88 um, is grid metal east of the supply pins. If the chip's bumps are sparser or placed otherwise, the top's drop must be analysed again with the chip's feed points.
 
 Routing over the block
 ----------------------

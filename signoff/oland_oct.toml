@@ -17,21 +17,23 @@ lib = { slow = "build/oct_engine/oct_engine_slow.lib", fast = "build/oct_engine/
 # The chip's bumps as the Oland-OCT integration notes, section Power, assume
 # them: a 50 um lattice a rail from the block's origin, VSS at (50i, 50j) and
 # VDD at (25 + 50i, 25 + 50j), each on the M9 strap of its rail nearest the
-# bump, and held 0.8 um inside the straps' ends.
+# bump, and held 0.8 um inside the straps' ends. The chip feeds the block only
+# through its supply pins, so the column of VDD bumps at x = 175 um, whose
+# nearest strap is not a pin, has no feed point.
 [power]
 sources.VDD = [
-  ["M9", 26.68, 25], ["M9", 69.88, 25], ["M9", 134.68, 25], ["M9", 177.88, 25],
-  ["M9", 26.68, 75], ["M9", 69.88, 75], ["M9", 134.68, 75], ["M9", 177.88, 75],
-  ["M9", 26.68, 125], ["M9", 69.88, 125], ["M9", 134.68, 125], ["M9", 177.88, 125],
-  ["M9", 26.68, 175], ["M9", 69.88, 175], ["M9", 134.68, 175], ["M9", 177.88, 175],
-  ["M9", 26.68, 225], ["M9", 69.88, 225], ["M9", 134.68, 225], ["M9", 177.88, 225],
-  ["M9", 26.68, 275], ["M9", 69.88, 275], ["M9", 134.68, 275], ["M9", 177.88, 275],
-  ["M9", 26.68, 325], ["M9", 69.88, 325], ["M9", 134.68, 325], ["M9", 177.88, 325],
-  ["M9", 26.68, 375], ["M9", 69.88, 375], ["M9", 134.68, 375], ["M9", 177.88, 375],
-  ["M9", 26.68, 425], ["M9", 69.88, 425], ["M9", 134.68, 425], ["M9", 177.88, 425],
-  ["M9", 26.68, 475], ["M9", 69.88, 475], ["M9", 134.68, 475], ["M9", 177.88, 475],
-  ["M9", 26.68, 525], ["M9", 69.88, 525], ["M9", 134.68, 525], ["M9", 177.88, 525],
-  ["M9", 26.68, 575], ["M9", 69.88, 575], ["M9", 134.68, 575], ["M9", 177.88, 575]
+  ["M9", 26.68, 25], ["M9", 69.88, 25], ["M9", 134.68, 25],
+  ["M9", 26.68, 75], ["M9", 69.88, 75], ["M9", 134.68, 75],
+  ["M9", 26.68, 125], ["M9", 69.88, 125], ["M9", 134.68, 125],
+  ["M9", 26.68, 175], ["M9", 69.88, 175], ["M9", 134.68, 175],
+  ["M9", 26.68, 225], ["M9", 69.88, 225], ["M9", 134.68, 225],
+  ["M9", 26.68, 275], ["M9", 69.88, 275], ["M9", 134.68, 275],
+  ["M9", 26.68, 325], ["M9", 69.88, 325], ["M9", 134.68, 325],
+  ["M9", 26.68, 375], ["M9", 69.88, 375], ["M9", 134.68, 375],
+  ["M9", 26.68, 425], ["M9", 69.88, 425], ["M9", 134.68, 425],
+  ["M9", 26.68, 475], ["M9", 69.88, 475], ["M9", 134.68, 475],
+  ["M9", 26.68, 525], ["M9", 69.88, 525], ["M9", 134.68, 525],
+  ["M9", 26.68, 575], ["M9", 69.88, 575], ["M9", 134.68, 575]
 ]
 sources.VSS = [
   ["M9", 3.08, 1.871], ["M9", 46.28, 1.871], ["M9", 89.48, 1.871], ["M9", 154.28, 1.871],
