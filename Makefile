@@ -54,6 +54,18 @@ hold_case = { ( env TOP=hold_top MODE=func SDC_FILE=tests/cases/scripts/flat_tin
 hold_swapped = grep -qx 'u_out BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R' $(1)
 hold_tests := build/script-tests/hold
 
+# Flat timing of a top whose two flops sit behind the kit's clock gate, its
+# test enable on test_mode, on either side of one block copy. Shift mode must
+# time both flops through the gate; an output without its delay and flops cut
+# from their clock must each fail on their own verdict.
+# $(call flat_gated,constraints,corners,work folder)
+flat_gated = rm -rf build/script-tests/$(3) && $(PYTHON) scripts/flat_timing.py --top flat_gated_top \
+  --top-netlist tests/cases/scripts/flat_gated_top.v --top-spef tests/cases/scripts/flat_gated_top.spef --block flat_block \
+  --block-netlist tests/cases/scripts/flat_block.v --block-spef tests/cases/scripts/flat_block_CORNER.spef --instances u_block0 \
+  --sdc tests/cases/scripts/$(1) --modes shift --corners $(2) --threads 2 --work build/script-tests/$(3) > /dev/null
+flat_gated_timed = grep -q '^Endpoint: u_second ' $(1) && grep -q 'u_clock_gate/GCLK' $(1)
+flat_gated_verdict = grep -qF '$(1)' build/script-tests/$(2)/flat_timing.rpt
+
 script-tests:
 	@rm -rf $(hold_tests); mkdir -p $(hold_tests)
 	@$(call expect,pass,$(call hold_case,select,1000,25,FF,fast,$(hold_tests)/wide.txt) && $(call hold_swapped,$(hold_tests)/wide.txt))
@@ -81,6 +93,13 @@ script-tests:
 	  --top-spef tests/cases/scripts/flat_top_good_CORNER.spef --block flat_block --block-netlist tests/cases/scripts/flat_block.v \
 	  --block-spef tests/cases/scripts/flat_block_CORNER.spef --instances u_block0 u_block1 --sdc tests/cases/scripts/flat_tiny.sdc \
 	  --modes func --threads 2 --work build/script-tests/flat_good)
+	@$(call expect,pass,$(call flat_gated,flat_gated.sdc,slow fast,flat_gated) \
+	  && $(call flat_gated_timed,build/script-tests/flat_gated/shift_slow_paths.rpt) \
+	  && $(call flat_gated_timed,build/script-tests/flat_gated/shift_fast_paths.rpt))
+	@$(call expect,fail,$(call flat_gated,flat_gated_open.sdc,slow,flat_gated_open) \
+	  || ! $(call flat_gated_verdict,unconstrained endpoints in shift at slow: 1 (out),flat_gated_open))
+	@$(call expect,fail,$(call flat_gated,flat_gated_unclocked.sdc,slow,flat_gated_unclocked) \
+	  || ! $(call flat_gated_verdict,unclocked register pins in shift at slow: 2,flat_gated_unclocked))
 	@$(call expect,pass,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.lef tests/cases/scripts/pins/block_b.lef)
 	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.lef tests/cases/scripts/pins/block_b_north_moved.lef)
 	@$(call expect,fail,$(PYTHON) scripts/compare_pins.py --level pin_block tests/cases/scripts/pins/block_a.lef tests/cases/scripts/pins/block_b_west_to_east.lef)

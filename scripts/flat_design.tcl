@@ -26,6 +26,16 @@ if {[llength $srams]} {
   set_timing_derate -late 1.10 -cell_delay $srams
 }
 
+# CLOCK GATES IN SHIFT
+# OpenSTA passes no clock through a clock gate whose test enable is held at 1,
+# which leaves every register behind a gate untimed in shift mode. Shift mode
+# therefore holds test_mode at 0 here, as the flow does once the tree is built.
+# test_mode also selects the reset synchronizers' bypass, which changes no
+# data path, since shift mode holds both resets inactive.
+if {$::env(MODE) eq "shift"} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # RESETS INTO THE ENGINES
 # Each level bounds its resets to one core period from its own pins, the top up
 # to each engine's pins and the engine from its pins to its synchronizers. So a

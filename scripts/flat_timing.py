@@ -6,7 +6,9 @@ import subprocess
 import sys
 
 CORNERS = {"slow": "SS", "fast": "FF"}
-FIGURES = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "unannotated_loaded", "unannotated_unloaded")
+FIGURES = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps", "unannotated_loaded", "unannotated_unloaded",
+           "checked_endpoints", "unclocked_pins", "unconstrained_endpoints")
+UNTIMED = {"unclocked": "unclocked register pins", "unconstrained": "unconstrained endpoints"}
 
 
 def fail(message):
@@ -43,6 +45,25 @@ def unannotated(path):
     return sum(int(count) for count in counts)
 
 
+def untimed(path):
+    """Unclocked register pins and unconstrained endpoints by name, one "kind name" a line, and the
+    ports that case analysis holds, as "case port=value"."""
+    if not os.path.isfile(path):
+        fail(f"no list of untimed pins at {path}")
+    names = {kind: [] for kind in UNTIMED}
+    cases = []
+    with open(path) as file:
+        for line in file:
+            fields = line.split()
+            if len(fields) == 2 and fields[0] in names:
+                names[fields[0]].append(fields[1])
+            elif len(fields) == 2 and fields[0] == "case" and re.fullmatch(r"\S+=[01]", fields[1]):
+                cases.append(fields[1])
+            else:
+                fail(f"{path}: unread line {line.rstrip()!r}")
+    return names, cases
+
+
 def run(args, flow_home, mode, corner):
     files = {"top netlist": args.top_netlist, "block netlist": args.block_netlist, "constraints": args.sdc,
              "top parasitics": args.top_spef.replace("CORNER", corner),
@@ -53,13 +74,15 @@ def run(args, flow_home, mode, corner):
             fail(f"{mode} {corner}: no {label} at {path}")
     stem = os.path.join(args.work, f"{mode}_{corner}")
     output = f"{stem}.txt"
-    if os.path.exists(output):
-        os.remove(output)
+    for old in (output, f"{stem}_check_setup.rpt", f"{stem}_untimed.rpt"):
+        if os.path.exists(old):
+            os.remove(old)
     environment = dict(os.environ, FLOW_HOME=flow_home, TOP=args.top, MODE=mode, SDC_FILE=args.sdc,
                        TOP_NETLIST=args.top_netlist, BLOCK_NETLIST=args.block_netlist,
                        TOP_SPEF=files["top parasitics"], BLOCK_SPEF=files["block parasitics"],
                        INSTANCES=" ".join(args.instances), LIB_FILES=" ".join(libraries),
-                       OUTPUT=output, PATHS=f"{stem}_paths.rpt", ANNOTATION=f"{stem}_annotation.rpt")
+                       OUTPUT=output, PATHS=f"{stem}_paths.rpt", ANNOTATION=f"{stem}_annotation.rpt",
+                       CHECK_SETUP=f"{stem}_check_setup.rpt", UNTIMED=f"{stem}_untimed.rpt")
     log = f"{stem}.log"
     with open(log, "w") as file:
         try:
@@ -83,6 +106,10 @@ def run(args, flow_home, mode, corner):
     if figures["unannotated_loaded"] + figures["unannotated_unloaded"] != figures["unannotated"]:
         fail(f"{mode} {corner}: {figures['unannotated']} unannotated drivers, of which only "
              f"{figures['unannotated_loaded'] + figures['unannotated_unloaded']:.0f} were sorted by their loads")
+    figures["untimed"], figures["cases"] = untimed(f"{stem}_untimed.rpt")
+    for kind, count in (("unclocked", "unclocked_pins"), ("unconstrained", "unconstrained_endpoints")):
+        if len(figures["untimed"][kind]) != figures[count]:
+            fail(f"{mode} {corner}: {figures[count]:.0f} {kind} pins counted, {len(figures['untimed'][kind])} named")
     return figures
 
 
@@ -123,19 +150,32 @@ def main():
     lines = [f"Flat timing of {args.top} with {len(args.instances)} copies of {args.block}",
              f"top {args.top_netlist}, block {args.block_netlist}", "",
              f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10} "
-             f"{'unannotated':>11} {'of them loaded':>14}"]
+             f"{'unannotated':>11} {'of them loaded':>14} {'endpoints':>9} {'unclocked':>9} {'unconstrained':>13}"]
     faults = []
     for mode, corner, figures in rows:
         lines.append(f"{mode:6} {corner:6} {figures['setup_wns_ps']:10.1f} {figures['setup_tns_ps']:10.1f} "
                      f"{figures['hold_wns_ps']:10.1f} {figures['hold_tns_ps']:10.1f} {figures['unannotated']:11d} "
-                     f"{figures['unannotated_loaded']:14.0f}")
+                     f"{figures['unannotated_loaded']:14.0f} {figures['checked_endpoints']:9.0f} "
+                     f"{figures['unclocked_pins']:9.0f} {figures['unconstrained_endpoints']:13.0f}")
         for check in ("setup", "hold"):
             if figures[f"{check}_wns_ps"] < 0:
                 faults.append(f"{check} {figures[f'{check}_wns_ps']:.1f} ps in {mode} at {corner}")
         if figures["unannotated_loaded"]:
             faults.append(f"{figures['unannotated_loaded']:.0f} loaded drivers without parasitics in {mode} at {corner}")
+        if not figures["checked_endpoints"]:
+            faults.append(f"no endpoint timed in {mode} at {corner}")
+        for kind, label in UNTIMED.items():
+            names = figures["untimed"][kind]
+            if names:
+                more = f" and {len(names) - 3} more" if len(names) > 3 else ""
+                faults.append(f"{label} in {mode} at {corner}: {len(names)} ({', '.join(names[:3])}{more})")
     lines.append("")
-    lines.append("verdict: " + ("; ".join(faults) if faults else "no negative slack"))
+    lines.append("Endpoints are the outputs and the pins whose setup checks case analysis leaves enabled.")
+    lines.append("Ports held by case analysis:")
+    for mode, corner, figures in rows:
+        lines.append(f"{mode:6} {corner:6} {' '.join(figures['cases']) or 'none'}")
+    lines.append("")
+    lines.append("verdict: " + ("; ".join(faults) if faults else "no negative slack, every endpoint clocked and constrained"))
     report = os.path.join(args.work, "flat_timing.rpt")
     with open(report, "w") as file:
         file.write("\n".join(lines) + "\n")
