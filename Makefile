@@ -66,6 +66,9 @@ flat_gated = rm -rf build/script-tests/$(3) && $(PYTHON) scripts/flat_timing.py 
 flat_gated_timed = grep -q '^Endpoint: u_second ' $(1) && grep -q 'u_clock_gate/GCLK' $(1)
 flat_gated_verdict = grep -qF '$(1)' build/script-tests/$(2)/flat_timing.rpt
 
+# The sensor bus tracks in a LEF abstract of the top.
+abstract_check = $(PYTHON) scripts/check_abstract_tracks.py --tech-lef $(flow_kit)/lef/asap7_tech_1x_201209.lef
+
 script-tests:
 	@rm -rf $(hold_tests); mkdir -p $(hold_tests)
 	@$(call expect,pass,$(call hold_case,select,1000,25,FF,fast,$(hold_tests)/wide.txt) && $(call hold_swapped,$(hold_tests)/wide.txt))
@@ -135,6 +138,19 @@ script-tests:
 	  --build tests/cases/scripts/handoff/views --synth-build tests/cases/scripts/handoff/views --signoff tests/cases/scripts/handoff/failed --revision A)
 	@$(call expect,fail,$(PYTHON) scripts/handoff.py sdc --mode func --database tests/cases/scripts/handoff/missing.odb --spef tests/cases/scripts/handoff/views/blk_CORNER.spef \
 	  --corner slow tests/cases/scripts/handoff/views/blk_slow.lib --sdc tests/cases/scripts/handoff/blk.sdc --output build/script-tests/handoff/blk_func.sdc --log build/script-tests/handoff/blk_func.log)
+	@rm -rf build/script-tests/abstract; mkdir -p build/script-tests/abstract
+	@$(call expect,pass,{ env FLOW_HOME=$(FLOW_HOME) OUTPUT=build/script-tests/abstract $(OPENROAD) -exit -no_init -threads 2 \
+	  tests/cases/scripts/abstract/write_abstracts.tcl > build/script-tests/abstract/write_abstracts.log 2>&1; })
+	@$(call expect,fail,$(abstract_check) build/script-tests/abstract/plain/oland_oct.lef)
+	@$(call expect,pass,$(abstract_check) build/script-tests/abstract/views/oland_oct.lef)
+	@$(call expect,pass,$(abstract_check) tests/cases/scripts/abstract/good.lef)
+	@$(call expect,fail,$(abstract_check) tests/cases/scripts/abstract/whole_layer.lef)
+	@$(call expect,fail,$(abstract_check) tests/cases/scripts/abstract/merged.lef)
+	@$(call expect,fail,$(abstract_check) tests/cases/scripts/abstract/pin_on_track.lef)
+	@$(call expect,fail,$(abstract_check) tests/cases/scripts/abstract/unparsed.lef)
+	@$(call expect,fail,$(abstract_check) tests/cases/scripts/abstract/no_m7.lef)
+	@$(call expect,fail,$(abstract_check) tests/cases/scripts/abstract/no_size.lef)
+	@$(call expect,fail,$(abstract_check) tests/cases/scripts/abstract/missing.lef)
 
 # WHOLE SIGN-OFF
 # Both revisions of both levels from their committed files to GDS, each one's

@@ -597,6 +597,7 @@ oland_oct-signoff: oland_oct-final
 	INPUT=$(oland_oct_final) $(OPENROAD) -exit -no_init -threads 2 scripts/check_strap_ends.tcl \
 	  > $(OLAND_OCT_BUILD)/logs/6_strap_ends.log 2>&1 && tail -n 1 $(OLAND_OCT_BUILD)/logs/6_strap_ends.log \
 	  || { tail -n 20 $(OLAND_OCT_BUILD)/logs/6_strap_ends.log; status=1; }; \
+	$(PYTHON) scripts/check_abstract_tracks.py --tech-lef $(flow_kit)/lef/asap7_tech_1x_201209.lef $(OLAND_OCT_BUILD)/oland_oct.lef || status=1; \
 	$(call oland_oct_check,$(oland_oct_final)) || status=1; \
 	exit $$status
 

@@ -40,8 +40,41 @@ set_drive 0 [all_inputs]
 write_timing_model -library_name oland_oct_$corner $views/oland_oct_$corner.lib
 
 # ABSTRACT
-# The obstructions follow the shapes, not whole layers, so that the reserved
-# M7 tracks stay open to the chip's sensor bus.
+# The chip's sensor bus runs on the reserved M7 tracks, so the abstract must
+# show them open. The obstructions that keep the top's router off them are
+# removed first, since this session writes no database. The tool merges nearby
+# shapes of a layer, and a merged M7 obstruction bridges the reserved tracks and
+# would need the wide-metal spacing from the bus, so M7 comes from a second
+# abstract written unmerged. The other layers stay merged, because unmerged
+# every cell pin and wire on them is a rectangle of its own.
 if {$corner eq "slow"} {
+  set m7 [[ord::get_db_tech] findLayer M7]
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $m7} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
   write_abstract_lef $views/oland_oct.lef
+  write_abstract_lef -bloat_factor 0 $views/oland_oct_exact.lef
+
+  set file [open $views/oland_oct.lef]
+  set merged [read $file]
+  close $file
+  set file [open $views/oland_oct_exact.lef]
+  set exact [read $file]
+  close $file
+  file delete $views/oland_oct_exact.lef
+
+  # M7 from the unmerged abstract
+  set m7_pattern {\n\s*LAYER M7 ;\n(?:\s*RECT [^\n]*\n)*}
+  set merged_obs [string first "\n  OBS\n" $merged]
+  set exact_obs [string first "\n  OBS\n" $exact]
+  if {$merged_obs < 0 || $exact_obs < 0
+      || ![regexp -indices -start $merged_obs $m7_pattern $merged merged_m7]
+      || ![regexp -start $exact_obs $m7_pattern $exact exact_m7]} {
+    error "abstract: no M7 obstructions to replace in $views/oland_oct.lef"
+  }
+  set file [open $views/oland_oct.lef w]
+  puts -nonewline $file [string replace $merged {*}$merged_m7 $exact_m7]
+  close $file
 }
