@@ -372,7 +372,7 @@ Ring writes change only the shadow registers. A write to ``COMMIT`` copies them 
 - After a ring reset the ring side sends the defaults to the core side, which applies them at the next packet start. The defaults arrive at most 12 ``ring_clk`` cycles after the ring reset's release.
 - Either side, reset in any step of the handshake, returns to idle and the other side completes or restarts its step, because the request and acknowledge are levels that each side reads only through its synchronizer.
 
-A snapshot works the same way in the other direction. A write to ``SNAPSHOT`` raises a request; the core side copies its counters into a holding register and acknowledges, and the ring side loads the status registers from it. A multi-byte counter therefore never tears. A ``SNAPSHOT`` write during a snapshot is ignored. A core reset during a snapshot leaves the holding register as it is until the ring side has loaded it, so a reset that comes before the core side's copy ends the snapshot with the previous copy.
+A snapshot works the same way in the other direction. A write to ``SNAPSHOT`` raises a request; the core side copies its counters into a holding register and acknowledges, and the ring side loads the status registers from it. A multi-byte counter therefore never tears. A ``SNAPSHOT`` write during a snapshot is ignored. The core side of the snapshot takes no core reset, so a snapshot that meets a core reset still ends with exactly one copy of the counters, as they stand when its request reaches the core side: from before the reset, or from after the reset has cleared them.
 
 Where requests meet
 -------------------

@@ -8,7 +8,6 @@ module snapshot_link #(
   output logic             busy,
   output logic [WIDTH-1:0] status,
   input  logic             clk,
-  input  logic             rst_n,
   input  logic [WIDTH-1:0] counters
 );
 
@@ -43,18 +42,16 @@ module snapshot_link #(
   assign busy = pending || ack_sync;
 
   // CORE SIDE
+  // The core side takes no core reset. A snapshot under way then completes
+  // across a core reset with exactly one copy, and holding stays still from the
+  // copy until the ring side has loaded it and pending has fallen.
 
   logic pending_sync;
   logic capture;
 
-  // The pending synchronizer and the acknowledge reset to 1. After a core reset the
-  // core acknowledges a request that is still pending without copying again, so the
-  // holding register stays still until the ring side has loaded it.
-  bit_sync #(
-    .RESET (1'b1)
-  ) u_pending_sync (
+  bit_sync u_pending_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (pending),
     .q     (pending_sync)
   );
@@ -62,11 +59,7 @@ module snapshot_link #(
   assign capture = pending_sync && !ack;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack <= 1'b1;
-    end else begin
-      ack <= pending_sync;
-    end
+    ack <= pending_sync;
   end
 
   always_ff @(posedge clk) begin

@@ -115,7 +115,6 @@ module engine_ring (
     .busy       (snapshot_busy),
     .status     (status),
     .clk        (clk),
-    .rst_n      (rst_n),
     .counters   ({last_cycles, tiles})
   );
 

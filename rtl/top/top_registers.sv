@@ -111,7 +111,6 @@ module top_registers (
     .busy      (snapshot_busy),
     .status    (status),
     .clk       (clk),
-    .rst_n     (rst_n),
     .counters  (counters)
   );
 
