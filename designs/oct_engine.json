@@ -75,10 +75,10 @@
       "+test=ring_reset",
       "+test=both_resets",
       "+test=one_point",
+      "+test=reset_settings",
+      "+test=reset_snapshot",
       "+test=backpressure +seed=2",
-      "+test=core_reset +seed=2",
-      "+test=ring_reset +seed=2",
-      "+test=both_resets +seed=2"
+      "+test=ring_reset +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

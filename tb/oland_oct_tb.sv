@@ -1654,6 +1654,19 @@ module oland_oct_tb;
     wait_drained();
   endtask
 
+  // The engine counts within tile_cycles, less the input and output pipelines, which hold a tile a few tens
+  // of cycles while the coder is ready; a stalled coder lets the engine finish long before its last beat leaves.
+  function automatic void cycle_bounds(input int t, output int lowest, output int highest);
+    highest = int'(tile_end[t] - tile_start[t]);
+    lowest = (tile_stalls[t] == 0) ? highest - 100 : 0;
+    if (lowest < kept_points(t, 0))
+      lowest = kept_points(t, 0);
+    if (highest > 65535)
+      highest = 65535;
+    if (lowest > 65535)
+      lowest = 65535;
+  endfunction
+
   task automatic check_snapshot();
     logic [7:0] value;
     logic [15:0] last_cycles;
@@ -1699,17 +1712,8 @@ module oland_oct_tb;
         int t;
         int lowest;
         int highest;
-        // The engine counts within tile_cycles, less the input and output pipelines, which hold a tile a few tens
-        // of cycles while the coder is ready; a stalled coder lets the engine finish long before its last beat leaves.
         t = engine_last_tile[e];
-        highest = int'(tile_end[t] - tile_start[t]);
-        lowest = (tile_stalls[t] == 0) ? highest - 100 : 0;
-        if (lowest < kept_points(t, 0))
-          lowest = kept_points(t, 0);
-        if (highest > 65535)
-          highest = 65535;
-        if (lowest > 65535)
-          lowest = 65535;
+        cycle_bounds(t, lowest, highest);
         if (int'(last_cycles) < lowest || int'(last_cycles) > highest)
           fail($sformatf("engine %0d LAST_CYCLES is %0d, outside %0d to %0d for its last tile %h", e, last_cycles,
                          lowest, highest, tile_number[t]));
@@ -2436,6 +2440,412 @@ module oland_oct_tb;
       end
   endtask
 
+  // SETTINGS ACROSS A CORE RESET
+
+  // With an enabled engine idle, s_pts_tready rises at most 12 ring_clk cycles and 16 clk
+  // cycles after a core reset's release, whatever was committed before the release.
+  localparam int READY_LAG_CYCLES = 16;
+
+  // Minimum resets are swept from a commit's data byte to past the end of its transfer, about 90 clk cycles later
+  localparam int COMMIT_SWEEP_CYCLES = 98;
+
+  real ready_rise_longest = 0.0;
+
+  task automatic expect_ready_rise(input real released, input string label);
+    real limit;
+    limit = 12 * RING_PERIOD_NS + READY_LAG_CYCLES * period_ns;
+    while (s_pts_tready !== 1'b1) begin
+      if ($realtime - released > limit) begin
+        fail($sformatf("%s: s_pts_tready is still low %0.1f ns after the release", label, $realtime - released));
+        return;
+      end
+      @(negedge clk);
+    end
+    if ($realtime - released > ready_rise_longest)
+      ready_rise_longest = $realtime - released;
+  endtask
+
+  // Long resets are asserted and released between clk edges
+  task automatic core_reset_enter();
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    core_reset_asserted();
+  endtask
+
+  task automatic core_reset_leave(output real released);
+    @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+    released = $realtime;
+  endtask
+
+  // Minimum reset with a tile offered from its start, so that its first beat waits at the release
+  task automatic core_reset_offering(input int t, output real released);
+    rst_n = 1'b0;
+    core_reset_asserted();
+    queue_tile(t);
+    #(period_ns * CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    released = $realtime;
+  endtask
+
+  task automatic commit_enable(input int engine, input logic enable);
+    void'(Ring::post(8'(engine + 1), {1'b1, ENABLE}, {7'b0, enable}));
+    void'(Ring::post(8'(engine + 1), {1'b1, COMMIT}, 8'h00));
+    ring_flush();
+    ring_wait_idle(engine + 1, COMMIT);
+  endtask
+
+  // A commit from the ring reaches the core only after the reset, so COMMIT stays busy
+  task automatic expect_commit_busy(input int node, input string label);
+    logic [7:0] value;
+    ring_read(node, COMMIT, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("%s: COMMIT at node %0d reads idle while the core is in reset", label, node));
+  endtask
+
+  task automatic run_reset_settings();
+    int set_a;
+    int set_b;
+    int t;
+    int mark;
+    int frame;
+    real released;
+
+    // Set B keeps a small box near its origin in one tile, and set A drops all of it.
+    set_a = add_set(16'h4000, 16'h4000, 16'h4000, 0);
+    set_b = add_set(16'h1000, 16'h1800, 16'h2000, 3);
+    traffic_sets = '{set_a, set_b};
+    ready_mode = READY_ALWAYS;
+    commit_settings(set_a);
+
+    // Top commit inside a long reset
+    core_reset_enter();
+    wait_cycles(300 + int'($urandom_range(300)));
+    post_shadow(set_value[set_b]);
+    void'(Ring::post(8'h00, {1'b1, COMMIT}, 8'h00));
+    expect_commit_busy(0, "top commit in a core reset");
+    wait_cycles(300 + int'($urandom_range(300)));
+    expect_commit_busy(0, "top commit in a core reset");
+    Shapes::add_box(30, set_value[set_b], '{0, 0, 0}, '{64, 64, 64});
+    t = build_tile(1'b1);
+    queue_tile(t);
+    core_reset_leave(released);
+    expect_ready_rise(released, "top commit in a core reset");
+    wait_drained();
+    if (tile_state[t] == DONE && (tile_tid[t] == 6 || matched_sets(t) != (1 << set_b)))
+      fail($sformatf("top commit in a core reset: the first packet after the release left on TID %0d with set mask %h, expected %h",
+                     tile_tid[t], matched_sets(t), 1 << set_b));
+
+    // Engine disabled inside a long reset
+    traffic_sets = '{set_b};
+    core_reset_enter();
+    wait_cycles(300 + int'($urandom_range(300)));
+    void'(Ring::post(8'h01, {1'b1, ENABLE}, 8'h00));
+    void'(Ring::post(8'h01, {1'b1, COMMIT}, 8'h00));
+    expect_commit_busy(1, "engine 0 disabled in a core reset");
+    wait_cycles(300 + int'($urandom_range(300)));
+    mark = deal_count;
+    for (int i = 0; i < 12; i++)
+      queue_tile(random_tile(20, 120));
+    core_reset_leave(released);
+    expect_ready_rise(released, "engine 0 disabled in a core reset");
+    wait_drained();
+    if (finished_on(0, mark) != 0)
+      fail($sformatf("engine 0, disabled in a core reset, got %0d of the tiles offered at the release",
+                     finished_on(0, mark)));
+    commit_enable(0, 1'b1);
+
+    // Minimum resets across a top commit
+    traffic_sets = '{set_a, set_b};
+    for (int offset = 0; offset <= COMMIT_SWEEP_CYCLES; offset += 7) begin
+      void'(post_commit(set_a));
+      ring_wait_idle(0, COMMIT);
+      frame = post_commit(set_b);
+      wait_watch(frame);
+      #(period_ns * (offset + 0.37));
+      t = random_tile(1, 12);
+      core_reset_offering(t, released);
+      expect_ready_rise(released, $sformatf("reset %0d cycles into a top commit", offset));
+      wait_drained();
+      if (tile_state[t] == DONE && matched_sets(t) != (1 << set_b))
+        fail($sformatf("reset %0d cycles into a top commit: the tile offered at the release used set mask %h", offset,
+                       matched_sets(t)));
+    end
+
+    // Minimum resets across an engine commit, engine 0 alone enabled
+    traffic_sets = '{set_b};
+    for (int engine = 1; engine < 6; engine++)
+      commit_enable(engine, 1'b0);
+    for (int offset = 0; offset <= COMMIT_SWEEP_CYCLES; offset += 7) begin
+      frame = Ring::post(8'h01, {1'b1, COMMIT}, 8'h00);
+      wait_watch(frame);
+      @(posedge ring_clk);
+      #(period_ns * (offset + 0.37));
+      t = random_tile(1, 12);
+      core_reset_offering(t, released);
+      expect_ready_rise(released, $sformatf("reset %0d cycles into a commit at engine 0, the only one enabled", offset));
+      wait_drained();
+      ring_wait_idle(1, COMMIT);
+      if (tile_state[t] == DONE && tile_tid[t] != 0)
+        fail($sformatf("reset %0d cycles into a commit at engine 0: the tile went to TID %0d with only engine 0 enabled", offset,
+                       tile_tid[t]));
+    end
+
+    // Minimum resets across an engine disable, engines 0 and 1 enabled
+    commit_enable(1, 1'b1);
+    for (int offset = 0; offset <= COMMIT_SWEEP_CYCLES; offset += 7) begin
+      void'(Ring::post(8'h01, {1'b1, ENABLE}, 8'h00));
+      frame = Ring::post(8'h01, {1'b1, COMMIT}, 8'h00);
+      wait_watch(frame);
+      @(posedge ring_clk);
+      #(period_ns * (offset + 0.37));
+      t = random_tile(1, 12);
+      core_reset_offering(t, released);
+      expect_ready_rise(released, $sformatf("reset %0d cycles into disabling engine 0", offset));
+      wait_drained();
+      if (tile_state[t] == DONE && tile_tid[t] != 1)
+        fail($sformatf("reset %0d cycles into disabling engine 0: the tile offered at the release went to TID %0d", offset,
+                       tile_tid[t]));
+      commit_enable(0, 1'b1);
+    end
+    for (int engine = 2; engine < 6; engine++)
+      commit_enable(engine, 1'b1);
+
+    mark = deal_count;
+    for (int i = 0; i < 12; i++)
+      queue_tile(random_tile(20, 120));
+    wait_drained();
+    for (int engine = 0; engine < 6; engine++)
+      if (finished_on(engine, mark) == 0)
+        fail($sformatf("engine %0d got no tile once every engine was enabled again", engine));
+    $display("s_pts_tready rose at most %0.1f ns after a core reset with a commit in or just before it", ready_rise_longest);
+  endtask
+
+  // SNAPSHOT ACROSS A CORE RESET
+
+  // The sweep starts at the ring edge at which the node takes the SNAPSHOT data byte and ends
+  // past the load of the status registers, four ring_clk cycles later.
+  localparam int SNAPSHOT_SWEEP_CYCLES = 48;
+
+  // Writes after a release are swept over this many clk cycles
+  localparam int SNAPSHOT_RELEASE_CYCLES = 30;
+
+  localparam logic [47:0] TOP_COUNTERS = {16'd0, 16'd3, 16'd2};  // OVERFLOW, DROPPED, TILES after both status tiles
+
+  // Status bytes from TILES upwards
+  task automatic read_status(input int node, output logic [47:0] status);
+    int frames [6];
+    int count;
+    count = (node == 0) ? 6 : 4;
+    for (int i = 0; i < count; i++)
+      frames[i] = Ring::post(8'(node), {1'b0, TILES + 7'(i)}, 8'h00);
+    ring_wait(frames[count - 1]);
+    status = '0;
+    for (int i = 0; i < count; i++)
+      status[8 * i +: 8] = Ring::result[frames[i]][2];
+  endtask
+
+  function automatic string status_text(input int node, input logic [47:0] status);
+    if (node == 0)
+      return $sformatf("%0d %0d %0d", status[15:0], status[31:16], status[47:32]);
+    return $sformatf("%0d %0d", status[15:0], status[31:16]);
+  endfunction
+
+  // One tile since the last core reset: at the top a packet whose points are all dropped, at an engine a box for that engine
+  task automatic status_tile(input int node, input int points, output int t);
+    settings_t settings;
+    settings = set_value[traffic_sets[0]];
+    if (node == 0)
+      for (int i = 0; i < points; i++)
+        Shapes::add_point(int'(settings.origin_x) + i, int'(settings.origin_y) - 1, int'(settings.origin_z));
+    else
+      Shapes::add_box(points, settings, '{0, 0, 0}, '{1024, 1024, 1024});
+    t = build_tile(1'b1);
+    queue_tile(t);
+    wait_drained();
+    if (node > 0 && tile_tid[t] != node - 1)
+      fail($sformatf("a status tile went to TID %0d, not engine %0d", tile_tid[t], node - 1));
+  endtask
+
+  // Two tiles with a snapshot between them, so that the previous status matches neither outcome of the next one
+  task automatic status_setup(input int node, output logic [47:0] previous, output int second);
+    logic [47:0] status;
+    int first;
+    int lowest;
+    int highest;
+
+    status_tile(node, node == 0 ? 1 : 8, first);
+    void'(Ring::post(8'(node), {1'b1, SNAPSHOT}, 8'h00));
+    ring_flush();
+    ring_wait_idle(node, SNAPSHOT);
+    read_status(node, previous);
+    if (node == 0 && previous != {16'd0, 16'd1, 16'd1})
+      fail($sformatf("snapshot at node 0 without a reset: TILES, DROPPED, OVERFLOW read %s, expected 1 1 0",
+                     status_text(0, previous)));
+    if (node > 0) begin
+      cycle_bounds(first, lowest, highest);
+      if (previous[15:0] != 16'd1 || int'(previous[31:16]) < lowest || int'(previous[31:16]) > highest)
+        fail($sformatf("snapshot at node %0d without a reset: TILES, LAST_CYCLES read %s, expected 1 and %0d to %0d", node,
+                       status_text(node, previous), lowest, highest));
+    end
+
+    status_tile(node, node == 0 ? 2 : 200, second);
+  endtask
+
+  // A minimum core reset at each offset from a SNAPSHOT write. The status must then hold one copy of the
+  // counters, either as written (before the reset) or as cleared by the reset, never the previous snapshot.
+  task automatic snapshot_sweep(input int node, input int step);
+    logic [47:0] previous;
+    logic [47:0] status;
+    int second;
+    int frame;
+    int lowest;
+    int highest;
+    int before_count;
+    int after_count;
+    int wrong_count;
+    int first_before;
+    int last_after;
+    string outcome;
+
+    before_count = 0;
+    after_count = 0;
+    wrong_count = 0;
+    first_before = -1;
+    last_after = -1;
+    core_reset();
+    wait_cycles(200);
+
+    for (int offset = 0; offset <= SNAPSHOT_SWEEP_CYCLES; offset += step) begin
+      status_setup(node, previous, second);
+      if (node > 0)
+        cycle_bounds(second, lowest, highest);
+
+      frame = Ring::post(8'(node), {1'b1, SNAPSHOT}, 8'h00);
+      wait_watch(frame);
+      repeat (node)
+        @(posedge ring_clk);
+      @(posedge clk);
+      #(period_ns * (offset + 0.37));
+      core_reset_now();
+      ring_flush();
+      ring_wait_idle(node, SNAPSHOT);
+      read_status(node, status);
+
+      if (node == 0 ? status == TOP_COUNTERS :
+          status[15:0] == 16'd2 && int'(status[31:16]) >= lowest && int'(status[31:16]) <= highest) begin
+        before_count++;
+        if (first_before < 0)
+          first_before = offset;
+        continue;
+      end
+      if (status == '0) begin
+        after_count++;
+        last_after = offset;
+        continue;
+      end
+
+      wrong_count++;
+      outcome = (status == previous) ? "the previous snapshot" : "neither copy";
+      if (node == 0)
+        fail($sformatf("snapshot at node 0 with a core reset %0d cycles after its data byte: TILES, DROPPED, OVERFLOW read %s, %s, expected %s or 0 0 0",
+                       offset, status_text(0, status), outcome, status_text(0, TOP_COUNTERS)));
+      else
+        fail($sformatf("snapshot at node %0d with a core reset %0d cycles after its data byte: TILES, LAST_CYCLES read %s, %s, expected 2 and %0d to %0d, or 0 0",
+                       node, offset, status_text(node, status), outcome, lowest, highest));
+    end
+
+    // A sweep that never straddles the copy proves nothing
+    if (before_count == 0 || after_count == 0)
+      fail($sformatf("the snapshot sweep at node %0d copied the counters before the reset %0d times and after it %0d times, so it missed the copy",
+                     node, before_count, after_count));
+    $display("snapshot sweep at node %0d: copy before the reset %0d times (first at %0d cycles), after it %0d times (last at %0d cycles), wrong %0d times",
+             node, before_count, first_before, after_count, last_after, wrong_count);
+  endtask
+
+  // A SNAPSHOT taken by the top node shortly after a minimum core reset's release must copy the counters
+  // as the reset left them. The write is posted just after a ring edge, so the node takes its data byte
+  // four ring_clk edges later, and the reset is timed back from that edge.
+  task automatic snapshot_after_release();
+    logic [47:0] previous;
+    logic [47:0] status;
+    int second;
+    int frame;
+    int wrong_count;
+    real wait_ns;
+    string outcome;
+
+    wrong_count = 0;
+    for (int delay = 0; delay <= SNAPSHOT_RELEASE_CYCLES; delay++) begin
+      status_setup(0, previous, second);
+      ring_flush();
+
+      @(posedge ring_clk);
+      #1.0;
+      wait_ns = 4 * RING_PERIOD_NS - 1.0 - (delay + CORE_RESET_CYCLES) * period_ns;
+      if (wait_ns < 0.0) begin
+        fail($sformatf("SNAPSHOT %0d cycles after a release needs a reset before the write was posted", delay));
+        break;
+      end
+      fork
+        begin
+          #(wait_ns);
+          core_reset_now();
+        end
+      join_none
+      watch_hit = 1'b0;
+      frame = Ring::post(8'h00, {1'b1, SNAPSHOT}, 8'h00);
+      watch_frame = frame;
+      repeat (3)
+        @(posedge ring_clk);
+      #0.1;
+      if (watch_hit)
+        fail($sformatf("SNAPSHOT %0d cycles after a release: the data byte reached node 0 an edge early", delay));
+      @(posedge ring_clk);
+      #0.1;
+      if (!watch_hit)
+        fail($sformatf("SNAPSHOT %0d cycles after a release: the data byte had not reached node 0 four edges after it was posted", delay));
+      if (rst_n !== 1'b1)
+        fail($sformatf("SNAPSHOT %0d cycles after a release: the core reset is still asserted at the data byte", delay));
+
+      ring_flush();
+      ring_wait_idle(0, SNAPSHOT);
+      read_status(0, status);
+      if (status != '0) begin
+        wrong_count++;
+        if (status == previous)
+          outcome = "the previous snapshot";
+        else if (status == TOP_COUNTERS)
+          outcome = "the counters from before the reset";
+        else
+          outcome = "neither";
+        fail($sformatf("SNAPSHOT written %0d cycles after a core reset's release: TILES, DROPPED, OVERFLOW read %s, %s, expected 0 0 0",
+                       delay, status_text(0, status), outcome));
+      end
+    end
+    $display("snapshot after a release: %0d of %0d writes left a status other than 0 0 0", wrong_count,
+             SNAPSHOT_RELEASE_CYCLES + 1);
+  endtask
+
+  task automatic run_reset_snapshot();
+    int set;
+    set = add_set(16'h0100, 16'h0100, 16'h0100, 2);
+    traffic_sets = '{set};
+    ready_mode = READY_ALWAYS;
+    commit_settings(set);
+    snapshot_sweep(0, 1);
+    snapshot_after_release();
+
+    // Engine 0 alone takes both status tiles
+    for (int engine = 1; engine < 6; engine++)
+      commit_enable(engine, 1'b0);
+    snapshot_sweep(1, 2);
+    for (int engine = 1; engine < 6; engine++)
+      commit_enable(engine, 1'b1);
+  endtask
+
   // ONE-POINT PACKETS
 
   function automatic int one_point_tile(input int set);
@@ -2559,6 +2969,8 @@ module oland_oct_tb;
       "ring_reset": run_ring_reset();
       "both_resets": run_both_resets();
       "one_point": run_one_point();
+      "reset_settings": run_reset_settings();
+      "reset_snapshot": run_reset_snapshot();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     expect_all_finished();

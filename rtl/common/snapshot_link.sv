@@ -62,6 +62,9 @@ module snapshot_link #(
     ack <= pending_sync;
   end
 
+  // The core never copies while the ring side may load holding.
+  assert property (@(posedge clk) !(capture && ack_sync));
+
   always_ff @(posedge clk) begin
     if (capture) begin
       holding <= counters;
