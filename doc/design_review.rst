@@ -3,7 +3,7 @@ Oland-OCT design review
 
 Before design work started, the plan was checked against the requirements by working concrete cases through it: areas and pin counts against the floorplan, timing budgets across the boundaries and corners, the clock and power plans, and the design's own hazards. Only faults that could be shown with a failing case were kept, and the plan was changed as listed below. R1 to R10 come from that reading, and R11 to R16 from a second reading of the changed plan.
 
-In the last column, ``+test=NAME`` is a run of the top-level testbench (``workload``, ``corners``, ``backpressure``, ``ring``, ``core_reset``, ``ring_reset``, ``both_resets`` or ``one_point``). Other entries name a sign-off check or one of the project's scripts. The results are kept with the runs, not here. A later change to the architecture gets the same reading and is added to this table.
+In the last column, ``+test=NAME`` is a run of the top-level testbench (``workload``, ``corners``, ``backpressure``, ``ring``, ``core_reset``, ``ring_reset``, ``both_resets``, ``one_point``, ``reset_settings`` or ``reset_snapshot``). Other entries name a sign-off check or one of the project's scripts. The results are kept with the runs, not here. A later change to the architecture gets the same reading and is added to this table.
 
 .. list-table::
    :header-rows: 1

@@ -34,7 +34,7 @@ We assume the chip feeds each rail from bumps on a 50 um square lattice that lin
 Routing over the block
 ----------------------
 
-Every third M7 track is reserved over the whole outline, in both revisions, for the chip's sensor bus, which crosses the block from south to north. M7 is vertical with a 64 nm pitch and its first track at x = 16 nm, so the reserved tracks are those at x = 16 nm + j x 192 nm from the block's origin. The block puts no wire, via or pin on them. The chip must place the block so that its M7 track grid lines up with the chip's. The other two thirds of M7 carry the top's buses, and M8 and M9 carry power only.
+Every third M7 track is reserved over the whole outline, in both revisions, for the chip's sensor bus, which crosses the block from south to north. M7 is vertical with a 64 nm pitch and its first track at x = 16 nm, so the reserved tracks are those at x = 16 nm + j x 192 nm from the block's origin. The block puts no wire, via or pin on them, and the top's LEF abstract shows them free of obstructions and pins, with the top's own M7 metal on the other tracks. The chip must place the block so that its M7 track grid lines up with the chip's. The other two thirds of M7 carry the top's buses, and M8 and M9 carry power only.
 
 Clocks, resets and test
 -----------------------

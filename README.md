@@ -8,7 +8,9 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 ## Status
 
-The RTL is frozen at commit 8767b62. The engine's RTL is unchanged since commit 8e2e32d. The top's RTL changed once after it, at commits 25bede9 and 8767b62, where the occupancy stream buffers take their ready from a flop of their own, so that no reset or merged flop reaches the engines' `oc_ready` across the die. Revision B of both levels places revision A's netlist in an outline 14.202 um narrower, with no new synthesis, and the frozen logic and port checks prove it the same.
+The RTL changed at commits 6fb22ca, 7c76392 and 4cb35bf, in the settings and snapshot links that the top and all six engines use (record: runs/reset_handshakes.rst). After a core reset the settings link takes only a transfer that the ring side starts after the release, so the first packet uses every `COMMIT` written before the release, and an engine disabled during the reset takes no tile. The snapshot link's core side takes no core reset, so its holding register stays still until the ring side has loaded it, and an assertion says so. The testbench's runs `+test=reset_settings` and `+test=reset_snapshot` fail on the RTL before these commits and pass on it now, at both levels. The views stage now writes the top's abstract with the sensor bus tracks open (commit 464773d), flat timing holds `test_mode` at 0 in shift, so that it times the registers behind clock gates, and fails on unclocked or unconstrained endpoints (commit b6a59a7), and revision A's IR analysis feeds the top only on its supply pins (commit 0c54c32).
+
+None of these changes is laid out yet. A new layout of both revisions of both levels from the committed files, `make signoff SIGNOFF_FLAGS=--record JOBS=6`, was started at commit 4cb35bf and had not finished when this README was written (see the open list). The figures below are release 1.3's. Its layouts were built from the RTL before commit 6fb22ca, so they do not carry the two links' repairs, and their figures describe the design as it stood at commit 65ce232: revision A's top IR drop there counts twelve VDD feeds that the configuration no longer has, flat timing in shift covered only the registers outside clock gates, and the abstracts of both tops closed the sensor bus tracks.
 
 Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, which swaps LVT cells of the top for their RVT twins, with the same outline, pins and metal, on paths whose flat hold slack at FF is under 5 ps, and leaves every wire as it is. On revision B's top it swapped seven AO21x1 cells on the paths from engines 2 and 3 into the spine's stream buffers, and flat timing there, which read hold -1.7 ps at FF in release 1.2, reads +0.9 ps; on revision A's top it found nothing to swap and kept its input. Everything before that stage is release 1.2's layouts (runs/release_1_2.rst), built in the release run's clone and resumed by their content keys. One invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 65ce232 built the hold stage, the final databases and views, and ran everything after them, in 78 min 37 s with exit status 0. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, flat timing and the clock report's R8 balance on both tops included, and so did `make compare-pins` and `make handoff`. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of b1c96b7, with an empty HOME, passed in 447 s on this machine (the commit after it changes this line only); on 65ce232, the release's commit, it passed in 631 s beside the release run.
 
@@ -16,7 +18,7 @@ Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, 
 |---|---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, slack >= 0 | engine +12.5 ps; top 0.0 ps, where a lockup latch borrows (+45.4 ps at the worst flop without borrowing, by release 1.2's trim ECO's extraction) | engine +20.8 ps; top +24.0 ps | release 1.3, sign-off |
 | hold at FF | slack >= 0 | engine +7.5 ps; top +13.5 ps | engine +5.2 ps; top +12.7 ps | release 1.3, sign-off |
-| flat timing across both levels | slack >= 0 | setup 0.0 ps at SS (a lockup latch borrowing), hold +7.5 ps at FF | setup +24.0 ps at SS, hold +0.9 ps at FF (func and shift), after the hold stage's seven RVT swaps | release 1.3, `scripts/flat_timing.py` |
+| flat timing across both levels | slack >= 0 | setup 0.0 ps at SS (a lockup latch borrowing), hold +7.5 ps at FF | setup +24.0 ps at SS, hold +0.9 ps at FF (func and shift), after the hold stage's seven RVT swaps | release 1.3, `scripts/flat_timing.py` of commit 65ce232, whose shift runs left the registers behind clock gates untimed |
 | throughput, `tile_cycles` on the workload | at most 16,384 cycles | 7,687 | 7,687 (same netlist) | release 1.3, sign-off bench `+test=workload` |
 | engine size | about 24,000 cells, 9 macros | 25,255 synthesized cells, 27,456 placed, 9 macros | same netlist, 27,077 placed | release 1.3 (release 1.0's engines), sign-off |
 | top size | about 14,000 cells | 9,153 cells at synthesis with the engines as black boxes, 12,777 placed | same netlist, 14,367 placed, 7 of them RVT | release 1.3, sign-off |
@@ -27,7 +29,7 @@ Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, 
 | top outline | the engine column, channels of at most 10 um, the spine | 185.112 x 608.04 um die, 77.0% of the core with the engines | 170.91 x 608.04 um die, 75.8% | release 1.3, sign-off |
 | channels between engines | at most 10 um | 5.67 and 9.99 um | 5.67 and 9.99 um | release 1.3, floorplan check |
 | pins between revisions | only east-edge pins move | | engine: 87 pins, none moved; top: 153 pins, the 43 east pins moved with the east edge in their order, none added or lost; PIN COMPARISON PASS on the LEF and the final DEF of each level | release 1.3, `make compare-pins` |
-| static IR drop | 1.0% engine, 2.0% top | engine 0.43%; top 1.32% | engine 0.37%; top 1.38% | release 1.3, sign-off |
+| static IR drop | 1.0% engine, 2.0% top | engine 0.43%; top 1.32%, with twelve VDD feeds on a strap that is not a supply pin, which the configuration no longer has | engine 0.37%; top 1.38% | release 1.3, sign-off |
 | clock slew | at most 60 ps | sign-off: engine 36.2 ps, top 47.0 ps; no tree pin over 60 ps at any corner or mode (worst 58.2 ps at SS, on ring_clk's lockup latch branch) | sign-off: engine 55.8 ps, top 46.1 ps; no tree pin over 60 ps at any corner or mode (worst 56.7 ps at SS) | release 1.3, sign-off and `scripts/clock_report.py` |
 | clock balance (R8) | engines and spine groups within 20 ps at SS and FF | PASS: every engine, group and port register within 20 ps at SS and FF; the furthest are clk engines 4 and 5 at -17.3 and -17.5 ps at SS | PASS: every engine, group and port register within 20 ps at SS and FF; the furthest, by the trim ECO's own extraction, is `clknet_leaf_17_clk_regs` at +19.7 ps at FF | release 1.3, `scripts/clock_report.py`; the furthest item from release 1.2's trim ECO second run, whose wires the hold stage keeps |
 | SLVT share | at most 25% of cells | 0% of 177,513 cells across both levels, all LVT | 0% of 176,829 cells across both levels, 7 RVT and the rest LVT | release 1.3, `scripts/vt_share.py` |
@@ -40,7 +42,7 @@ The layout figures rest on the SRAMs' typical-only views and are estimates where
 
 ## Release 1.3
 
-Version 1.3 contains both revisions of both levels, A and B, built from the committed files by `make signoff`: for each, its GDS, LEF abstract, Liberty at SS, TT and FF, functional and scan netlists with a file of each chain's order and length, SPEF at each corner, one whole SDC a mode (`func`, `shift`), and the sign-off report of the run that passed, collected by `make handoff` under build/handoff with a manifest that names the commit and run of each file. The integration notes cover both revisions; their tables come from release 1.3's layouts, and their section Cells names the RVT cells of revision B's top. Nothing built is committed; the release is rebuilt from commit 65ce232 or later by the commands below. Version 1.2 (commit 4a64a7d, runs/release_1_2.rst) differs only in revision B's top, whose seven AO21x1 cells were LVT and whose flat timing failed; revision A's top is the same layout in both. Version 1.1 (commit 9fcba34, runs/release_1_1.rst) took the first trim ECO run's tops, and version 1.0 (commit c833dbe, runs/release_1_0.rst) the repair stage's (`OLAND_OCT_TRIM=0` builds them again, with the hold stage after them).
+Version 1.3 contains both revisions of both levels, A and B, built from the committed files by `make signoff`: for each, its GDS, LEF abstract, Liberty at SS, TT and FF, functional and scan netlists with a file of each chain's order and length, SPEF at each corner, one whole SDC a mode (`func`, `shift`), and the sign-off report of the run that passed, collected by `make handoff` under build/handoff with a manifest that names the commit and run of each file. The integration notes cover both revisions; their tables come from release 1.3's layouts, and their section Cells names the RVT cells of revision B's top. Nothing built is committed; the release is rebuilt from commit 65ce232 by the commands below. Version 1.2 (commit 4a64a7d, runs/release_1_2.rst) differs only in revision B's top, whose seven AO21x1 cells were LVT and whose flat timing failed; revision A's top is the same layout in both. Version 1.1 (commit 9fcba34, runs/release_1_1.rst) took the first trim ECO run's tops, and version 1.0 (commit c833dbe, runs/release_1_0.rst) the repair stage's (`OLAND_OCT_TRIM=0` builds them again, with the hold stage after them).
 
 What was run for release 1.3 (runs/release_1_3.rst): the stages of both revisions of both levels under make at their pinned thread counts, in the release run's clone, each resumed by its content key (the engines and the tops to their repair stages in release 1.0's invocations, the trim runs at commit fd40427, the first trim ECO run at commit 9fcba34, the second at commits 93a4923 (revision B) and 4a64a7d (revision A)); then, in one invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 65ce232, the hold stage, the final databases and views, `signoff` on the four configurations with `--record`, on each of the four layouts the project's scripts (scan shift through every chain, flat timing across both levels, the clock report with slew and R8, SRAM power, the Vt share, strap ends, floorplan rules), `make compare-pins` on both levels and `make handoff`. Beside it, `signoff run --release` on the four configurations, each with its own output folder. Before the stage existed, two of the swaps were made by hand in a copy of release 1.2's revision B top, and `signoff run --only` passed its logic, timing, layout and decks groups on it.
 
@@ -52,7 +54,7 @@ Listed misses: none of the targets; the weaknesses in the open list below stand,
 
 Closed:
 - The specification (the plan, the interface, the review table with R1 to R16, the integration notes) and the Python reference model with its lidar workload generator and generated cases.
-- The RTL of both levels at full size, and a self-checking testbench of twelve runs from the specification, which passes at both levels, with mutants and coverage in CI. The bench checks the stack macro's access order and the settings answer after a core reset.
+- The RTL of both levels at full size, and a self-checking testbench of twelve runs from the specification, which passes at both levels, with mutants and coverage in CI. The bench checks the stack macro's access order, the settings that the core starts with after a core reset, `COMMIT` writes during the reset included, and a snapshot that meets a core reset.
 - Both revisions of both levels to GDS and hand-off views under make at pinned thread counts, each signed off (SIGNOFF PASS, and SIGNOFF PASS with `--release`) in releases 1.0, 1.1, 1.2 and 1.3, with scan stitching through both levels, clock trees split to a 60 um reach, clean detailed routes, scripted change stages on the routed databases, and flat timing across both levels.
 - Revision B's sign-off configurations, with `[frozen]` tables on revision A's netlists; the engine's 14.202 um strip derived in the plan; supply pins that both revisions share; revision A's scan chains kept in revision B by the stitching stage's `CHAIN_ORDER`.
 - The top's clock balance (R8) on both revisions: the clock trim (two trim runs, the lockup latches of each clock on a branch of inverter pairs of their own, then the trim ECO's dropped drivers and sizes on the extracted wires, run a second time on its own routed result where an item is still over) brings every item within 20 ps at SS and FF (revision A since release 1.1, revision B in release 1.2).
@@ -61,7 +63,12 @@ Closed:
 - The pin comparison between two revisions, `scripts/compare_pins.py`, which the acceptance of revision B rests on, and `make handoff`, which collects each level's and revision's views, per-mode SDC and sign-off reports with a manifest; both with bad and good cases in `make script-tests`, and both run by the release run.
 
 Open (nothing stands in `signoff/pending`):
-- The engines' Liberty views read clock-to-output above the engine's own paths at FF, which is optimistic for hold at the top, and the change stages repair hold on those views. On revision B's engine, the FF view's arc to `oc_data[4]` stands 9.0 ps above the path's maximum and 16.7 ps above its minimum at 5 fF; 2.8 ps of that is the SDC's port driver, which `set_drive 0` after the SDC's `set_driving_cell` leaves in every arc, and the rest above the maximum was not traced (runs/release_1_3.rst). Writing the views from an SDC without the driving cell would change the views that every top stage has in its key, and rebuild both tops from their floorplan; it was not done. The hold stage closes flat timing instead.
+- The design as it stands is not laid out. The repairs of commits 6fb22ca, 7c76392 and 4cb35bf change the RTL of both levels, so both revisions of both levels are being built again from synthesis by one `make signoff SIGNOFF_FLAGS=--record JOBS=6`, started at commit 4cb35bf; when this README was written its engines were in detailed routing. Until it ends, no figure in the table describes the current RTL, the top's abstract check (`scripts/check_abstract_tracks.py`) has run only on small cases, and flat timing's endpoint check and its shift mode with `test_mode` at 0 have run only on small cases.
+- Sign-off's bench takes at most twelve runs, so `+test=reset_settings` and `+test=reset_snapshot` took the places of `+test=core_reset +seed=2` and `+test=both_resets +seed=2`.
+- The sweeps of minimum-length core resets in `+test=reset_settings` pass on the RTL before commit 6fb22ca too; only its long resets, with a `COMMIT` inside, catch that fault.
+- Sign-off's bench allows no reference inside the design, so `+test=reset_snapshot` judges the snapshot at the ports: every status byte from one copy, before or after the reset, over a sweep of reset times. At the ports the fault before commit 6fb22ca, a second copy just before the ring side's load, does not show; the assertion in `snapshot_link.sv` catches it, and the holding register itself was watched only by a probe bench outside the repository (runs/reset_handshakes.rst).
+- `scripts/check_abstract_tracks.py` fails on an M7 shape that covers any part of a reserved track's wire, and prints how close the nearest shape comes, but does not hold that distance to a spacing rule. The views stage takes the abstract's M7 obstructions from a second, unmerged abstract by the text layout that the installed OpenROAD writes, and stops if it cannot find that layout.
+- The engines' Liberty views read clock-to-output above the engine's own paths at FF, which is optimistic for hold at the top, and the change stages repair hold on those views. On revision B's engine, the FF view's arc to `oc_data[4]` stands 9.0 ps above the path's maximum and 16.7 ps above its minimum at 5 fF; 2.8 ps of that is the SDC's port driver, which `set_drive 0` after the SDC's `set_driving_cell` leaves in every arc, and the rest above the maximum was not traced (runs/release_1_3.rst). Writing the views from an SDC without the driving cell is left out of the layout now being built, which takes only the repairs named in the status above, so that it differs from release 1.3 by those alone. The hold stage closes flat timing instead.
 - Revision B's worst flat hold at FF is +0.9 ps (func and shift), on `u_spine.g_stream[3].u_buffer.skid_data[4]`: a threshold swap adds about 2.5 ps on those paths, the only top cell on each, and a larger margin would need delay buffers and a route of the top, which moves the clock coupling (next item).
 - Each trim change stage routes the whole top again, which lays anew the wires beside the clock wires that it keeps and moves their coupling: in release 1.1 two spine nets on revision B's top gained 2.5 and 2.7 fF with the same wires, and the groups below them came out 5 to 10 ps later than the trim ECO's estimate; in the second run the engines moved by up to 6.3 ps at SS. The second run leaves `clknet_leaf_17_clk_regs` 0.3 ps within the limit at FF, by its own extraction. Spacing rules on the spine's wires, which would hold that coupling, were not tried: they would rebuild the tops from their clock stage.
 - A trim run that keeps its input writes it, from the trim's script, after its extraction, which drops the router's patches; the trim's rules copy the input database over such a run's output, and the script still writes the other. It is in the keys of the trim runs that the release keeps.
@@ -120,6 +127,6 @@ Build results go to build/, which is never committed. Most of a whole `make sign
 | tests/cases/ | generated test cases, and the project's own inputs for the flow's checks and the project's scripts |
 | constraints/ | SDC of each level, both modes |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
-| scripts/ | the project's own checks: floorplan, four-state run, scan shift, clocks (slew and R8 balance), flat timing, SRAM power, SLVT share, supply strap ends, pin comparison between revisions |
+| scripts/ | the project's own checks: floorplan, four-state run, scan shift, clocks (slew and R8 balance), flat timing, SRAM power, SLVT share, supply strap ends, the sensor bus tracks in the top's abstract, pin comparison between revisions |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | runs/ | the run table, run records, layout pictures |
