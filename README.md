@@ -12,7 +12,7 @@ The RTL changed at commits 6fb22ca, 7c76392 and 4cb35bf, in the settings and sna
 
 None of these changes is laid out yet. A new layout of both revisions of both levels from the committed files, `make signoff SIGNOFF_FLAGS=--record JOBS=6`, was started at commit 4cb35bf and had not finished when this README was written (see the open list). The figures below are release 1.3's. Its layouts were built from the RTL before commit 6fb22ca, so they do not carry the two links' repairs, and their figures describe the design as it stood at commit 65ce232: revision A's top IR drop there counts twelve VDD feeds that the configuration no longer has, flat timing in shift covered only the registers outside clock gates, and the abstracts of both tops closed the sensor bus tracks.
 
-Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, which swaps LVT cells of the top for their RVT twins, with the same outline, pins and metal, on paths whose flat hold slack at FF is under 5 ps, and leaves every wire as it is. On revision B's top it swapped seven AO21x1 cells on the paths from engines 2 and 3 into the spine's stream buffers, and flat timing there, which read hold -1.7 ps at FF in release 1.2, reads +0.9 ps; on revision A's top it found nothing to swap and kept its input. Everything before that stage is release 1.2's layouts (runs/release_1_2.rst), built in the release run's clone and resumed by their content keys. One invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 65ce232 built the hold stage, the final databases and views, and ran everything after them, in 78 min 37 s with exit status 0. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, flat timing and the clock report's R8 balance on both tops included, and so did `make compare-pins` and `make handoff`. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of b1c96b7, with an empty HOME, passed in 447 s on this machine (the commit after it changes this line only); on 65ce232, the release's commit, it passed in 631 s beside the release run.
+Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, which swaps LVT cells of the top for their RVT twins, with the same outline, pins and metal, on paths whose flat hold slack at FF is under 5 ps, and leaves every wire as it is. On revision B's top it swapped seven AO21x1 cells on the paths from engines 2 and 3 into the spine's stream buffers, and flat timing there, which read hold -1.7 ps at FF in release 1.2, reads +0.9 ps; on revision A's top it found nothing to swap and kept its input. Everything before that stage is release 1.2's layouts (runs/release_1_2.rst), built in the release run's clone and resumed by their content keys. One invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 65ce232 built the hold stage, the final databases and views, and ran everything after them, in 78 min 37 s with exit status 0. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, flat timing and the clock report's R8 balance on both tops included, and so did `make compare-pins` and `make handoff`. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of b1c96b7, with an empty HOME, passed in 447 s on this machine; on 65ce232, the release's commit, it passed in 631 s beside the release run, and on 4cb35bf, the last commit that changes what CI runs, in 855 s beside the new layout run.
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
@@ -77,7 +77,7 @@ Open (nothing stands in `signoff/pending`):
 - The lockup latch branch of ring_clk on revision A's top has its repeaters up to 60 um apart, which gives 58.2 ps of edge at SS against the 60 ps limit.
 - No release was built by one uninterrupted run: release 1.0 is three invocations of one command across commits 7930d47, e304645 and c833dbe, release 1.1 adds the trim stages (commits fd40427 and 9fcba34) and one more invocation at commit 9fcba34, and release 1.2 the second trim ECO run (commit 93a4923) and an invocation at commit 4a64a7d, and release 1.3 one invocation at commit 65ce232 for the hold stage and all after it; the whole build takes about six and a half hours here without the trim, and the trim adds about three hours on revision A and five and a half on revision B at eight threads with the other top beside it. In release 1.0 the engines were built in the first two invocations and stood by their keys in the third. In the third, the invocation's own revision A top sign-off stopped with SIGNOFF ERROR because a separate `make oland_oct-signoff` of the same layout held its output folder; that separate run gave SIGNOFF PASS, and the invocation's project scripts ran on the layout (see the record).
 - The engine's SDC still gives its reset inputs an input delay against its mean-arrival register, so its one-period bound from the pin is shortened by that register's clock arrival. The engine meets the shorter bound, and changing its SDC would rebuild both engines, so it was left.
-- Mutant survivor 23 of the top's draw (a synchronizer's reset value) changes no output: a miter proved with SymbiYosys outside the project's checks says so, while the sign-off command's own proof timed out.
+- The top's mutant draw on the current RTL (`make ci` at commit 4cb35bf: 29 of 30, control 20 of 20) leaves survivor 21, the reset value of the first flop of an engine's settings `need` synchronizer set to 1. We hold it equivalent by reasoning, not by proof: that value reaches `need_sync` only in the first cycle after a ring reset's release, when `pending` is 1 from the ring reset and the synchronized acknowledge 0 from its own, so the ring side starts its transfer at that edge either way and `request` masks the pulse in the next. The sign-off command did not prove it equivalent.
 - In revision B's first top layout the flow's change stages, which read the SDC again after each extraction, did not show the reset input paths that the views stage (one corner a session) and sign-off showed at -5.7 ps. With the resets no longer referenced to a register, the question did not arise again; why those stages lost the paths was not traced.
 - Revision B's engine has 4.2 ps of clock slew left at its worst tree pin (55.8 ps against 60).
 - At the start of a clean `make signoff`, the root Makefile's key computation prints "cat: ... oct_engine_scan_chains.txt: No such file" once, before the engine's chains exist. The revision B stages that read the file start after it exists, so it changes no result; the message stands.
