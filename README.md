@@ -63,7 +63,7 @@ Closed:
 - The pin comparison between two revisions, `scripts/compare_pins.py`, which the acceptance of revision B rests on, and `make handoff`, which collects each level's and revision's views, per-mode SDC and sign-off reports with a manifest; both with bad and good cases in `make script-tests`, and both run by the release run.
 
 Open (nothing stands in `signoff/pending`):
-- The design as it stands is not laid out. The repairs of commits 6fb22ca, 7c76392 and 4cb35bf change the RTL of both levels, so both revisions of both levels are being built again from synthesis by one `make signoff SIGNOFF_FLAGS=--record JOBS=6`, started at commit 4cb35bf; when this README was written its engines were in detailed routing. Until it ends, no figure in the table describes the current RTL, the top's abstract check (`scripts/check_abstract_tracks.py`) has run only on small cases, and flat timing's endpoint check and its shift mode with `test_mode` at 0 have run only on small cases.
+- The design as it stands is not laid out. The repairs of commits 6fb22ca, 7c76392 and 4cb35bf change the RTL of both levels, so both revisions of both levels are being built again from synthesis by one `make signoff SIGNOFF_FLAGS=--record JOBS=6`, started at commit 4cb35bf and stopped with the session after 3 h 44 min: revision A's engine had reached its views (its final extraction read setup -10.8 ps at SS and hold +3.4 ps at FF, against +0.3 and +3.4 ps in its ECO stage; not signed off), and revision B's engine was in its ECO stage. The run resumes from those stages by their content keys. Until it ends, no figure in the table describes the current RTL, the top's abstract check (`scripts/check_abstract_tracks.py`) has run only on small cases, and flat timing's endpoint check and its shift mode with `test_mode` at 0 have run only on small cases.
 - Sign-off's bench takes at most twelve runs, so `+test=reset_settings` and `+test=reset_snapshot` took the places of `+test=core_reset +seed=2` and `+test=both_resets +seed=2`.
 - The sweeps of minimum-length core resets in `+test=reset_settings` pass on the RTL before commit 6fb22ca too; only its long resets, with a `COMMIT` inside, catch that fault.
 - Sign-off's bench allows no reference inside the design, so `+test=reset_snapshot` judges the snapshot at the ports: every status byte from one copy, before or after the reset, over a sweep of reset times. At the ports the fault before commit 6fb22ca, a second copy just before the ring side's load, does not show; the assertion in `snapshot_link.sv` catches it, and the holding register itself was watched only by a probe bench outside the repository (runs/reset_handshakes.rst).
