@@ -8,19 +8,26 @@ read_sdc $::env(SDC_FILE)
 set units [$block getDbUnitsPerMicron]
 
 # ENGINEERING CHANGE ON THE ROUTED DATABASE
-# The routed engine is timed on its extracted wires, then changed in three
-# ways, each for a miss that sign-off reported on this database:
+# The routed engine is timed on its extracted wires, then changed in four
+# ways, each for a miss that sign-off reported on a routed engine:
 #  - the clock gate in front of the work tree is upsized, because its output
 #    edge was over the clock slew limit at SS;
-#  - each lockup latch of a clk chain moves to a clock leaf whose arrival is
-#    that of the port registers, because on the register tree's leaf it was
-#    clocked 65 ps after them, which broke the port skew limit and took the
-#    time that scan_out needs in func mode;
+#  - each lockup latch of a clk chain moves to a clock net whose falling edge
+#    comes from 20 ps before to 5 ps after the port registers' mean arrival,
+#    because on the register tree's leaf it was clocked 65 ps after them,
+#    which broke the port skew limit and took the time that scan_out needs in
+#    func mode, and a leaf 29 ps late still left scan_out 10.8 ps short;
+#  - nets over the slew or capacitance limit on their extracted wires are
+#    buffered;
 #  - hold is repaired, because a few input paths missed hold at FF and TT once
 #    extracted.
 # The changed nets get new guides, and the engine is then routed again.
 
+# The SDC is read again once the wires are extracted: its port budgets count
+# from the register nearest the mean clock arrival, which it finds when it is
+# read, as sign-off does.
 extract_corners 5_3_eco_before read_spef_each_corner
+read_sdc $::env(SDC_FILE)
 report_corner_timing 5_3_eco_before
 
 set before [net_state $block]
@@ -121,13 +128,17 @@ proc port_registers {block clock_port} {
   return $arrivals
 }
 
-# Every clock net that drives register clock pins only, with the mean SS arrival
-# of the falling edge at its sinks, less half a period, and its driver's place.
-# A lockup latch opens on the falling edge, and sign-off takes that edge for its
-# port skew: on the register tree's delay chain it comes 70 ps later than the
-# rising edge.
-proc clock_leaves {block half} {
-  set leaves {}
+# Every clock net of the tree, leaf or trunk, with the mean SS arrival of the
+# falling edge at its sinks, less half a period, and its driver's place. A
+# lockup latch opens on the falling edge, and sign-off takes that edge for its
+# port skew and for the latch's path to scan_out. On this tree the falling edge
+# came 40 to 80 ps after the rising edge at the leaves near the west edge,
+# where the chains end, so no leaf there had its falling edge early enough for
+# scan_out, and a latch may hang on a trunk net instead. Nets that drive a
+# macro or a clock gate, the clock port's net and nets with no driver cell are
+# left out.
+proc clock_nets {block half} {
+  set nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -141,29 +152,36 @@ proc clock_leaves {block half} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match *DFF* [[$inst getMaster] getName]]
-          && ![string match SDF* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
         incr others
         continue
       }
-      lappend arrivals [expr {[get_property [get_pins "[escaped [$inst getName]]/CLK"] arrival_max_fall] - $half}]
+      if {!($pin eq "CLK" && ([string match *DFF* $master] || [string match SDF* $master] || [string match DLL* $master]))
+          && !($pin eq "A" && [string match BUF* $master])} {
+        incr others
+        continue
+      }
+      lappend arrivals [expr {[get_property [get_pins "[escaped [$inst getName]]/$pin"] arrival_max_fall] - $half}]
     }
-    if {$driver eq "" || $others || [llength $arrivals] == 0} {
+    if {$driver eq "" || $others || [llength $arrivals] == 0 || [llength [$net getBTerms]]} {
       continue
     }
     set box [$driver getBBox]
-    lappend leaves [list $net [mean $arrivals] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend nets [list $net [mean $arrivals] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  return $leaves
+  return $nets
 }
 
 set reference [mean [port_registers $block clk]]
 puts [format "eco: port registers of clk arrive at %.1f ps on average at SS" $reference]
 set half [expr {[get_property [get_clocks clk] period] / 2.0}]
-set leaves [clock_leaves $block $half]
-set window $::env(ECO_LATCH_WINDOW)
+set nets [clock_nets $block $half]
+set early $::env(ECO_LATCH_EARLY)
+set late $::env(ECO_LATCH_LATE)
 set moved 0
-set per_leaf [dict create]
+set per_net [dict create]
 foreach inst [$block getInsts] {
   if {![string match scan_lockup_* [$inst getName]]} {
     continue
@@ -180,32 +198,44 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net arrival lx ly
-    if {abs($arrival - $reference) > $window} {
+  foreach candidate $nets {
+    lassign $candidate net arrival lx ly
+    if {$arrival < $reference - $early || $arrival > $reference + $late} {
       continue
     }
-    if {[dict exists $per_leaf [$net getName]] && [dict get $per_leaf [$net getName]] >= $::env(ECO_LATCHES_PER_LEAF)} {
+    if {[dict exists $per_net [$net getName]] && [dict get $per_net [$net getName]] >= $::env(ECO_LATCHES_PER_NET)} {
       continue
     }
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $candidate
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no clock leaf within $window ps of $reference ps for [$inst getName]"
+    error "no clock net from $early ps before to $late ps after $reference ps for [$inst getName]"
   }
   lassign $best net arrival
   $clock disconnect
   $clock connect $net
-  dict incr per_leaf [$net getName]
+  dict incr per_net [$net getName]
   incr moved
-  puts [format "eco: %s from %.1f ps to the leaf %s at %.1f ps, %.1f um away" [$inst getName] $now \
+  puts [format "eco: %s from %.1f ps to the clock net %s at %.1f ps, %.1f um away" [$inst getName] $now \
     [$net getName] $arrival [expr {double($best_distance) / $units}]]
 }
 puts "eco: $moved lockup latches moved"
+
+# The repairs time unchanged nets on their extracted wires, and changed ones on
+# global-route estimates.
+estimate_parasitics -global_routing
+read_spef_each_corner $::env(REPORTS)/5_3_eco_before.spef
+
+# SLEW AND CAPACITANCE
+# Placement buffered long nets on estimated wires, and a few come out over the
+# limits once routed: in engine A of the run at 4cb35bf a scan register's QN
+# drove eleven loads over 70 um (25 fF) at a 325 ps slew, against 320. The
+# margin leaves room for the new wires.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 # HOLD
 # Paths from the ports are repaired first, with a wide margin. A margin that
@@ -214,10 +244,6 @@ puts "eco: $moved lockup latches moved"
 # brings the work tree a few picoseconds earlier, which takes that much hold
 # from scan links into the register tree, so every path is then repaired with
 # a narrow margin.
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(REPORTS)/5_3_eco_before.spef
-}
 set_false_path -hold -from [all_registers]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 unset_path_exceptions -hold -from [all_registers]
@@ -293,4 +319,5 @@ write_db $::env(OUTPUT)
 
 # TIMING AFTER THE CHANGE
 extract_corners 5_3_eco_after read_spef_each_corner
+read_sdc $::env(SDC_FILE)
 report_corner_timing 5_3_eco
