@@ -12,11 +12,12 @@ set units [$block getDbUnitsPerMicron]
 # ways, each for a miss that sign-off reported on a routed engine:
 #  - the clock gate in front of the work tree is upsized, because its output
 #    edge was over the clock slew limit at SS;
-#  - each lockup latch of a clk chain moves to a clock net whose falling edge
-#    comes from 20 ps before to 5 ps after the port registers' mean arrival,
-#    because on the register tree's leaf it was clocked 65 ps after them,
-#    which broke the port skew limit and took the time that scan_out needs in
-#    func mode, and a leaf 29 ps late still left scan_out 10.8 ps short;
+#  - each lockup latch of a clk chain moves to a clock net within 40 um whose
+#    falling edge comes from 20 ps before to 10 ps after the port registers'
+#    mean arrival, because on the register tree's leaf it was clocked 65 ps
+#    after them, which broke the port skew limit and took the time that
+#    scan_out needs in func mode, and a leaf 29 ps late still left scan_out
+#    10.8 ps short;
 #  - nets over the slew or capacitance limit on their extracted wires are
 #    buffered;
 #  - hold is repaired, because a few input paths missed hold at FF and TT once
@@ -134,9 +135,11 @@ proc port_registers {block clock_port} {
 # port skew and for the latch's path to scan_out. On this tree the falling edge
 # came 40 to 80 ps after the rising edge at the leaves near the west edge,
 # where the chains end, so no leaf there had its falling edge early enough for
-# scan_out, and a latch may hang on a trunk net instead. Nets that drive a
-# macro or a clock gate, the clock port's net and nets with no driver cell are
-# left out.
+# scan_out, and a latch may hang on a trunk net instead. Only nets that a
+# buffer of the tree drives count: in engine B of the same run a latch hung
+# 59 um away on a clock gate's output made that gate's tree 50 ps later and
+# broke hold into it. Nets that drive a macro or a clock gate, and the clock
+# port's net, are left out too.
 proc clock_nets {block half} {
   set nets {}
   foreach net [$block getNets] {
@@ -165,7 +168,8 @@ proc clock_nets {block half} {
       }
       lappend arrivals [expr {[get_property [get_pins "[escaped [$inst getName]]/$pin"] arrival_max_fall] - $half}]
     }
-    if {$driver eq "" || $others || [llength $arrivals] == 0 || [llength [$net getBTerms]]} {
+    if {$driver eq "" || [[$driver getMaster] getName] ne $::env(CTS_BUFFER) || $others
+        || [llength $arrivals] == 0 || [llength [$net getBTerms]]} {
       continue
     }
     set box [$driver getBBox]
@@ -180,6 +184,7 @@ set half [expr {[get_property [get_clocks clk] period] / 2.0}]
 set nets [clock_nets $block $half]
 set early $::env(ECO_LATCH_EARLY)
 set late $::env(ECO_LATCH_LATE)
+set reach [expr {$::env(ECO_LATCH_REACH) * $units}]
 set moved 0
 set per_net [dict create]
 foreach inst [$block getInsts] {
@@ -203,17 +208,20 @@ foreach inst [$block getInsts] {
     if {$arrival < $reference - $early || $arrival > $reference + $late} {
       continue
     }
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance > $reach} {
+      continue
+    }
     if {[dict exists $per_net [$net getName]] && [dict get $per_net [$net getName]] >= $::env(ECO_LATCHES_PER_NET)} {
       continue
     }
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $candidate
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no clock net from $early ps before to $late ps after $reference ps for [$inst getName]"
+    error "no clock net from $early ps before to $late ps after $reference ps within $::env(ECO_LATCH_REACH) um of [$inst getName]"
   }
   lassign $best net arrival
   $clock disconnect
