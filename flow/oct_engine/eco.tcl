@@ -12,14 +12,14 @@ set units [$block getDbUnitsPerMicron]
 # ways, each for a miss that sign-off reported on a routed engine:
 #  - the clock gate in front of the work tree is upsized, because its output
 #    edge was over the clock slew limit at SS;
-#  - each lockup latch of a clk chain moves to a clock net within 40 um whose
-#    falling edge comes from 20 ps before to 10 ps after the port registers'
-#    mean arrival, because on the register tree's leaf it was clocked 65 ps
+#  - each lockup latch of a clk chain moves to a net of the stack cache's clock
+#    tree within 40 um whose falling edge comes from 20 ps before to 10 ps
+#    after the port registers' mean arrival, because on the register tree's leaf it was clocked 65 ps
 #    after them, which broke the port skew limit and took the time that
 #    scan_out needs in func mode, and a leaf 29 ps late still left scan_out
 #    10.8 ps short;
 #  - nets over the slew or capacitance limit on their extracted wires are
-#    buffered;
+#    buffered, before and after the hold repair;
 #  - hold is repaired, because a few input paths missed hold at FF and TT once
 #    extracted.
 # The changed nets get new guides, and the engine is then routed again.
@@ -139,7 +139,26 @@ proc port_registers {block clock_port} {
 # buffer of the tree drives count: in engine B of the same run a latch hung
 # 59 um away on a clock gate's output made that gate's tree 50 ps later and
 # broke hold into it. Nets that drive a macro or a clock gate, and the clock
-# port's net, are left out too.
+# port's net, are left out too. Revision B takes revision A's netlist, and
+# sign-off's frozen check follows a latch's clock through the tree's buffers to
+# the gate that drives it, so the latches of both revisions hang below one
+# named clock root: in the run at ef4c1f7 engine A put three on the register
+# tree and engine B on the stack cache's tree, and revision B's frozen check
+# failed on those three.
+proc clock_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $::env(CTS_BUFFER)} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
 proc clock_nets {block half} {
   set nets {}
   foreach net [$block getNets] {
@@ -169,7 +188,8 @@ proc clock_nets {block half} {
       lappend arrivals [expr {[get_property [get_pins "[escaped [$inst getName]]/$pin"] arrival_max_fall] - $half}]
     }
     if {$driver eq "" || [[$driver getMaster] getName] ne $::env(CTS_BUFFER) || $others
-        || [llength $arrivals] == 0 || [llength [$net getBTerms]]} {
+        || [llength $arrivals] == 0 || [llength [$net getBTerms]]
+        || [clock_root $net] ne $::env(ECO_LATCH_ROOT)} {
       continue
     }
     set box [$driver getBBox]
@@ -256,6 +276,11 @@ set_false_path -hold -from [all_registers]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 unset_path_exceptions -hold -from [all_registers]
 repair_timing -hold -hold_margin $::env(REGISTER_HOLD_MARGIN) -verbose
+
+# The hold buffers load some nets further: in engine A of the run at ef4c1f7,
+# which repaired slew before hold alone, a scan register's QN came out at
+# 331 ps once routed. So slew and capacitance are repaired once more.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 # PLACEMENT OF THE NEW AND RESIZED CELLS
 # Cells that were not added or resized are locked, so that only the changed
