@@ -228,7 +228,7 @@ oct_engine-route: $(oct_engine_route)
 # same root in both revisions, for revision B's frozen check) that the tree's
 # buffers drive within 40 um and whose falling edge comes from 20 ps before to
 # 10 ps after the port registers' mean arrival, nets over the slew or
-# capacitance limit buffered with a 5% margin before and after the hold
+# capacitance limit buffered with a 15% margin before and after the hold
 # repair, and hold repaired on extracted wires with a 20 ps margin on input
 # paths and 12 ps elsewhere: an 8 ps margin left 3.5 ps once routed, and flat
 # timing reads hold inside an engine a few picoseconds worse than the engine
@@ -236,7 +236,7 @@ oct_engine-route: $(oct_engine_route)
 # guides, at a pinned eight threads.
 oct_engine_eco_settings := $(oct_engine_grt_settings) HOLD_MARGIN=20 REGISTER_HOLD_MARGIN=12 RCX_RULES=$(flow_kit)/rcx_patterns.rules \
   ECO_CLOCK_GATES='u_work_gate.u_cell ICGx2_ASAP7_75t_L' ECO_LATCH_EARLY=20 ECO_LATCH_LATE=10 ECO_LATCH_REACH=40 \
-  ECO_LATCH_ROOT=u_stack.cache_clk ECO_LATCHES_PER_NET=7 ECO_SLEW_MARGIN=5
+  ECO_LATCH_ROOT=u_stack.cache_clk ECO_LATCHES_PER_NET=7 ECO_SLEW_MARGIN=15
 oct_engine_eco := $(OCT_ENGINE_BUILD)/5_3_eco.odb
 oct_engine_eco_key := $(call flow_key,$(oct_engine_route_key),flow/oct_engine/eco.tcl flow/common/eco.tcl,$(oct_engine_eco_settings))
 

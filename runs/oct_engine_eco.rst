@@ -69,3 +69,25 @@ The first try and the ECO stage are whole sign-off runs on the database that ``m
     7 passed, 0 failed
 
 The worst clock edge is 48.7 ps at SS, and the largest SRAM figure 0.836 mW (a 256x32 bank) against 2 mW.
+
+The stage on the repaired RTL
+-----------------------------
+
+The repairs of the settings and snapshot links (runs/reset_handshakes.rst) rebuilt both engines from synthesis at commit 4cb35bf (``make signoff SIGNOFF_FLAGS=--record JOBS=6`` in a clean clone). The stage as it stood then left revision A's engine failing sign-off (``signoff run signoff/oct_engine.toml --only timing``, on the final database):
+
+::
+
+    fail slew/func/SS: 12 pins over; worst place3332/A 0.3252 ns (at most 0.32), place3331/A 0.3251 ns (at most 0.32)
+    fail output_setup/func/SS: -0.010823 ns (at least 0), scan_lockup_1/Q to scan_out[1]; 7 of 29 endpoints miss
+
+Three causes, read from the stage's log and reports:
+
+- The latch window. The stage had moved each ``clk`` latch to the nearest leaf whose falling edge came within 30 ps of the port registers' mean, and took a leaf of the register tree 29 ps late; with the latch's own wire it opened 40.7 ps after the mean, and scan_out's output budget (35% of the period) leaves about 28 ps. No leaf near the west edge, where the chains end, had an earlier falling edge: at SS the falling edge there comes 40 to 80 ps after the rising edge.
+- The stage's own report. It read the SDC before extraction, so its port budgets counted from the register nearest the mean arrival without wires (``u_counters.counts[12]``, 460.4 ps), and it read +0.3 ps on the path that sign-off, which reads the SDC on extracted wires (``g_queue[2]...stored[34]``, 449.3 ps), read at -10.8 ps.
+- Slew. A scan register's QN (``u_cursors.x_point[15]``) drove eleven loads over 70 um, 25 fF of routed wire, at 325 ps against 320; placement had buffered the net on estimated wires. Revision B's engine had the like on other nets, up to 353 ps.
+
+The stage now reads the SDC again after each extraction, repairs slew and capacitance (15% margin) before and after its hold repair, repairs hold between registers with a 12 ps margin in place of 8, and moves each latch to a net of the stack cache's clock tree that a buffer of the tree drives, within 40 um, whose falling edge comes from 20 ps before to 10 ps after the port registers' mean. Three tries on the way, each a whole stage run of both engines:
+
+- Commit 0e91b01 let a latch hang on any clock net in a 20 ps early to 5 ps late window. Revision A's engine put four latches on the stack cache's trunk and three on the register tree (setup +3.5 ps at SS, hold +3.5 ps at FF, by the stage's extraction). Revision B's engine hung one on the output of the emitter's ``current`` clock gate, 59 um away, which made that gate's tree about 50 ps later: hold -12.1 ps at SS and -8.9 ps at FF into it.
+- Commit ef4c1f7 took only nets that a buffer of the tree drives, within 40 um, up to 10 ps late, with a 12 ps hold margin: revision A's engine read setup +3.2 ps and hold +8.3 ps, revision B's +9.1 and +8.8 ps, but in revision A's engine a net that no repair had touched, a scan register's QN (``u_cursors.x_point[45]``) with eleven loads, came out of the full route again at 331.5 ps of slew, from 290.7 ps before the stage (16.7 to 19.9 fF of wire), and revision B's sign-off (``signoff run signoff/oct_engine_revb.toml``, all checks) failed its frozen check alone: ``fail logic: 3 changes: scan_lockup_0 (its cell or an input differs), scan_lockup_1 ..., scan_lockup_2 ...``. Revision A's engine had put those three on the register tree and revision B's on the stack cache's tree, and the check follows a latch's clock through the tree's buffers to its gate.
+- Commit 02b3c27 hung the latches below the stack cache's clock gate in both revisions (all seven of revision A's on the cache tree's trunk, 26 to 30 um away; revision B's on two of its leaves, 14 to 16 um away) and repaired slew again after the hold repair, both with a 5% margin. Revision A's engine read setup +2.1 ps at SS and hold +8.4 ps at FF by the stage's extraction, but the same untouched net came out of the full route at 333.4 ps. Its slew before the stage, 290.7 ps, lay under the 5% margin's 304 ps, so neither repair saw it. The margin is now 15% (272 ps), which takes the 14% rise seen on that net.

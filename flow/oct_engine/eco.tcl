@@ -262,7 +262,9 @@ read_spef_each_corner $::env(REPORTS)/5_3_eco_before.spef
 # Placement buffered long nets on estimated wires, and a few come out over the
 # limits once routed: in engine A of the run at 4cb35bf a scan register's QN
 # drove eleven loads over 70 um (25 fF) at a 325 ps slew, against 320. The
-# margin leaves room for the new wires.
+# margin leaves room for the new wires: the stage routes every net again, and
+# in engine A of the run at ef4c1f7 a net that no repair touched went from
+# 16.7 to 19.9 fF of wire, and from 291 to 332 ps, a rise of 14%.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 # HOLD
@@ -277,9 +279,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 unset_path_exceptions -hold -from [all_registers]
 repair_timing -hold -hold_margin $::env(REGISTER_HOLD_MARGIN) -verbose
 
-# The hold buffers load some nets further: in engine A of the run at ef4c1f7,
-# which repaired slew before hold alone, a scan register's QN came out at
-# 331 ps once routed. So slew and capacitance are repaired once more.
+# Hold buffers add load to the nets that they split, so slew and capacitance
+# are repaired once more after them.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 # PLACEMENT OF THE NEW AND RESIZED CELLS
