@@ -91,3 +91,15 @@ The stage now reads the SDC again after each extraction, repairs slew and capaci
 - Commit 0e91b01 let a latch hang on any clock net in a 20 ps early to 5 ps late window. Revision A's engine put four latches on the stack cache's trunk and three on the register tree (setup +3.5 ps at SS, hold +3.5 ps at FF, by the stage's extraction). Revision B's engine hung one on the output of the emitter's ``current`` clock gate, 59 um away, which made that gate's tree about 50 ps later: hold -12.1 ps at SS and -8.9 ps at FF into it.
 - Commit ef4c1f7 took only nets that a buffer of the tree drives, within 40 um, up to 10 ps late, with a 12 ps hold margin: revision A's engine read setup +3.2 ps and hold +8.3 ps, revision B's +9.1 and +8.8 ps, but in revision A's engine a net that no repair had touched, a scan register's QN (``u_cursors.x_point[45]``) with eleven loads, came out of the full route again at 331.5 ps of slew, from 290.7 ps before the stage (16.7 to 19.9 fF of wire), and revision B's sign-off (``signoff run signoff/oct_engine_revb.toml``, all checks) failed its frozen check alone: ``fail logic: 3 changes: scan_lockup_0 (its cell or an input differs), scan_lockup_1 ..., scan_lockup_2 ...``. Revision A's engine had put those three on the register tree and revision B's on the stack cache's tree, and the check follows a latch's clock through the tree's buffers to its gate.
 - Commit 02b3c27 hung the latches below the stack cache's clock gate in both revisions (all seven of revision A's on the cache tree's trunk, 26 to 30 um away; revision B's on two of its leaves, 14 to 16 um away) and repaired slew again after the hold repair, both with a 5% margin. Revision A's engine read setup +2.1 ps at SS and hold +8.4 ps at FF by the stage's extraction, but the same untouched net came out of the full route at 333.4 ps. Its slew before the stage, 290.7 ps, lay under the 5% margin's 304 ps, so neither repair saw it. The margin is now 15% (272 ps), which takes the 14% rise seen on that net.
+
+Sign-off on the stage of commit 02b3c27, each run with its own output folder on the final databases that the same invocation built (``signoff run ... --only``, six jobs, so the verdict is PARTIAL or FAIL, never a sign-off):
+
+::
+
+    oct_engine_revb --only timing,frozen: frozen, parasitics, electrical, slack, corners, constrained, clocks, exceptions, sdc PASS
+      setup_slack_ns=0.008694 hold_slack_ns=0.00877
+    oct_engine --only timing: all but electrical PASS (port skew with the latches on the trunk included)
+      fail slew/func/SS: 12 pins over; worst place3257/A 0.3334 ns (at most 0.32), place3256/A 0.3333 ns (at most 0.32)
+      setup_slack_ns=0.002911 hold_slack_ns=0.008437
+
+The whole sign-off of revision B's engine on the stage of commit ef4c1f7, whose layout differs from commit 02b3c27's only in the three latches that now share revision A's clock, failed the frozen check alone (28 passed). A dry run of commit 50bfffd's stage on revision A's routed engine, up to its first slew repair, found 5 slew and 2 capacitance misses at the 15% margin and inserted 12 buffers on 7 nets; the stage itself has not run at that commit.
