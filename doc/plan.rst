@@ -697,10 +697,11 @@ Scan is inserted after synthesis.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8767b62. The engine's RTL is that of commit 8e2e32d, the small-node path with the one-hot level select. The top changed once after it, at commits 25bede9 and 8767b62: each occupancy stream buffer takes its ready from a flop of its own, because flat timing found the core reset, and then a flop that synthesis had merged across all buffers, reaching every engine's ``oc_ready`` across the die (top run 3). Every later change to either level is made on its database by a scripted stage of the flow, and make still rebuilds each database from the frozen RTL and the committed scripts. The engine's first such stage (``flow/oct_engine/eco.tcl``) runs on the routed database and mends the misses of its first whole sign-off run on this RTL:
+The RTL was frozen at commit 8767b62 for releases 1.0 to 1.3. The engine's RTL there is that of commit 8e2e32d, the small-node path with the one-hot level select. The top changed once after it, at commits 25bede9 and 8767b62: each occupancy stream buffer takes its ready from a flop of its own, because flat timing found the core reset, and then a flop that synthesis had merged across all buffers, reaching every engine's ``oc_ready`` across the die (top run 3). Both levels changed again at commits 6fb22ca, 7c76392 and 4cb35bf, in the settings and snapshot links after a core reset, and are built again from synthesis. Every other change to either level is made on its database by a scripted stage of the flow, and make rebuilds each database from the RTL and the committed scripts. The engine's first such stage (``flow/oct_engine/eco.tcl``) runs on the routed database and mends the misses that sign-off found on the routed engine:
 
 - The work clock gate is upsized from ICGx1 to ICGx2, because its output edge was 69.6 ps at SS against the 60 ps limit.
-- Each lockup latch of a ``clk`` chain moves to the nearest clock leaf whose falling edge comes within 30 ps of the port registers' mean arrival. On the register tree the latches opened 65 ps after that mean, which broke the port skew limit and left ``scan_out`` 30.6 ps short in ``func`` mode.
-- Hold is repaired with a 20 ps margin on the input paths and 8 ps elsewhere. The upsized gate brings the work tree a few picoseconds earlier, which takes that much hold from scan links into the register tree.
+- Each lockup latch of a ``clk`` chain moves to the nearest net of the stack cache's clock tree, driven by a buffer of the tree within 40 um, whose falling edge comes from 20 ps before to 10 ps after the port registers' mean arrival. On the register tree the latches opened 65 ps after that mean, which broke the port skew limit and left ``scan_out`` 30.6 ps short in ``func`` mode; a leaf 29 ps late still left it 10.8 ps short. Both revisions hang the latches below the same clock gate, because revision B's frozen check follows a latch's clock through the tree's buffers to its gate.
+- Nets over the slew or capacitance limit on their extracted wires are buffered with a 15% margin, before and after the hold repair, because the stage routes every net again and a net's slew rose by 14% in that route.
+- Hold is repaired with a 20 ps margin on the input paths and 12 ps elsewhere. The upsized gate brings the work tree a few picoseconds earlier, which takes that much hold from scan links into the register tree.
 
 The stage then routes the whole engine again on its guides, because the detailed router reads no wire from the database. The first route's wires serve only this stage's extraction, so that route may leave up to five local markers, each reported, while this stage's route must leave none. Revision B's first layout, stitched in its own scan order before it took revision A's, left one in that route, an M2 spacing marker between a clock delay buffer's net and a VDD rail near the west core edge; with revision A's order its route left none.

@@ -68,7 +68,7 @@ Open (nothing stands in `signoff/pending`):
 - The sweeps of minimum-length core resets in `+test=reset_settings` pass on the RTL before commit 6fb22ca too; only its long resets, with a `COMMIT` inside, catch that fault.
 - Sign-off's bench allows no reference inside the design, so `+test=reset_snapshot` judges the snapshot at the ports: every status byte from one copy, before or after the reset, over a sweep of reset times. At the ports the fault before commit 6fb22ca, a second copy just before the ring side's load, does not show; the assertion in `snapshot_link.sv` catches it, and the holding register itself was watched only by a probe bench outside the repository (runs/reset_handshakes.rst).
 - `scripts/check_abstract_tracks.py` fails on an M7 shape that covers any part of a reserved track's wire, and prints how close the nearest shape comes, but does not hold that distance to a spacing rule. The views stage takes the abstract's M7 obstructions from a second, unmerged abstract by the text layout that the installed OpenROAD writes, and stops if it cannot find that layout.
-- The engines' Liberty views read clock-to-output above the engine's own paths at FF, which is optimistic for hold at the top, and the change stages repair hold on those views. On revision B's engine, the FF view's arc to `oc_data[4]` stands 9.0 ps above the path's maximum and 16.7 ps above its minimum at 5 fF; 2.8 ps of that is the SDC's port driver, which `set_drive 0` after the SDC's `set_driving_cell` leaves in every arc, and the rest above the maximum was not traced (runs/release_1_3.rst). Writing the views from an SDC without the driving cell is left out of the layout now being built, which takes only the repairs named in the status above, so that it differs from release 1.3 by those alone. The hold stage closes flat timing instead.
+- The engines' Liberty views read clock-to-output above the engine's own paths at FF, which is optimistic for hold at the top, and the change stages repair hold on those views. On revision B's engine, the FF view's arc to `oc_data[4]` stands 9.0 ps above the path's maximum and 16.7 ps above its minimum at 5 fF; 2.8 ps of that is the SDC's port driver, which `set_drive 0` after the SDC's `set_driving_cell` leaves in every arc, and the rest above the maximum was not traced (runs/release_1_3.rst). Writing the views from an SDC without the driving cell is left out of the layout now being built, which takes only the repairs and the change stage's mends named in the status above. The hold stage closes flat timing instead.
 - Revision B's worst flat hold at FF is +0.9 ps (func and shift), on `u_spine.g_stream[3].u_buffer.skid_data[4]`: a threshold swap adds about 2.5 ps on those paths, the only top cell on each, and a larger margin would need delay buffers and a route of the top, which moves the clock coupling (next item).
 - Each trim change stage routes the whole top again, which lays anew the wires beside the clock wires that it keeps and moves their coupling: in release 1.1 two spine nets on revision B's top gained 2.5 and 2.7 fF with the same wires, and the groups below them came out 5 to 10 ps later than the trim ECO's estimate; in the second run the engines moved by up to 6.3 ps at SS. The second run leaves `clknet_leaf_17_clk_regs` 0.3 ps within the limit at FF, by its own extraction. Spacing rules on the spine's wires, which would hold that coupling, were not tried: they would rebuild the tops from their clock stage.
 - A trim run that keeps its input writes it, from the trim's script, after its extraction, which drops the router's patches; the trim's rules copy the input database over such a run's output, and the script still writes the other. It is in the keys of the trim runs that the release keeps.
