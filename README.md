@@ -12,7 +12,7 @@ The RTL changed at commits 6fb22ca, 7c76392 and 4cb35bf, in the settings and sna
 
 None of these changes is signed off in a layout yet. A new layout of both revisions of both levels from the committed files, `make signoff SIGNOFF_FLAGS=--record JOBS=6` in a clean clone, has built both engines from synthesis to their routed databases; the tops are not yet built. On the new RTL the engine's change stage on the routed database (`flow/oct_engine/eco.tcl`) fell short in four runs and was changed after each (record: runs/oct_engine_eco.rst): the lockup latches now hang below the stack cache's clock gate in both revisions, on nets of the tree within 40 um whose falling edge comes from 20 ps before to 10 ps after the port registers' mean, the stage repairs slew and capacitance before and after its hold repair, with a 15% margin since it routes every net again, repairs hold between registers with a 12 ps margin, and reads the SDC again after each extraction. At commit 02b3c27, the last stage run, revision B's engine read setup +9.1 ps at SS and hold +8.8 ps at FF by the stage's extraction, and revision A's engine +2.1 and +8.4 ps, but one net of revision A's engine came out over the slew limit (333.4 ps against 320), which commit 50bfffd's 15% margin takes; the stage has not yet run at that commit. On those final databases `signoff run --only` (partial runs, not sign-off) passed revision B's timing groups and its frozen check (setup +8.7 ps, hold +8.8 ps) and revision A's timing groups but for that slew (setup +2.9 ps, hold +8.4 ps). The figures below are release 1.3's. Its layouts were built from the RTL before commit 6fb22ca, so they do not carry the two links' repairs, and their figures describe the design as it stood at commit 65ce232: revision A's top IR drop there counts twelve VDD feeds that the configuration no longer has, flat timing in shift covered only the registers outside clock gates, and the abstracts of both tops closed the sensor bus tracks.
 
-Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, which swaps LVT cells of the top for their RVT twins, with the same outline, pins and metal, on paths whose flat hold slack at FF is under 5 ps, and leaves every wire as it is. On revision B's top it swapped seven AO21x1 cells on the paths from engines 2 and 3 into the spine's stream buffers, and flat timing there, which read hold -1.7 ps at FF in release 1.2, reads +0.9 ps; on revision A's top it found nothing to swap and kept its input. Everything before that stage is release 1.2's layouts (runs/release_1_2.rst), built in the release run's clone and resumed by their content keys. One invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 65ce232 built the hold stage, the final databases and views, and ran everything after them, in 78 min 37 s with exit status 0. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, flat timing and the clock report's R8 balance on both tops included, and so did `make compare-pins` and `make handoff`. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of b1c96b7, with an empty HOME, passed in 447 s on this machine; on 65ce232, the release's commit, it passed in 631 s beside the release run, and on 4cb35bf, the last commit that changes what CI runs, in 855 s beside the new layout run.
+Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, which swaps LVT cells of the top for their RVT twins, with the same outline, pins and metal, on paths whose flat hold slack at FF is under 5 ps, and leaves every wire as it is. On revision B's top it swapped seven AO21x1 cells on the paths from engines 2 and 3 into the spine's stream buffers, and flat timing there, which read hold -1.7 ps at FF in release 1.2, reads +0.9 ps; on revision A's top it found nothing to swap and kept its input. Everything before that stage is release 1.2's layouts (runs/release_1_2.rst), built in the release run's clone and resumed by their content keys. One invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 65ce232 built the hold stage, the final databases and views, and ran everything after them, in 78 min 37 s with exit status 0. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, flat timing and the clock report's R8 balance on both tops included, and so did `make compare-pins` and `make handoff`. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of b1c96b7, with an empty HOME, passed in 447 s on this machine; on 65ce232, the release's commit, it passed in 631 s beside the release run, on 4cb35bf, the last commit that changes what CI runs, in 855 s beside the new layout run, and on 6aec047 in 704 s.
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
