@@ -226,8 +226,8 @@ The workload is a lidar scan of a street, as the reference model generates it:
 
 - The sensor stands 1.8 m above flat ground, between two walls 12 m high that run along x at y = +7 m and y = -9 m.
 - 64 beams are spread evenly from +2.0 to -24.8 degrees of elevation and all fire at each azimuth step. The steps of one tile are equal, drawn uniformly from 0.1 to 0.2 degrees.
-- A return is the first ground or wall surface within 100 m, with a range noise of 1 cm (one sigma), quantized to coordinates of 5 mm with the sensor at x = y = 32768.
-- The settings are ``ORIGIN_X`` = ``ORIGIN_Y`` = 2048, ``ORIGIN_Z`` = 3696 and ``SHIFT`` = 2, which put the sensor at the centre of its tile in x and y and 2 m above the tile's floor.
+- A return is the first ground or wall surface within 100 m, with a range noise of 1 cm (one sigma), quantized to coordinates of 5 mm with the sensor at x = y = 32768 and the ground at z = 32768.
+- The settings are ``ORIGIN_X`` = ``ORIGIN_Y`` = 2048, ``ORIGIN_Z`` = 3696 and ``SHIFT`` = 2, which put the sensor at the centre of its tile in x and y and the ground 2 m above the tile's floor.
 - Tiles are taken in turn from the sensor's own tile and its two neighbours in x. Each holds the first 1,024 returns that fall in it, in the order of arrival, with the sweep starting at a random azimuth in the sensor's tile and toward a random point of the tile otherwise.
 
 Register ring

@@ -11,8 +11,9 @@ BUDGET = 16384
 ESTIMATE_LIMIT = BUDGET * 90 // 100
 
 # Coordinates step 5 mm, so shift 2 gives 2 cm voxels. The sensor sits at
-# coordinate 32768 in x and y, and these origins put it at the centre of its
-# tile in x and y and 2 m above the bottom of its tile in z.
+# coordinate 32768 in x and y and the ground at 32768 in z, and these origins
+# put the sensor at the centre of its tile in x and y and the ground 2 m above
+# the bottom of its tile in z.
 COORDINATE_STEP = 0.005
 SENSOR_COORDINATE = 32768
 WORKLOAD_SETTINGS = Settings(2048, 2048, 3696, 2)
