@@ -103,3 +103,39 @@ Sign-off on the stage of commit 02b3c27, each run with its own output folder on 
       setup_slack_ns=0.002911 hold_slack_ns=0.008437
 
 The whole sign-off of revision B's engine on the stage of commit ef4c1f7, whose layout differs from commit 02b3c27's only in the three latches that now share revision A's clock, failed the frozen check alone (28 passed). A dry run of commit 50bfffd's stage on revision A's routed engine, up to its first slew repair, found 5 slew and 2 capacitance misses at the 15% margin and inserted 12 buffers on 7 nets; the stage itself has not run at that commit.
+
+The stage at commit 50bfffd
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record JOBS=6`` at commit 39b5db3 (which holds commit 50bfffd's stage; the later commits change only records), in a fresh clone with build/ a link to an empty folder, started 2026-12-29 14:43 UTC. It built both engines from synthesis: detailed route 3,245 s (revision A) and 4,662 s (revision B) at four threads, side by side, with 0 markers each; then the change stage, 2,386 s and 2,649 s at eight threads, side by side; then the final databases and views (one corner a session), each under four minutes. On revision A's engine the stage's first slew repair found 5 slew and 2 capacitance misses at the 15% margin and inserted 12 buffers on 7 nets, as the dry run had on the earlier build's routed engine.
+
+From the stage's log (``build/oct_engine*/logs/5_3_eco.log``):
+
+::
+
+    revision A: 7 lockup latches moved to clknet_0_u_stack.cache_clk (440.8 ps, port registers' mean 446.6 ps), 26.2 to 29.6 um away
+                12 buffers on 7 nets (slew), 71 and 59 hold buffers; 583 cells added or resized, 1163 nets with new guides
+                timing 5_3_eco func slow: setup wns 2.9 ps, hold wns 31.1 ps
+                timing 5_3_eco func fast: setup wns 86.5 ps, hold wns 7.1 ps
+    revision B: 7 lockup latches moved to clknet_4_4_0 and clknet_4_7_0 of u_stack.cache_clk (472.6 and 473.6 ps, mean 465.3 ps), 13.8 to 15.5 um away
+                13 buffers on 7 nets (slew), 75 and 369 hold buffers; 458 cells added or resized, 910 nets with new guides
+                timing 5_3_eco func slow: setup wns 11.0 ps, hold wns 19.6 ps
+                timing 5_3_eco func fast: setup wns 84.8 ps, hold wns 6.9 ps
+
+The same invocation then ran both engines' sign-off targets side by side (six jobs each), beside the tops' first stages:
+
+::
+
+    SIGNOFF PASS oct_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS oct_engine_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+    oct_engine       setup +3.8 ps (SS), hold +7.1 ps (FF); slew worst place3335/A 262.6 ps (at most 320); IR 0.39%; 11.17 mW (TT); mutants 27 of 30, control 17 of 20
+    oct_engine_revb  setup +10.7 ps (SS), hold +6.9 ps (FF); slew worst 266.0 ps; IR 0.48%; 11.22 mW (TT); frozen PASS; mutants 27 of 30, control 17 of 20
+
+The net that came out of commit 02b3c27's stage at 333.4 ps is under the limit on revision A's engine, and revision B's frozen check passes with the latches below the stack cache's gate in both revisions. The project's scripts passed on both engines: scan shift through eight chains, the clock report (every tree pin at or under 60 ps at SS, TT and FF in both modes), SRAM power (nine instances within budget), the Vt share (0% SLVT; 27,576 cells on revision A, 27,190 on revision B), strap ends and the floorplan rules. ``lock`` was not applicable in the clone, which has no locked folder beside it.
+
+.. image:: oct_engine_eco_a.png
+   :alt: Revision A's engine after the change stage of commit 50bfffd
+
+.. image:: oct_engine_eco_b.png
+   :alt: Revision B's engine after the change stage of commit 50bfffd
