@@ -1,0 +1,50 @@
+Release 1.4: the layout of the repaired RTL
+===========================================
+
+Release 1.4 is to carry the repairs made after release 1.3 (the settings and snapshot links, the top's abstract over the sensor bus tracks, flat timing in shift, and revision A's IR feed points) in one new layout of both revisions of both levels. This record holds the runs toward it as they stand; the release is not finished.
+
+The invocation at commit 39b5db3
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record JOBS=6`` ran in a fresh clone of the repository at commit 39b5db3, with build/ a link to an empty folder, started 2026-12-29 14:43 UTC on this machine (15 cores, 47 GB).
+
+- Both engines from synthesis through the change stage of commit 50bfffd, their final databases and views, and their sign-off targets: SIGNOFF PASS ``oct_engine`` (27 passed) and ``oct_engine_revb`` (28 passed), every project script passing on both. The stage's figures, the sign-off lines and the pictures are in runs/oct_engine_eco.rst, section "The stage at commit 50bfffd".
+- Revision A's top from its floorplan (its stages up to scan stitching were started by hand with ``make oland_oct-stitch`` in the same clone as soon as revision A's engine views were written, so that revision B's top, which takes revision A's chain order, need not wait for them; the invocation then found them standing by their keys). Its detailed route took 2,381 s at eight threads with 0 markers, beside revision B's top route and the engines' sign-off.
+- Revision B's top from its floorplan, into its detailed route at eight threads.
+
+Global route of the tops, from the stages' own reports (``5_1_grt_final``, estimated wires, the views of the new engines):
+
+::
+
+    revision A: setup 0.0 ps at SS (23.3 ps without latch borrowing), hold +11.2 ps at SS, +10.0 ps at FF
+    revision B: setup 0.0 ps at SS (6.8 ps without latch borrowing), hold +10.1 ps at SS, +10.0 ps at FF
+
+Probes on revision A's routed top
+---------------------------------
+
+Two sessions outside the flow read revision A's top from this invocation before its change stages, to try the two project checks that had run only on small cases. Neither is a figure of the finished top.
+
+Flat timing's endpoint check. OpenROAD extracted ``5_2_route.odb`` (the kit's one set of rules, so the same parasitics at SS and FF) and wrote its netlist without fillers and taps; ``scripts/flat_timing.py`` then ran on it with the six copies of revision A's final engine and its SPEF, two threads, 8 min 53 s:
+
+::
+
+    mode   corner  setup WNS  setup TNS   hold WNS   hold TNS unannotated of them loaded endpoints unclocked unconstrained
+    func   slow         -5.4       -5.4        5.5        0.0         115              0     55218         0             0
+    func   fast         69.3        0.0      -14.5     -203.4         115              0     55218         0             0
+    shift  slow        794.1        0.0        5.5        0.0         115              0     55226         0             0
+    shift  fast        890.4        0.0      -14.5     -203.4         115              0     55226         0             0
+
+In shift, with ``test_mode`` at 0 after the tree, every one of the 55,226 endpoints is clocked and constrained. A copy of the three flat timing scripts outside the repository, with the shift mode's ``test_mode`` hold removed as before commit b6a59a7, failed on the same design in shift at SS (1 min 33 s), with ``test_mode=1`` held:
+
+::
+
+    verdict: unconstrained endpoints in shift at slow: 49302 (scan_lockup_3/D, scan_lockup_5/D, u_dealer.load_last[3]$_SDFF_PN0_/SI and 49299 more)
+
+The misses in func are those of a top before its change stages: setup on ``s_pts_tuser`` into ``u_point_input.discard``, and hold at FF on six paths between registers of the top, five in the dealer (worst ``u_dealer.last_pick[3]`` to ``u_dealer.pick[2]``, -14.5 ps) and one in the ring node (-7.5 ps). The top's clock and repair stages, which come next, balance the tree on extracted arrivals and repair hold and setup.
+
+The abstract check. The views stage's abstract section (its M7 obstructions removed, M7 from an unmerged abstract) ran on ``3_stitch.odb``, which has the power grid and its reserved-track obstructions but no signal wires yet, and ``scripts/check_abstract_tracks.py`` read the result:
+
+::
+
+    MACRO oland_oct 185.112 x 608.04 um, 965 reserved M7 tracks at x = 0.016 + j x 0.192 um, each 0.032 um wide, 68 M7 shapes (0 in pins, 68 in OBS)
+    ABSTRACT TRACKS PASS: 965 reserved M7 tracks clear of 68 shapes, the nearest 32 nm from a reserved track's wire
