@@ -10,7 +10,8 @@ The invocation at commit 39b5db3
 
 - Both engines from synthesis through the change stage of commit 50bfffd, their final databases and views, and their sign-off targets: SIGNOFF PASS ``oct_engine`` (27 passed) and ``oct_engine_revb`` (28 passed), every project script passing on both. The stage's figures, the sign-off lines and the pictures are in runs/oct_engine_eco.rst, section "The stage at commit 50bfffd".
 - Revision A's top from its floorplan (its stages up to scan stitching were started by hand with ``make oland_oct-stitch`` in the same clone as soon as revision A's engine views were written, so that revision B's top, which takes revision A's chain order, need not wait for them; the invocation then found them standing by their keys). Its detailed route took 2,381 s at eight threads with 0 markers, beside revision B's top route and the engines' sign-off.
-- Revision B's top from its floorplan, into its detailed route at eight threads.
+- Revision B's top from its floorplan: detailed route 3,755 s and the clock stage 5,221 s at eight threads, each with 0 markers; its repair stage was running when the invocation was stopped.
+- Revision A's top: the clock stage 2,803 s and the repair stage 4,324 s at eight threads, each with 0 markers; its first trim run was running when the invocation was stopped, at about 20:15 UTC, so that the records could land. Every finished stage stands by its key for the next invocation.
 
 Global route of the tops, from the stages' own reports (``5_1_grt_final``, estimated wires, the views of the new engines):
 
@@ -48,3 +49,15 @@ The abstract check. The views stage's abstract section (its M7 obstructions remo
 
     MACRO oland_oct 185.112 x 608.04 um, 965 reserved M7 tracks at x = 0.016 + j x 0.192 um, each 0.032 um wide, 68 M7 shapes (0 in pins, 68 in OBS)
     ABSTRACT TRACKS PASS: 965 reserved M7 tracks clear of 68 shapes, the nearest 32 nm from a reserved track's wire
+
+Revision A's repair stage misses setup
+--------------------------------------
+
+The repair stage of revision A's top (``5_4_repair.odb``) ended, by its own extraction after the route:
+
+::
+
+    timing 5_4_repair func slow: setup wns -87.4 ps, tns -2703.7 ps, hold wns 17.6 ps, tns 0.0 ps
+    timing 5_4_repair func fast: setup wns 95.8 ps, tns 0.0 ps, hold wns 12.1 ps, tns 0.0 ps
+
+The three worst paths of its report (``reports/5_4_repair_func.rpt``) run from ``m_occ_tready`` to ``u_merger.u_output.skid_data[0]``, ``[7]`` and ``[14]`` (-87.4, -85.7 and -82.2 ps at SS). The worst passes two of the stage's hold buffers: ``hold6115`` (HB4xp67) at the port takes 128.4 ps with 8.5 fF of routed load and a 167.4 ps edge, and ``hold5477`` (HB4xp67) 92.9 ps; a BUFx6f then drives 31 loads (40.4 fF). In the stage's timing before the route (``reports/5_4_repair_placed_func.rpt``), where changed nets take estimated parasitics, the same path met with +22.8 ps and ``hold6115`` took 82.9 ps with 1.2 fF. Why that buffer's routed load is seven times its estimate was not traced, and what the trim runs that follow do to the path is not known yet: they repair setup by sizing only, without new buffers. If the miss stays, the top's sign-off fails on setup. Revision B's repair stage had not finished.

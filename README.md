@@ -63,7 +63,7 @@ Closed:
 - The pin comparison between two revisions, `scripts/compare_pins.py`, which the acceptance of revision B rests on, and `make handoff`, which collects each level's and revision's views, per-mode SDC and sign-off reports with a manifest; both with bad and good cases in `make script-tests`, and both run by the release run.
 
 Open (nothing stands in `signoff/pending`):
-- The tops are not laid out and signed off on the current RTL. Both engines are (SIGNOFF PASS at commit 39b5db3, above); both tops were started from their floorplans on those engines in the same clean clone, and their stages from detailed routing on, their sign-off, the pin comparison and the hand-off have still to run. The whole build takes about six and a half hours here without the top's clock trim, which adds about three hours on revision A and five and a half on revision B, so it takes more than one invocation. Until the tops are done no top figure in the table describes the current RTL; the top's abstract check (`scripts/check_abstract_tracks.py`) has run on small cases and on one abstract that the views stage's abstract section wrote from revision A's placed top of this build, where it passed (965 reserved tracks clear of 68 M7 shapes, the nearest 32 nm away), not on a final top. Flat timing's endpoint check and its shift mode with `test_mode` at 0 ran, besides the small cases, on revision A's routed top of this build before its change stages: every one of its 55,226 endpoints in shift is clocked and constrained, where the same scripts without the `test_mode` hold find 49,302 unconstrained; its slack figures there are not those of a finished top.
+- The tops are not laid out and signed off on the current RTL. Both engines are (SIGNOFF PASS at commit 39b5db3, above); both tops were started from their floorplans on those engines in the same clean clone, and their stages from detailed routing on, their sign-off, the pin comparison and the hand-off have still to run. The whole build takes about six and a half hours here without the top's clock trim, which adds about three hours on revision A and five and a half on revision B, so it takes more than one invocation. Until the tops are done no top figure in the table describes the current RTL; the top's abstract check (`scripts/check_abstract_tracks.py`) has run on small cases and on one abstract that the views stage's abstract section wrote from revision A's placed top of this build, where it passed (965 reserved tracks clear of 68 M7 shapes, the nearest 32 nm away), not on a final top. Flat timing's endpoint check and its shift mode with `test_mode` at 0 ran, besides the small cases, on revision A's routed top of this build before its change stages: every one of its 55,226 endpoints in shift is clocked and constrained, where the same scripts without the `test_mode` hold find 49,302 unconstrained; its slack figures there are not those of a finished top. Revision A's top came out of its repair stage in this build with setup -87.4 ps at SS (TNS -2,703.7 ps), from `m_occ_tready` into the merger's output skid register through two of the stage's hold buffers, one of which drives seven times the load that the stage estimated before routing; the cause was not traced, and the trim runs that follow repair setup by sizing only (runs/release_1_4.rst).
 - Sign-off's bench takes at most twelve runs, so `+test=reset_settings` and `+test=reset_snapshot` took the places of `+test=core_reset +seed=2` and `+test=both_resets +seed=2`.
 - The sweeps of minimum-length core resets in `+test=reset_settings` pass on the RTL before commit 6fb22ca too; only its long resets, with a `COMMIT` inside, catch that fault.
 - Sign-off's bench allows no reference inside the design, so `+test=reset_snapshot` judges the snapshot at the ports: every status byte from one copy, before or after the reset, over a sweep of reset times. At the ports the fault before commit 6fb22ca, a second copy just before the ring side's load, does not show; the assertion in `snapshot_link.sv` catches it, and the holding register itself was watched only by a probe bench outside the repository (runs/reset_handshakes.rst).
