@@ -11,7 +11,7 @@ The invocation at commit 39b5db3
 - Both engines from synthesis through the change stage of commit 50bfffd, their final databases and views, and their sign-off targets: SIGNOFF PASS ``oct_engine`` (27 passed) and ``oct_engine_revb`` (28 passed), every project script passing on both. The stage's figures, the sign-off lines and the pictures are in runs/oct_engine_eco.rst, section "The stage at commit 50bfffd".
 - Revision A's top from its floorplan (its stages up to scan stitching were started by hand with ``make oland_oct-stitch`` in the same clone as soon as revision A's engine views were written, so that revision B's top, which takes revision A's chain order, need not wait for them; the invocation then found them standing by their keys). Its detailed route took 2,381 s at eight threads with 0 markers, beside revision B's top route and the engines' sign-off.
 - Revision B's top from its floorplan: detailed route 3,755 s and the clock stage 5,221 s at eight threads, each with 0 markers; its repair stage was running when the invocation was stopped.
-- Revision A's top: the clock stage 2,803 s and the repair stage 4,324 s at eight threads, each with 0 markers; its first trim run was running when the invocation was stopped, at about 20:15 UTC, so that the records could land. Every finished stage stands by its key for the next invocation.
+- Revision A's top: the clock stage 2,803 s and the repair stage 4,324 s at eight threads, each with 0 markers; its first trim run was running when the invocation was stopped, at 20:34 UTC, so that the records could land. Every finished stage stands by its key for the next invocation.
 
 Global route of the tops, from the stages' own reports (``5_1_grt_final``, estimated wires, the views of the new engines):
 
