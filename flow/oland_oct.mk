@@ -319,7 +319,7 @@ oland_oct_repair_settings := $(oland_oct_eco_settings) ECO_REPEATER_STEP=80 REPE
   REPAIR_HOLD_MARGIN=16 REPAIR_SETUP_MARGIN=25 ECO_DETOUR_RATIO=1.5 \
   UPSIZE_BUFFERS='BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L'
 oland_oct_clock := $(OLAND_OCT_BUILD)/5_3_clock.odb
-oland_oct_eco_files := flow/oland_oct/eco.tcl flow/common/eco.tcl flow/oland_oct/clocks.tcl flow/oland_oct/checks.tcl flow/oland_oct/constraints.tcl
+oland_oct_eco_files := flow/oland_oct/eco.tcl flow/oland_oct/parasitics.tcl flow/common/eco.tcl flow/oland_oct/clocks.tcl flow/oland_oct/checks.tcl flow/oland_oct/constraints.tcl
 oland_oct_clock_key := $(call flow_key,$(oland_oct_route_key),$(oland_oct_eco_files),$(oland_oct_clock_settings) clock)
 
 $(oland_oct_clock): $(call flow_stale,$(oland_oct_clock),$(oland_oct_clock_key)) | $(oland_oct_route)

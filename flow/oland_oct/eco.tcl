@@ -2,6 +2,7 @@ source flow/common/corners.tcl
 source flow/common/checks.tcl
 source flow/common/eco.tcl
 source flow/oland_oct/checks.tcl
+source flow/oland_oct/parasitics.tcl
 source flow/oland_oct/clocks.tcl
 set ::clock_tree_built 1
 source flow/oland_oct/constraints.tcl
@@ -55,8 +56,7 @@ global_route -start_incremental
 
 # PARASITICS OF A CHANGED DATABASE
 # The new and changed nets take estimates from their places, and all others
-# keep their extracted wires. A changed net is left out of the extracted file,
-# since its old wires would be read against pins that it no longer has.
+# keep their extracted wires (flow/oland_oct/parasitics.tcl).
 proc changed_nets {block before} {
   set changed [dict create]
   set now [net_state $block]
@@ -67,40 +67,11 @@ proc changed_nets {block before} {
   }
   return $changed
 }
-proc partial_spef {source target skip} {
-  set in [open $source]
-  set out [open $target w]
-  set names [dict create]
-  set mapping 0
-  set skipping 0
-  set ::spef_skipped 0
-  while {[gets $in line] >= 0} {
-    if {$line eq "*NAME_MAP"} {
-      set mapping 1
-    } elseif {$mapping && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
-      dict set names $index [string map {\\ {}} $name]
-    } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
-      set mapping 0
-      set name [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
-      set skipping [dict exists $skip $name]
-      incr ::spef_skipped $skipping
-    }
-    if {!$skipping} {
-      puts $out $line
-    }
-    if {$skipping && $line eq "*END"} {
-      set skipping 0
-    }
-  }
-  close $in
-  close $out
-}
 proc parasitics {block before} {
   set skip [changed_nets $block $before]
-  partial_spef $::env(REPORTS)/$::env(LABEL)_before.spef $::env(REPORTS)/$::env(LABEL)_kept.spef $skip
-  estimate_parasitics -placement
-  read_corner_spef $::env(REPORTS)/$::env(LABEL)_kept.spef
-  puts "eco: [dict size $skip] changed nets take estimated parasitics, $::spef_skipped of them left out of the extracted file"
+  read_changed_parasitics $::env(REPORTS)/$::env(LABEL)_before.spef $::env(REPORTS)/$::env(LABEL)_kept.spef \
+    $skip read_corner_spef
+  puts "eco: [dict size $skip] changed nets take estimated parasitics, $::spef_skipped of them left out of the extracted file, $::spef_estimated estimated"
 }
 
 # Legalizes the cells that were added or resized since cells_before, with every

@@ -2,6 +2,7 @@ source flow/common/corners.tcl
 source flow/common/checks.tcl
 source flow/common/eco.tcl
 source flow/oland_oct/checks.tcl
+source flow/oland_oct/parasitics.tcl
 source flow/oland_oct/clocks.tcl
 set ::clock_tree_built 1
 source flow/oland_oct/constraints.tcl
@@ -56,8 +57,8 @@ global_route -start_incremental
 # their extracted ones: a resized cell keeps its nets' wires. So does a net in
 # ::trim_keep, whose new load stands where its old one stood: a buffer put
 # beside an engine pin or a group's driver, or the load of a bypassed delay
-# buffer, which stands in its chain's stack. Placement estimates of such nets
-# read up to 30 ps short of their extracted wires.
+# buffer, which stands in its chain's stack: its old wire runs where its new
+# one will.
 proc pin_state {block} {
   set state [dict create]
   foreach net [$block getNets] {
@@ -80,36 +81,10 @@ proc refresh {block before} {
       dict set skip $name 1
     }
   }
-  set source $::env(REPORTS)/$::env(LABEL)_before.spef
-  set target $::env(REPORTS)/$::env(LABEL)_kept.spef
-  set in [open $source]
-  set out [open $target w]
-  set names [dict create]
-  set mapping 0
-  set skipping 0
-  while {[gets $in line] >= 0} {
-    if {$line eq "*NAME_MAP"} {
-      set mapping 1
-    } elseif {$mapping && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
-      dict set names $index [string map {\\ {}} $name]
-    } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
-      set mapping 0
-      set name [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]
-      set skipping [dict exists $skip $name]
-    }
-    if {!$skipping} {
-      puts $out $line
-    }
-    if {$skipping && $line eq "*END"} {
-      set skipping 0
-    }
-  }
-  close $in
-  close $out
-  estimate_parasitics -placement
-  read_corner_spef $target
+  read_changed_parasitics $::env(REPORTS)/$::env(LABEL)_before.spef $::env(REPORTS)/$::env(LABEL)_kept.spef \
+    $skip read_corner_spef
   sta::worst_slack_cmd max
-  puts "trim: [dict size $skip] changed nets take estimated parasitics"
+  puts "trim: [dict size $skip] changed nets take estimated parasitics, $::spef_estimated estimated"
 }
 
 # Cells added, resized or moved since cells_before are legalized with every

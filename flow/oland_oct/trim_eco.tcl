@@ -2,6 +2,7 @@ source flow/common/corners.tcl
 source flow/common/checks.tcl
 source flow/common/eco.tcl
 source flow/oland_oct/checks.tcl
+source flow/oland_oct/parasitics.tcl
 source flow/oland_oct/clocks.tcl
 set ::clock_tree_built 1
 source flow/oland_oct/constraints.tcl
