@@ -66,6 +66,14 @@ flat_gated = rm -rf build/script-tests/$(3) && $(PYTHON) scripts/flat_timing.py 
 flat_gated_timed = grep -q '^Endpoint: u_second ' $(1) && grep -q 'u_clock_gate/GCLK' $(1)
 flat_gated_verdict = grep -qF '$(1)' build/script-tests/$(2)/flat_timing.rpt
 
+# The top's change stages time changed nets on placement estimates and the
+# others on their extracted wires, at both corners; an extracted file without
+# a capacitance unit and an estimate with an unparsed line each stop them.
+# $(call parasitics_case,case)
+parasitics_case = env CASE=$(1) WORK=build/script-tests/parasitics_$(1) FLOW_HOME=$(FLOW_HOME) \
+  LIB_FILES='$(flow_kit)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz' \
+  $(OPENROAD) -exit -no_init -threads 1 tests/cases/scripts/parasitics/run.tcl > build/script-tests/parasitics_$(1).log 2>&1
+
 # The sensor bus tracks in a LEF abstract of the top.
 abstract_check = $(PYTHON) scripts/check_abstract_tracks.py --tech-lef $(flow_kit)/lef/asap7_tech_1x_201209.lef
 
@@ -79,6 +87,10 @@ script-tests:
 	@$(call expect,fail,$(call hold_case,check,1000,100000,SS,slow,$(hold_tests)/undone.txt) && $(call hold_swapped,$(hold_tests)/undone.txt))
 	@cp tests/cases/scripts/hold_swaps_bad.txt $(hold_tests)/bad.txt
 	@$(call expect,fail,$(call hold_case,select,1000,25,FF,fast,$(hold_tests)/bad.txt))
+	@$(call expect,pass,$(call parasitics_case,good))
+	@$(call expect,fail,$(call parasitics_case,no_units))
+	@$(call expect,fail,$(call parasitics_case,bad_estimate))
+	@$(call expect,fail,$(call parasitics_case,unknown))
 	@$(call expect,fail,$(PYTHON) scripts/sram_power.py --instances tests/cases/scripts/sram_over_budget.tsv --expect 3)
 	@$(call expect,pass,$(PYTHON) scripts/sram_power.py --instances tests/cases/scripts/sram_within_budget.tsv --expect 3)
 	@$(call expect,fail,$(PYTHON) scripts/sram_power.py --instances tests/cases/scripts/sram_within_budget.tsv --expect 9)

@@ -2,9 +2,10 @@
 # The change stages time a routed top whose nets are partly new. The nets that
 # kept their pins keep their extracted wires, and the changed ones take
 # placement estimates. Both go into one SPEF file, which is read once, because
-# each read_spef replaces every parasitic that the corner held before, the
+# read_spef -corner replaces every parasitic that the corner held before, the
 # estimates of estimate_parasitics included: a changed net left out of the
-# extracted file was then timed on its pin capacitance alone. In revision A's
+# extracted file is then timed on its pin capacitance alone
+# (tests/cases/scripts/parasitics shows it on three buffers). In revision A's
 # repair stage at commit 39b5db3 this put the hold buffer at m_occ_tready at
 # 1.2 fF (82.9 ps) where its 36 um routed wire gave 8.5 fF (128.4 ps), and the
 # stage that read +22.8 ps of setup before its route read -87.4 ps after it.
@@ -91,7 +92,8 @@ proc append_estimates {estimated target nets} {
         puts $out ""
         set copying 0
       }
-    } elseif {$section in {*CAP *RES} && [regexp {^(.*\S)\s+(\S+)$} $line -> head value]} {
+    } elseif {$section in {*CAP *RES}
+              && [regexp {^(\d+\s+\S+(?:\s+\S+)?)\s+([-+]?[0-9.]+(?:[eE][-+]?\d+)?)$} $line -> head value]} {
       set scale [expr {$section eq "*CAP" ? $c_scale : $r_scale}]
       puts $out "$head [expr {$value * $scale}]"
     } elseif {$section eq "*CONN" || [string trim $line] eq ""} {
