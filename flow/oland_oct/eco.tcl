@@ -29,13 +29,14 @@ set units [$block getDbUnitsPerMicron]
 # port budgets count from the register nearest the mean clock arrival, which
 # is chosen when they are read. The parasitics are then read once more, since
 # the output loads that the constraints set are timed wrongly until they are.
+# A name with CORNER in it stands for one file per corner.
 proc read_corner_spef {spef} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [string map [list CORNER $corner] $spef]
   }
   source flow/oland_oct/constraints.tcl
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [string map [list CORNER $corner] $spef]
   }
 }
 extract_corners $::env(LABEL)_before read_corner_spef

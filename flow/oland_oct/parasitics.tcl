@@ -117,12 +117,29 @@ proc append_estimates {estimated target nets} {
 }
 
 # Writes target from the extracted SPEF file source without the nets in the
-# dict changed, appends their placement estimates, and reads it at every
-# corner with reader. Sets ::spef_skipped and ::spef_estimated.
+# dict changed, and from it one file per corner of CORNERS, target's name with
+# the corner added, that holds the changed nets' placement estimates at that
+# corner too; estimate_parasitics writes one file per corner once several are
+# defined. reader then reads them, given target's name with CORNER added,
+# which stands for the corner. Sets ::spef_skipped and ::spef_estimated.
 proc read_changed_parasitics {source target changed reader} {
+  set root [file rootname $target]
+  foreach old [glob -nocomplain ${root}_*.spef] {
+    file delete $old
+  }
   partial_spef $source $target $changed
-  set estimated [file rootname $target]_estimated.spef
-  estimate_parasitics -placement -spef_file $estimated
-  set ::spef_estimated [append_estimates $estimated $target $changed]
-  $reader $target
+  estimate_parasitics -placement -spef_file ${root}_estimated.spef
+  set corners $::env(CORNERS)
+  foreach corner $corners {
+    set estimated ${root}_estimated_$corner.spef
+    if {![file exists $estimated] && [llength $corners] == 1} {
+      set estimated ${root}_estimated.spef
+    }
+    if {![file exists $estimated]} {
+      error "parasitics: estimate_parasitics wrote no $estimated"
+    }
+    file copy -force $target ${root}_$corner.spef
+    set ::spef_estimated [append_estimates $estimated ${root}_$corner.spef $changed]
+  }
+  $reader ${root}_CORNER.spef
 }

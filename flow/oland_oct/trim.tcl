@@ -37,13 +37,14 @@ set units [$block getDbUnitsPerMicron]
 # that finds no item over BALANCE_LIMIT on its extracted input, or that makes
 # no edit, keeps its input's wires and markers and routes nothing.
 
+# A name with CORNER in it stands for one file per corner.
 proc read_corner_spef {spef} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [string map [list CORNER $corner] $spef]
   }
   source flow/oland_oct/constraints.tcl
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [string map [list CORNER $corner] $spef]
   }
 }
 extract_corners $::env(LABEL)_before read_corner_spef

@@ -25,9 +25,10 @@ foreach {name x} {u1 5 u2 50 u3 55} {
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/oland_oct/parasitics.tcl
+set ::env(CORNERS) {slow fast}
 proc reader {spef} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [string map [list CORNER $corner] $spef]
   }
 }
 proc wire_cap {net} {
@@ -39,6 +40,7 @@ proc wire_cap {net} {
   }
   return [lindex $values 0]
 }
+file delete -force $::env(WORK)
 file mkdir $::env(WORK)
 set kept $::env(WORK)/kept.spef
 switch $::env(CASE) {
