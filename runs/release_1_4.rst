@@ -60,4 +60,39 @@ The repair stage of revision A's top (``5_4_repair.odb``) ended, by its own extr
     timing 5_4_repair func slow: setup wns -87.4 ps, tns -2703.7 ps, hold wns 17.6 ps, tns 0.0 ps
     timing 5_4_repair func fast: setup wns 95.8 ps, tns 0.0 ps, hold wns 12.1 ps, tns 0.0 ps
 
-The three worst paths of its report (``reports/5_4_repair_func.rpt``) run from ``m_occ_tready`` to ``u_merger.u_output.skid_data[0]``, ``[7]`` and ``[14]`` (-87.4, -85.7 and -82.2 ps at SS). The worst passes two of the stage's hold buffers: ``hold6115`` (HB4xp67) at the port takes 128.4 ps with 8.5 fF of routed load and a 167.4 ps edge, and ``hold5477`` (HB4xp67) 92.9 ps; a BUFx6f then drives 31 loads (40.4 fF). In the stage's timing before the route (``reports/5_4_repair_placed_func.rpt``), where changed nets take estimated parasitics, the same path met with +22.8 ps and ``hold6115`` took 82.9 ps with 1.2 fF. Why that buffer's routed load is seven times its estimate was not traced, and what the trim runs that follow do to the path is not known yet: they repair setup by sizing only, without new buffers. If the miss stays, the top's sign-off fails on setup. Revision B's repair stage had not finished.
+The three worst paths of its report (``reports/5_4_repair_func.rpt``) run from ``m_occ_tready`` to ``u_merger.u_output.skid_data[0]``, ``[7]`` and ``[14]`` (-87.4, -85.7 and -82.2 ps at SS). The worst passes two of the stage's hold buffers: ``hold6115`` (HB4xp67) at the port takes 128.4 ps with 8.5 fF of routed load and a 167.4 ps edge, and ``hold5477`` (HB4xp67) 92.9 ps; a BUFx6f then drives 31 loads (40.4 fF). In the stage's timing before the route (``reports/5_4_repair_placed_func.rpt``), where changed nets take estimated parasitics, the same path met with +22.8 ps and ``hold6115`` took 82.9 ps with 1.2 fF. The cause is in the next section; these figures are those of the stage at commit 39b5db3, which the next section's rerun replaces.
+
+The cause: changed nets timed without wire
+------------------------------------------
+
+A session outside the flow read the repaired database (``5_4_repair.odb`` at 39b5db3). ``hold6115`` stands at x = 148.6 um, 36 um west of the ``m_occ_tready`` pin (x = 184.9 um), and its load ``wire1003`` 36 um further west, so 8.5 fF of routed load is what its wire should have; the estimate was wrong, not the route. After ``estimate_parasitics -placement`` the net read 6.51 fF of wire; after one ``read_spef -corner`` of any file that leaves the net out, 0.00 fF. Each read of a SPEF file at a corner replaces every parasitic that the corner held, the placement estimates included. The change stages of the top estimated first and then read the extracted file of the unchanged nets, so every new or changed net was timed on its pin capacitance alone: in this repair stage 1,179 nets, 599 of them new. The repairs of one step see their own new nets estimated (a probe on three buffers: a net that ``buffer_ports`` made after the read took 3.93 fF), but each later step, and the stage's report before the route, saw the earlier steps' nets without wire. The engine's change stage reads its extracted file once, before any change, and is not affected.
+
+Commits 1436ccf, d17fd06 and b21534c put the kept extracted nets and the changed nets' placement estimates (``estimate_parasitics -spef_file``, one file per corner, scaled to the extracted file's units) into one SPEF file per corner, read once (flow/oland_oct/parasitics.tcl), in the clock, repair, trim and trim ECO stages of the top. ``make script-tests`` runs the procedure on three buffers at two corners (``tests/cases/scripts/parasitics``): the changed net takes its 7.77 fF estimate and the kept one its extracted 3.0 fF; with the former order the changed net reads 0.0 fF and the case fails. Two changed nets in revision A's clock stage have no estimate: ``clk_reach_spine_73_net1729`` and ``clk_reach_spine_75_net1731``, whose buffers drive nothing once the stage has moved their loads.
+
+The new files change the keys of the clock stage and every stage after it, so both tops were started again from their clock stage at commit b21534c (``make build/oland_oct/5_4_repair.odb`` and the same with revision B's variables, 22:01 UTC, eight threads each, in the same clone), and then on toward their final databases.
+
+The tops' change stages at commit b21534c
+-----------------------------------------
+
+Each stage's figures are from its own log, by its own extraction after its route.
+
+Revision A:
+
+::
+
+    5_3_clock   2,836 s, 0 markers: setup 0.0 ps at SS, hold -4.7 ps at SS, -7.6 ps at FF
+    5_4_repair  3,327 s, 0 markers: setup 0.0 ps at SS, hold +24.3 ps at SS, +12.4 ps at FF
+    5_5_trim    4,685 s, 0 markers: setup 0.0 ps at SS (+36.3 ps without latch borrowing), hold +15.5 ps at SS, +12.5 ps at FF;
+                11 items over 20 ps from the register mean, worst 22.1 ps (8 over, worst 81.8 ps, on its input)
+
+The repair stage's setup is 0.0 ps where a lockup latch borrows, against -87.4 ps at commit 39b5db3; before its route it read hold +23.3 ps at SS and +12.0 ps at FF, and after it +24.3 and +12.4 ps, so the estimate and the route now agree to about 1 ps. The setup miss on ``m_occ_tready`` is gone.
+
+Revision B:
+
+::
+
+    5_3_clock   4,583 s, 0 markers: setup 0.0 ps at SS, hold -11.4 ps at SS, -8.8 ps at FF
+    5_4_repair  4,944 s, 0 markers: setup -3.0 ps at SS (TNS -3.0 ps), hold +12.0 ps at SS, +11.7 ps at FF;
+                one edge over the limit, place1251/Y 324.5 ps against 320 ps at SS
+
+Revision B's repair stage misses setup by 3.0 ps on one path, ``m_occ_tready`` to ``u_merger.u_output.out_data[5]``: the input arrives at 1,195.6 ps (400 ps after the clock at its reference register), passes the hold buffer ``hold6708`` (76.1 ps), the input buffer ``input1550`` (BUFx2, 19.3 fF, 97.2 ps edge) and the NOR2 ``_11787_``, whose output two buffers fan out to 84 loads. The stage's estimate after its setup sizing read +26.1 ps at that endpoint, without latch borrowing; the 29 ps that the route took on this path were not traced to single nets. The trim runs that follow repair slew and size cells for setup on their own extracted input; revision B's first trim run was started at 00:40 UTC.
