@@ -12,7 +12,7 @@ The RTL changed at commits 6fb22ca, 7c76392 and 4cb35bf, in the settings and sna
 
 The engines are signed off on the current RTL; the tops are not. A new layout of both revisions of both levels from the committed files, `make signoff SIGNOFF_FLAGS=--record JOBS=6` in a clean clone at commit 39b5db3, built both engines from synthesis through the change stage of commit 50bfffd (`flow/oct_engine/eco.tcl`, record: runs/oct_engine_eco.rst, which also tells of its four earlier runs), and both engines' sign-off targets gave SIGNOFF PASS: `oct_engine` (27 passed; setup +3.8 ps at SS, hold +7.1 ps at FF, worst slew 262.6 ps against 320) and `oct_engine_revb` (28 passed, the frozen check included; setup +10.7 ps, hold +6.9 ps), with every project script passing on both. The same invocation then started both tops from their floorplans, and they were started again from their clock stage at commit b21534c (record: runs/release_1_4.rst); they are not finished, and no top figure describes the current RTL. The table's figures are release 1.3's. Its layouts were built from the RTL before commit 6fb22ca, so they do not carry the two links' repairs, and their figures describe the design as it stood at commit 65ce232: revision A's top IR drop there counts twelve VDD feeds that the configuration no longer has, flat timing in shift covered only the registers outside clock gates, and the abstracts of both tops closed the sensor bus tracks.
 
-Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, which swaps LVT cells of the top for their RVT twins, with the same outline, pins and metal, on paths whose flat hold slack at FF is under 5 ps, and leaves every wire as it is. On revision B's top it swapped seven AO21x1 cells on the paths from engines 2 and 3 into the spine's stream buffers, and flat timing there, which read hold -1.7 ps at FF in release 1.2, reads +0.9 ps; on revision A's top it found nothing to swap and kept its input. Everything before that stage is release 1.2's layouts (runs/release_1_2.rst), built in the release run's clone and resumed by their content keys. One invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 65ce232 built the hold stage, the final databases and views, and ran everything after them, in 78 min 37 s with exit status 0. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, flat timing and the clock report's R8 balance on both tops included, and so did `make compare-pins` and `make handoff`. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of b1c96b7, with an empty HOME, passed in 447 s on this machine; on 65ce232, the release's commit, it passed in 631 s beside the release run, on 4cb35bf, the last commit that changes what CI runs, in 855 s beside the new layout run, on 6aec047 in 704 s, and on d4574f1 in 563 s beside the engines' detailed routes.
+Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, which swaps LVT cells of the top for their RVT twins, with the same outline, pins and metal, on paths whose flat hold slack at FF is under 5 ps, and leaves every wire as it is. On revision B's top it swapped seven AO21x1 cells on the paths from engines 2 and 3 into the spine's stream buffers, and flat timing there, which read hold -1.7 ps at FF in release 1.2, reads +0.9 ps; on revision A's top it found nothing to swap and kept its input. Everything before that stage is release 1.2's layouts (runs/release_1_2.rst), built in the release run's clone and resumed by their content keys. One invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 65ce232 built the hold stage, the final databases and views, and ran everything after them, in 78 min 37 s with exit status 0. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, flat timing and the clock report's R8 balance on both tops included, and so did `make compare-pins` and `make handoff`. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of b1c96b7, with an empty HOME, passed in 447 s on this machine; on 65ce232, the release's commit, it passed in 631 s beside the release run, on 4cb35bf in 855 s beside the new layout run, on 6aec047 in 704 s, on d4574f1 in 563 s beside the engines' detailed routes, and on b21534c, the last commit that changes what CI runs, in 597 s beside two top runs.
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
