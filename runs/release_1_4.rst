@@ -84,6 +84,8 @@ Revision A:
     5_4_repair  3,327 s, 0 markers: setup 0.0 ps at SS, hold +24.3 ps at SS, +12.4 ps at FF
     5_5_trim    4,685 s, 0 markers: setup 0.0 ps at SS (+36.3 ps without latch borrowing), hold +15.5 ps at SS, +12.5 ps at FF;
                 11 items over 20 ps from the register mean, worst 22.1 ps (8 over, worst 81.8 ps, on its input)
+    5_6_trim    5,262 s, 0 markers: setup 0.0 ps at SS (+28.2 ps without latch borrowing), hold +23.3 ps at SS, +10.1 ps at FF;
+                2 items over 20 ps from the register mean, worst 23.5 ps
 
 The repair stage's setup is 0.0 ps where a lockup latch borrows, against -87.4 ps at commit 39b5db3; before its route it read hold +23.3 ps at SS and +12.0 ps at FF, and after it +24.3 and +12.4 ps, so the estimate and the route now agree to about 1 ps. The setup miss on ``m_occ_tready`` is gone.
 
@@ -96,3 +98,5 @@ Revision B:
                 one edge over the limit, place1251/Y 324.5 ps against 320 ps at SS
 
 Revision B's repair stage misses setup by 3.0 ps on one path, ``m_occ_tready`` to ``u_merger.u_output.out_data[5]``: the input arrives at 1,195.6 ps (400 ps after the clock at its reference register), passes the hold buffer ``hold6708`` (76.1 ps), the input buffer ``input1550`` (BUFx2, 19.3 fF, 97.2 ps edge) and the NOR2 ``_11787_``, whose output two buffers fan out to 84 loads. The stage's estimate after its setup sizing read +26.1 ps at that endpoint, without latch borrowing; the 29 ps that the route took on this path were not traced to single nets. The trim runs that follow repair slew and size cells for setup on their own extracted input; revision B's first trim run was started at 00:40 UTC.
+
+Revision B's first trim run (6,807 s) built its two lockup latch branches to a prediction of 1.5 and 2.3 ps off the register mean. Before its route, on the changed nets' placement estimates, it read the ring_clk branch at +39.1/+61.4 ps (SS/FF) and the clk branch at +13.2/+26.2 ps; after the route, by its extraction, -57.7/-35.3 and -27.9/-15.5 ps, with 7 items over 20 ps. The estimate of the branch's long repeater nets (344 um for ring_clk) is now about 97 ps later than their routed wires, where the branch model (``TRIM_BRANCH_UM_PS``) stands near the routed result; the trim's rounds judge their edits on the estimate. This was not traced further before the session's stop. The runs were stopped at 02:43 UTC, during revision A's first trim ECO run and revision B's second trim run; the finished stages stand by their keys.

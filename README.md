@@ -63,7 +63,7 @@ Closed:
 - The pin comparison between two revisions, `scripts/compare_pins.py`, which the acceptance of revision B rests on, and `make handoff`, which collects each level's and revision's views, per-mode SDC and sign-off reports with a manifest; both with bad and good cases in `make script-tests`, and both run by the release run.
 
 Open (nothing stands in `signoff/pending`):
-- The tops are not laid out and signed off on the current RTL. Both engines are (SIGNOFF PASS at commit 39b5db3, above); both tops were started from their floorplans on those engines in the same clean clone, and their stages from detailed routing on, their sign-off, the pin comparison and the hand-off have still to run. The whole build takes about six and a half hours here without the top's clock trim, which adds about three hours on revision A and five and a half on revision B, so it takes more than one invocation. Until the tops are done no top figure in the table describes the current RTL; the top's abstract check (`scripts/check_abstract_tracks.py`) has run on small cases and on one abstract that the views stage's abstract section wrote from revision A's placed top of this build, where it passed (965 reserved tracks clear of 68 M7 shapes, the nearest 32 nm away), not on a final top. Flat timing's endpoint check and its shift mode with `test_mode` at 0 ran, besides the small cases, on revision A's routed top of this build before its change stages: every one of its 55,226 endpoints in shift is clocked and constrained, where the same scripts without the `test_mode` hold find 49,302 unconstrained; its slack figures there are not those of a finished top. The top's change stages timed every new or changed net without wire, since each `read_spef -corner` of the kept nets' extracted file dropped the placement estimates: revision A's repair stage at commit 39b5db3 read +22.8 ps of setup before its route and -87.4 ps after it, on `m_occ_tready`. Since commit b21534c the kept wires and the estimates are read as one file per corner (`flow/oland_oct/parasitics.tcl`, with a case in `make script-tests`), and both tops were started again from their clock stage: revision A's repair stage now ends at setup 0.0 ps at SS where a lockup latch borrows, hold +24.3 ps at SS and +12.4 ps at FF, and its first trim run has finished (runs/release_1_4.rst).
+- The tops are not laid out and signed off on the current RTL. Both engines are (SIGNOFF PASS at commit 39b5db3, above); both tops were started from their floorplans on those engines in the same clean clone, and their stages from detailed routing on, their sign-off, the pin comparison and the hand-off have still to run. The whole build takes about six and a half hours here without the top's clock trim, which adds about three hours on revision A and five and a half on revision B, so it takes more than one invocation. Until the tops are done no top figure in the table describes the current RTL; the top's abstract check (`scripts/check_abstract_tracks.py`) has run on small cases and on one abstract that the views stage's abstract section wrote from revision A's placed top of this build, where it passed (965 reserved tracks clear of 68 M7 shapes, the nearest 32 nm away), not on a final top. Flat timing's endpoint check and its shift mode with `test_mode` at 0 ran, besides the small cases, on revision A's routed top of this build before its change stages: every one of its 55,226 endpoints in shift is clocked and constrained, where the same scripts without the `test_mode` hold find 49,302 unconstrained; its slack figures there are not those of a finished top. The top's change stages timed every new or changed net without wire, since each `read_spef -corner` of the kept nets' extracted file dropped the placement estimates: revision A's repair stage at commit 39b5db3 read +22.8 ps of setup before its route and -87.4 ps after it, on `m_occ_tready`. Since commit b21534c the kept wires and the estimates are read as one file per corner (`flow/oland_oct/parasitics.tcl`, with a case in `make script-tests`), and both tops were started again from their clock stage: revision A's repair stage now ends at setup 0.0 ps at SS where a lockup latch borrows, hold +24.3 ps at SS and +12.4 ps at FF, and its two trim runs have finished (0 markers, 2 items over 20 ps, worst 23.5 ps). On revision B the first trim run's estimates of its new lockup latch branch nets read about 97 ps later than their routed wires, and it left 7 items over 20 ps, worst 57.7 ps; that is open (runs/release_1_4.rst).
 - Sign-off's bench takes at most twelve runs, so `+test=reset_settings` and `+test=reset_snapshot` took the places of `+test=core_reset +seed=2` and `+test=both_resets +seed=2`.
 - The sweeps of minimum-length core resets in `+test=reset_settings` pass on the RTL before commit 6fb22ca too; only its long resets, with a `COMMIT` inside, catch that fault.
 - Sign-off's bench allows no reference inside the design, so `+test=reset_snapshot` judges the snapshot at the ports: every status byte from one copy, before or after the reset, over a sweep of reset times. At the ports the fault before commit 6fb22ca, a second copy just before the ring side's load, does not show; the assertion in `snapshot_link.sv` catches it, and the holding register itself was watched only by a probe bench outside the repository (runs/reset_handshakes.rst).
