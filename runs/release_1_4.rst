@@ -99,4 +99,4 @@ Revision B:
 
 Revision B's repair stage misses setup by 3.0 ps on one path, ``m_occ_tready`` to ``u_merger.u_output.out_data[5]``: the input arrives at 1,195.6 ps (400 ps after the clock at its reference register), passes the hold buffer ``hold6708`` (76.1 ps), the input buffer ``input1550`` (BUFx2, 19.3 fF, 97.2 ps edge) and the NOR2 ``_11787_``, whose output two buffers fan out to 84 loads. The stage's estimate after its setup sizing read +26.1 ps at that endpoint, without latch borrowing; the 29 ps that the route took on this path were not traced to single nets. The trim runs that follow repair slew and size cells for setup on their own extracted input; revision B's first trim run was started at 00:40 UTC.
 
-Revision B's first trim run (6,807 s) built its two lockup latch branches to a prediction of 1.5 and 2.3 ps off the register mean. Before its route, on the changed nets' placement estimates, it read the ring_clk branch at +39.1/+61.4 ps (SS/FF) and the clk branch at +13.2/+26.2 ps; after the route, by its extraction, -57.7/-35.3 and -27.9/-15.5 ps, with 7 items over 20 ps. The estimate of the branch's long repeater nets (344 um for ring_clk) is now about 97 ps later than their routed wires, where the branch model (``TRIM_BRANCH_UM_PS``) stands near the routed result; the trim's rounds judge their edits on the estimate. This was not traced further before the session's stop. The runs were stopped at 02:43 UTC, during revision A's first trim ECO run and revision B's second trim run; the finished stages stand by their keys.
+Revision B's first trim run (6,807 s) built its two lockup latch branches to a prediction of 1.5 and 2.3 ps off the register mean. Before its route, on the changed nets' placement estimates, it read the ring_clk branch at +39.1/+61.4 ps (SS/FF) and the clk branch at +13.2/+26.2 ps; after the route, by its extraction, -57.7/-35.3 and -27.9/-15.5 ps, with 7 items over 20 ps. The estimate of the branch's long repeater nets (344 um for ring_clk) is now about 97 ps later than their routed wires, where the branch model (``TRIM_BRANCH_UM_PS``) stands near the routed result; the trim's rounds judge their edits on the estimate. This was not traced further before the session's stop. The runs were stopped at 02:41 UTC, during revision A's first trim ECO run and revision B's second trim run; the finished stages stand by their keys.
