@@ -99,4 +99,17 @@ Revision B:
 
 Revision B's repair stage misses setup by 3.0 ps on one path, ``m_occ_tready`` to ``u_merger.u_output.out_data[5]``: the input arrives at 1,195.6 ps (400 ps after the clock at its reference register), passes the hold buffer ``hold6708`` (76.1 ps), the input buffer ``input1550`` (BUFx2, 19.3 fF, 97.2 ps edge) and the NOR2 ``_11787_``, whose output two buffers fan out to 84 loads. The stage's estimate after its setup sizing read +26.1 ps at that endpoint, without latch borrowing; the 29 ps that the route took on this path were not traced to single nets. The trim runs that follow repair slew and size cells for setup on their own extracted input; revision B's first trim run was started at 00:40 UTC.
 
-Revision B's first trim run (6,807 s) built its two lockup latch branches to a prediction of 1.5 and 2.3 ps off the register mean. Before its route, on the changed nets' placement estimates, it read the ring_clk branch at +39.1/+61.4 ps (SS/FF) and the clk branch at +13.2/+26.2 ps; after the route, by its extraction, -57.7/-35.3 and -27.9/-15.5 ps, with 7 items over 20 ps. The estimate of the branch's long repeater nets (344 um for ring_clk) is now about 97 ps later than their routed wires, where the branch model (``TRIM_BRANCH_UM_PS``) stands near the routed result; the trim's rounds judge their edits on the estimate. This was not traced further before the session's stop. The runs were stopped at 02:41 UTC, during revision A's first trim ECO run and revision B's second trim run; the finished stages stand by their keys.
+Revision B's first trim run (6,807 s) built its two lockup latch branches to a prediction of 1.5 and 2.3 ps off the register mean. Before its route, on the changed nets' placement estimates, it read the ring_clk branch at +39.1/+61.4 ps (SS/FF) and the clk branch at +13.2/+26.2 ps; after the route, by its extraction, -57.7/-35.3 and -27.9/-15.5 ps, with 7 items over 20 ps. The estimate of the branch's long repeater nets (344 um for ring_clk) is now about 97 ps later than their routed wires, where the branch model (``TRIM_BRANCH_UM_PS``) stands near the routed result; the trim's rounds judge their edits on the estimate. The runs were stopped at 02:41 UTC, during revision A's first trim ECO run and revision B's second trim run; the finished stages stand by their keys.
+
+The branch estimate: clock wire resistance
+------------------------------------------
+
+A session outside the flow (two threads, 2026-12-30 03:06 UTC) read revision B's routed first trim run (``5_5_trim.odb``) with the trim stage's settings and procedures, and timed the two branches once on the run's extraction after its route, then with the branches' 48 nets (every net named ``*trim_latch_branch*``) taking placement estimates and the rest their extracted wires, by the stage's own ``read_changed_parasitics``:
+
+::
+
+    branch                                        routed (SS/FF)   estimated, platform RC   estimated, set_wire_rc -clock -layer M5
+    clk group clk_trim_latch_branch_reach_net_4      -27.9/-15.5         +15.8/+28.4                 -18.5/-10.0
+    ring_clk group ring_clk_..._reach_net_8          -57.7/-35.3         +39.0/+61.2                 -34.3/-20.5
+
+The top's change stages (clock, repair, trim and trim ECO) estimate clock nets with the platform's clock wire resistance, about 51 ohm/um, while the stages before them set M5's (about 19 ohm/um) with ``set_wire_rc -clock -layer M5``. With M5's, the branches' estimate stands 9 to 23 ps from the route instead of 44 to 97 ps; setting the signal wires to M3 as well changed nothing. The rest of the gap was not traced. Setting the change stages' clock wires as the earlier stages do would change the key of the clock stage and rebuild both tops from there, about five hours on revision A and eight on revision B; it was not done in this release. The second trim run times the branches on their extracted wires and only adds inverter pairs to their stacks and sizes their last delay cell, whose short nets the estimate serves better: before its route it expects the clk branch at +5.9/+1.9 ps and the ring_clk branch at -7.9/-9.0 ps.
