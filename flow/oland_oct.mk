@@ -400,10 +400,14 @@ $(oland_oct_trim): $(call flow_stale,$(oland_oct_trim),$(oland_oct_trim_key)) | 
 # The trim ECO then takes, from the engines and groups that the second run
 # left more than 12 ps off, a driver that stands within 10 um of its one sink
 # where that is predicted to bring the sink nearer the mean, and sizes their
-# drivers larger or smaller, on their extracted wires; it repairs and routes
+# drivers larger or smaller, on their extracted wires. Before that, a clock
+# net with an edge over TRIM_ECO_EDGE ps at a load takes the smallest larger
+# driver of TRIM_ECO_EDGE_SIZES that brings it within, 2 ps inside the clock
+# slew limit of 60 ps, since the route moves the wires. It repairs and routes
 # the top again as the trim does, and likewise keeps its input when no item is
-# over the limit.
-oland_oct_trim_eco_settings := $(oland_oct_trim_settings) TRIM_ECO_REACH=10
+# over the limit and no clock edge over TRIM_ECO_EDGE.
+oland_oct_trim_eco_settings := $(oland_oct_trim_settings) TRIM_ECO_REACH=10 TRIM_ECO_EDGE=58 \
+  TRIM_ECO_EDGE_SIZES='BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
 oland_oct_trim_eco := $(OLAND_OCT_BUILD)/5_7_trim_eco.odb
 oland_oct_trim_eco_key := $(call flow_key,$(oland_oct_trim_key),flow/oland_oct/trim_eco.tcl flow/oland_oct/trim.tcl $(oland_oct_eco_files),$(oland_oct_trim_eco_settings))
 

@@ -26,10 +26,12 @@ set units [$block getDbUnitsPerMicron]
 # port registers are left as the trim set them.
 # Before the sizes, an engine or a one-sink group whose driver drives it alone
 # may drop that driver (DROPPED DRIVERS below).
+# Before the sizes, a clock net with an edge over TRIM_ECO_EDGE ps takes a
+# larger driver (CLOCK EDGES below).
 # Hold, slew and setup are then repaired, and the top is routed again, by the
 # trim's own sections HOLD, SLEW AND SETUP and ROUTING, which are taken from
-# its script. A run that finds no item over BALANCE_LIMIT, or that makes no
-# edit, keeps its input as it is; with TRIM_ROUTE=0 it stops after the sizes,
+# its script. A run that finds no item over BALANCE_LIMIT and no clock edge
+# over TRIM_ECO_EDGE, or that makes no edit, keeps its input as it is; with TRIM_ROUTE=0 it stops after the sizes,
 # with the balance of the resized cells on their extracted wires.
 
 # The trim's procedures, evaluated from its script without running it: every
@@ -66,9 +68,6 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -start_incremental
 set pins_before [pin_state $block]
 set ::trim_keep [dict create]
-if {[report_trim $::env(LABEL)_start] == 0} {
-  keep_input $block "no item over $::env(BALANCE_LIMIT) ps"
-}
 
 # The edge at a cell's input and at the pins that it drives, in ps.
 proc cell_slew {cell} {
@@ -77,6 +76,40 @@ proc cell_slew {cell} {
     set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max] * 1.0)}]
   }
   return $slew
+}
+
+# The nets that drive the sinks of the balance items, each with its worst
+# edge at its loads over the corners, where that is over TRIM_ECO_EDGE ps.
+proc edge_nets {} {
+  set nets [dict create]
+  foreach clock {clk ring_clk} {
+    foreach item [balance_items $clock] {
+      foreach iterm [lindex $item 1] {
+        set net [$iterm getNet]
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set over {}
+  foreach net [dict values $nets] {
+    set worst 0.0
+    foreach iterm [loads_of $net] {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max] * 1.0)}]
+    }
+    if {$worst > $::env(TRIM_ECO_EDGE)} {
+      lappend over [list $net $worst]
+    }
+  }
+  return $over
+}
+
+set edges_over [edge_nets]
+foreach entry $edges_over {
+  puts [format "trim eco: clock net %s has an edge of %.1f ps, over %s ps" [[lindex $entry 0] getName] \
+    [lindex $entry 1] $::env(TRIM_ECO_EDGE)]
+}
+if {[report_trim $::env(LABEL)_start] == 0 && [llength $edges_over] == 0} {
+  keep_input $block "no item over $::env(BALANCE_LIMIT) ps and no clock edge over $::env(TRIM_ECO_EDGE) ps"
 }
 
 # DROPPED DRIVERS
@@ -147,6 +180,60 @@ if {[llength $drops]} {
   puts "trim eco: [remove_orphans $block] buffers left without loads removed"
   refresh $block $before
   report_trim $::env(LABEL)_dropped
+}
+
+# CLOCK EDGES
+# The trim hangs chain output flops on a group's net, and judges the edges of
+# the cells that it adds or sizes, not those at the other loads of a net that
+# it lengthens: on revision A's top the trim moved scan_end_7 onto
+# clk_reach_spine_4_net1660, whose farthest sink, 73 um south of its BUFx12,
+# then read 63.3 ps at SS by the final extraction, against the clock slew
+# limit of 60 ps. Each net of edge_nets takes, on its driver, the smallest
+# larger size of TRIM_ECO_EDGE_SIZES that brings the edge at the driver's
+# input and at every load within TRIM_ECO_EDGE, on the net's extracted wire.
+# The edge there is mostly the wire's, so a larger driver takes off only a few
+# ps; a net that no size brings within the limit is reported and left, and
+# the clock report judges it after the route.
+foreach entry $edges_over {
+  lassign $entry net worst
+  set driver [driver_of $net]
+  if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+    puts [format "trim eco: clock net %s (edge %.1f ps) has no buffer driver to size" [$net getName] $worst]
+    continue
+  }
+  set cell [$driver getInst]
+  set original [[$cell getMaster] getName]
+  set place [lsearch -exact $::env(TRIM_ECO_EDGE_SIZES) $original]
+  if {$place < 0} {
+    puts "trim eco: clock net [$net getName]: [$cell getName] is $original, not among the edge sizes"
+    continue
+  }
+  set chosen ""
+  foreach master [lrange $::env(TRIM_ECO_EDGE_SIZES) [expr {$place + 1}] end] {
+    replace_cell [$cell getName] $master
+    sta::worst_slack_cmd max
+    set edge [cell_slew $cell]
+    puts [format "trim eco: clock net %s: %s as %s gives an edge of %.1f ps" [$net getName] [$cell getName] $master $edge]
+    if {$edge <= $::env(TRIM_ECO_EDGE)} {
+      set chosen $master
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    replace_cell [$cell getName] $original
+    sta::worst_slack_cmd max
+    puts [format "trim eco: clock net %s: no size of %s brings its edge of %.1f ps within %s ps; left as it is" \
+      [$net getName] [$cell getName] $worst $::env(TRIM_ECO_EDGE)]
+    continue
+  }
+  incr all_edits
+  puts [format "trim eco: clock net %s: %s from %s to %s, edge %.1f ps to %.1f ps" [$net getName] [$cell getName] \
+    $original $chosen $worst [cell_slew $cell]]
+}
+if {[llength $edges_over]} {
+  legalize_changed $block $cells_before
+  refresh $block $before
+  report_trim $::env(LABEL)_edges
 }
 
 # SIZES, LARGER OR SMALLER
