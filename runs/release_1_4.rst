@@ -113,3 +113,46 @@ A session outside the flow (two threads, 2026-12-30 03:06 UTC) read revision B's
     ring_clk group ring_clk_..._reach_net_8          -57.7/-35.3         +39.0/+61.2                 -34.3/-20.5
 
 The top's change stages (clock, repair, trim and trim ECO) estimate clock nets with the platform's clock wire resistance, about 51 ohm/um, while the stages before them set M5's (about 19 ohm/um) with ``set_wire_rc -clock -layer M5``. With M5's, the branches' estimate stands 9 to 23 ps from the route instead of 44 to 97 ps; setting the signal wires to M3 as well changed nothing. The rest of the gap was not traced. Setting the change stages' clock wires as the earlier stages do would change the key of the clock stage and rebuild both tops from there, about five hours on revision A and eight on revision B; it was not done in this release. The second trim run times the branches on their extracted wires and only adds inverter pairs to their stacks and sizes their last delay cell, whose short nets the estimate serves better: before its route it expects the clk branch at +5.9/+1.9 ps and the ring_clk branch at -7.9/-9.0 ps.
+
+The tops' last change stages, and revision A's clock edge
+---------------------------------------------------------
+
+The runs went on from 02:59 UTC on 2026-12-30 at commit b21534c's flow (the commits since then changed only records), eight threads each, in the same clone (``make build/oland_oct/6_final.odb`` and the same with revision B's variables). Each figure is from the stage's own log, by its own extraction after its route. These are the first runs of the trim ECO stages on this layout; commit b0777f1 below changed the trim ECO, so revision A's figures from 5_7 on are superseded.
+
+::
+
+    revision A  5_7_trim_eco  4,787 s, 0 markers: setup 0.0 ps at SS (+34.5 ps without latch borrowing), hold +25.7 ps at SS, +14.4 ps at FF;
+                              0 items over 20 ps, worst 16.7 ps
+                5_8_trim_eco  kept its input (no item over 20 ps), 238 s
+                5_9_hold_vt   two AO21x1 to their RVT twins, on the paths into u_spine.g_stream[2].u_buffer.skid_data[1] and [0]:
+                              flat hold at FF 2.90 to 5.29 ps and 4.38 to 6.80 ps
+    revision B  5_6_trim      8,495 s, 0 markers: setup 0.0 ps at SS (+39.6 ps without latch borrowing), hold +12.8 ps at SS, +14.5 ps at FF;
+                              0 items over 20 ps, worst 19.4 ps; the clk latch branch -27.9/-15.5 to within the window, the ring_clk one -57.7/-35.3 likewise
+                5_7_trim_eco, 5_8_trim_eco  kept their input (no item over 20 ps)
+                5_9_hold_vt   no endpoint under 5 ps (flat hold at FF 6.94 ps in func and shift); kept its input
+
+``make oland_oct-signoff SIGNOFF_FLAGS=--record JOBS=6`` on revision A's final top (04:37 to 05:31 UTC) gave SIGNOFF PASS (28 passed), flat timing PASS, and every project script passed except the clock report:
+
+::
+
+    over: slow func: ring_clk sink u_registers.u_ring_node.reg_write_data\[1\]$_SDFFE_PN0P_/CLK 63.3 ps
+    over: slow shift: ring_clk sink u_registers.u_ring_node.reg_write_data\[1\]$_SDFFE_PN0P_/CLK 63.3 ps
+    CLOCK REPORT FAIL: 2 clock pins over 60 ps or without a slew
+
+The sink hangs on ``clk_reach_spine_4_net1660``, which the clock stage gave it for its balance. Its driver, ``clk_reach_spine_41662`` (BUFx12), stands at y = 124.2 um, the sink 73 um south of it, and the first trim run moved the chain output flop ``scan_end_7`` onto the same net. A session outside the flow (sta on the final database and its SS extraction) read 35.6 ps at the driver's output and 63.3 ps at the sink, so the wire gives most of the edge; on the same wires a BUFx16f read 58.5 ps and a BUFx24 57.0 ps. The trim's stages judge the edges of the cells that they add or size, not those at the other loads of a net that they lengthen, and no stage looked at this one.
+
+Commit b0777f1 gives the trim ECO a step ahead of its sizes (CLOCK EDGES in ``flow/oland_oct/trim_eco.tcl``): each net that drives a balance item's sinks and has an edge over ``TRIM_ECO_EDGE`` (58 ps, 2 ps inside the limit, since the route moves the wires) takes the smallest larger buffer of ``TRIM_ECO_EDGE_SIZES`` that brings the edge at its driver's input and loads within, on the extracted wire, and a run keeps its input only when no item and no edge is over. The new settings change the keys of both trim ECO runs, so both tops ran again from them. Revision B's first run found no edge over 58 ps and no item over 20 ps on its input and kept it, and so did its second; its hold stage found nothing to swap. On revision A's input (``5_6_trim.odb``) the step found two nets and sized their drivers:
+
+::
+
+    trim eco: clock net clk_reach_spine_21_net1677: clk_reach_spine_211679 from BUFx12_ASAP7_75t_L to BUFx12f_ASAP7_75t_L, edge 59.7 ps to 57.6 ps
+    trim eco: clock net clk_reach_spine_4_net1660: clk_reach_spine_41662 from BUFx12_ASAP7_75t_L to BUFx16f_ASAP7_75t_L, edge 62.3 ps to 57.5 ps
+
+Revision A's first trim ECO run at commit b0777f1 (started 05:49 UTC) went on from there: after the two sizes, one item stood over 20 ps (clk ``u_engine5`` at -4.2/+20.3 ps, SS/FF), and the balance sizes followed. It finished at about 07:05 UTC with 0 markers: setup 0.0 ps at SS (+33.2 ps without latch borrowing, at ``scan_end_3``), hold +27.6 ps at SS and +13.7 ps at FF. Its count of items over 20 ps after the route was not read before the stop.
+
+``make oland_oct-signoff SIGNOFF_FLAGS=--record JOBS=6`` with revision B's variables, on revision B's final top of commit b0777f1, started at 06:50 UTC. By its progress lines at 07:06, 23 checks had run and ``electrical`` had failed on 11 of its 13 items. Revision B's repair stage had left one edge over the Liberty limit (``place1251/Y``, 324.5 ps at SS against 320 ps), and whether the trim runs mended it was not read; the failed items themselves were not read before the stop. The picture of that final top, drawn from its ``5_9_hold_vt.odb`` by ``flow/common/image.tcl`` and ``image.py``, is ``oland_oct_b_release_1_4.png`` in this folder.
+
+The stop and the new invocation
+-------------------------------
+
+The session stopped at about 07:10 UTC, with both runs above unfinished, and the machine was replaced: the build folder of the clone, with every stage above, was gone on 2026-12-30 14:58 UTC. ``make signoff SIGNOFF_FLAGS=--record JOBS=6`` started again at 14:59 UTC in a fresh clone at commit b0777f1, with build/ a link to an empty folder. The stages repeat at their pinned thread counts, so the layouts above are to be built again as they were, to revision A's second final top and revision B's final top, whose electrical failure is then to be read.
