@@ -74,6 +74,14 @@ parasitics_case = env CASE=$(1) WORK=build/script-tests/parasitics_$(1) FLOW_HOM
   LIB_FILES='$(flow_kit)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz' \
   $(OPENROAD) -exit -no_init -threads 1 tests/cases/scripts/parasitics/run.tcl > build/script-tests/parasitics_$(1).log 2>&1
 
+# The trim ECO's clock edge step sizes a clock net's driver to the smallest
+# size that brings its edge within the limit, leaves it where no size does,
+# and the trim ECO without the step leaves the edge over.
+# $(call clock_edges_case,case)
+clock_edges_case = env CASE=$(1) FLOW_HOME=$(FLOW_HOME) \
+  LIB_FILES='$(flow_kit)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz $(flow_kit)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib' \
+  $(OPENROAD) -exit -no_init -threads 1 tests/cases/scripts/clock_edges/run.tcl > build/script-tests/clock_edges_$(1).log 2>&1
+
 # The sensor bus tracks in a LEF abstract of the top.
 abstract_check = $(PYTHON) scripts/check_abstract_tracks.py --tech-lef $(flow_kit)/lef/asap7_tech_1x_201209.lef
 
@@ -91,6 +99,11 @@ script-tests:
 	@$(call expect,fail,$(call parasitics_case,no_units))
 	@$(call expect,fail,$(call parasitics_case,bad_estimate))
 	@$(call expect,fail,$(call parasitics_case,unknown))
+	@$(call expect,pass,$(call clock_edges_case,sized))
+	@$(call expect,pass,$(call clock_edges_case,within))
+	@$(call expect,pass,$(call clock_edges_case,unreachable))
+	@$(call expect,fail,$(call clock_edges_case,before))
+	@$(call expect,fail,$(call clock_edges_case,unknown))
 	@$(call expect,fail,$(PYTHON) scripts/sram_power.py --instances tests/cases/scripts/sram_over_budget.tsv --expect 3)
 	@$(call expect,pass,$(PYTHON) scripts/sram_power.py --instances tests/cases/scripts/sram_within_budget.tsv --expect 3)
 	@$(call expect,fail,$(PYTHON) scripts/sram_power.py --instances tests/cases/scripts/sram_within_budget.tsv --expect 9)

@@ -409,7 +409,7 @@ $(oland_oct_trim): $(call flow_stale,$(oland_oct_trim),$(oland_oct_trim_key)) | 
 oland_oct_trim_eco_settings := $(oland_oct_trim_settings) TRIM_ECO_REACH=10 TRIM_ECO_EDGE=58 \
   TRIM_ECO_EDGE_SIZES='BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L'
 oland_oct_trim_eco := $(OLAND_OCT_BUILD)/5_7_trim_eco.odb
-oland_oct_trim_eco_key := $(call flow_key,$(oland_oct_trim_key),flow/oland_oct/trim_eco.tcl flow/oland_oct/trim.tcl $(oland_oct_eco_files),$(oland_oct_trim_eco_settings))
+oland_oct_trim_eco_key := $(call flow_key,$(oland_oct_trim_key),flow/oland_oct/trim_eco.tcl flow/oland_oct/trim_eco_procs.tcl flow/oland_oct/trim.tcl $(oland_oct_eco_files),$(oland_oct_trim_eco_settings))
 
 $(oland_oct_trim_eco): $(call flow_stale,$(oland_oct_trim_eco),$(oland_oct_trim_eco_key)) | $(oland_oct_trim)
 	$(call flow_openroad,flow/oland_oct/trim_eco.tcl,$(OLAND_OCT_BUILD)/logs/5_7_trim_eco.log,$(oland_oct_corner_env) $(oland_oct_trim_eco_settings) \
@@ -428,7 +428,7 @@ $(oland_oct_trim_eco): $(call flow_stale,$(oland_oct_trim_eco),$(oland_oct_trim_
 # estimate on the wires that it read.
 oland_oct_trim_eco2_settings := $(filter-out TRIM_WINDOW=%,$(oland_oct_trim_eco_settings)) TRIM_WINDOW=17
 oland_oct_trim_eco2 := $(OLAND_OCT_BUILD)/5_8_trim_eco.odb
-oland_oct_trim_eco2_key := $(call flow_key,$(oland_oct_trim_eco_key),flow/oland_oct/trim_eco.tcl flow/oland_oct/trim.tcl $(oland_oct_eco_files),$(oland_oct_trim_eco2_settings))
+oland_oct_trim_eco2_key := $(call flow_key,$(oland_oct_trim_eco_key),flow/oland_oct/trim_eco.tcl flow/oland_oct/trim_eco_procs.tcl flow/oland_oct/trim.tcl $(oland_oct_eco_files),$(oland_oct_trim_eco2_settings))
 
 $(oland_oct_trim_eco2): $(call flow_stale,$(oland_oct_trim_eco2),$(oland_oct_trim_eco2_key)) | $(oland_oct_trim_eco)
 	$(call flow_openroad,flow/oland_oct/trim_eco.tcl,$(OLAND_OCT_BUILD)/logs/5_8_trim_eco.log,$(oland_oct_corner_env) $(oland_oct_trim_eco2_settings) \

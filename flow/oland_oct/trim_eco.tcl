@@ -36,29 +36,11 @@ set units [$block getDbUnitsPerMicron]
 
 # The trim's procedures, evaluated from its script without running it: every
 # complete top-level command of flow/oland_oct/trim.tcl that is a proc.
+source flow/oland_oct/trim_eco_procs.tcl
 set trim_script flow/oland_oct/trim.tcl
-set file [open $trim_script]
-set trim_text [read $file]
-close $file
-set command ""
-set procs 0
-foreach line [split $trim_text \n] {
-  append command $line \n
-  if {[info complete $command]} {
-    if {[regexp {^proc\s} $command]} {
-      uplevel #0 $command
-      incr procs
-    }
-    set command ""
-  }
-}
-foreach name {read_corner_spef pin_state refresh legalize_changed edge_arrival balance_items item_offsets worst_offset
-    offset_text report_trim driver_of loads_of place_of pin_place distance_um is_buffer is_latch remove_orphans keep_input} {
-  if {[info procs $name] eq ""} {
-    error "$trim_script defines no proc $name"
-  }
-}
-puts "trim eco: $procs procedures taken from $trim_script"
+set trim_text [take_trim_procs $trim_script {read_corner_spef pin_state refresh legalize_changed edge_arrival balance_items
+  item_offsets worst_offset offset_text report_trim driver_of loads_of place_of pin_place distance_um is_buffer is_latch
+  remove_orphans keep_input}]
 
 extract_corners $::env(LABEL)_before read_corner_spef
 set before [net_state $block]
@@ -68,15 +50,6 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -start_incremental
 set pins_before [pin_state $block]
 set ::trim_keep [dict create]
-
-# The edge at a cell's input and at the pins that it drives, in ps.
-proc cell_slew {cell} {
-  set slew [expr {[get_property [sta_pin [$cell findITerm A]] slew_max] * 1.0}]
-  foreach iterm [loads_of [[$cell findITerm Y] getNet]] {
-    set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max] * 1.0)}]
-  }
-  return $slew
-}
 
 # The nets that drive the sinks of the balance items, each with its worst
 # edge at its loads over the corners, where that is over TRIM_ECO_EDGE ps.
@@ -90,17 +63,7 @@ proc edge_nets {} {
       }
     }
   }
-  set over {}
-  foreach net [dict values $nets] {
-    set worst 0.0
-    foreach iterm [loads_of $net] {
-      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max] * 1.0)}]
-    }
-    if {$worst > $::env(TRIM_ECO_EDGE)} {
-      lappend over [list $net $worst]
-    }
-  }
-  return $over
+  return [nets_over_edge [dict values $nets] $::env(TRIM_ECO_EDGE)]
 }
 
 set edges_over [edge_nets]
@@ -196,39 +159,7 @@ if {[llength $drops]} {
 # the clock report judges it after the route.
 foreach entry $edges_over {
   lassign $entry net worst
-  set driver [driver_of $net]
-  if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-    puts [format "trim eco: clock net %s (edge %.1f ps) has no buffer driver to size" [$net getName] $worst]
-    continue
-  }
-  set cell [$driver getInst]
-  set original [[$cell getMaster] getName]
-  set place [lsearch -exact $::env(TRIM_ECO_EDGE_SIZES) $original]
-  if {$place < 0} {
-    puts "trim eco: clock net [$net getName]: [$cell getName] is $original, not among the edge sizes"
-    continue
-  }
-  set chosen ""
-  foreach master [lrange $::env(TRIM_ECO_EDGE_SIZES) [expr {$place + 1}] end] {
-    replace_cell [$cell getName] $master
-    sta::worst_slack_cmd max
-    set edge [cell_slew $cell]
-    puts [format "trim eco: clock net %s: %s as %s gives an edge of %.1f ps" [$net getName] [$cell getName] $master $edge]
-    if {$edge <= $::env(TRIM_ECO_EDGE)} {
-      set chosen $master
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    replace_cell [$cell getName] $original
-    sta::worst_slack_cmd max
-    puts [format "trim eco: clock net %s: no size of %s brings its edge of %.1f ps within %s ps; left as it is" \
-      [$net getName] [$cell getName] $worst $::env(TRIM_ECO_EDGE)]
-    continue
-  }
-  incr all_edits
-  puts [format "trim eco: clock net %s: %s from %s to %s, edge %.1f ps to %.1f ps" [$net getName] [$cell getName] \
-    $original $chosen $worst [cell_slew $cell]]
+  incr all_edits [size_edge_driver $net $worst $::env(TRIM_ECO_EDGE_SIZES) $::env(TRIM_ECO_EDGE)]
 }
 if {[llength $edges_over]} {
   legalize_changed $block $cells_before
