@@ -186,7 +186,9 @@ script-tests:
 # proves its netlist against revision A's final one. Runs that do not depend
 # on each other go side by side, each stage at its pinned thread count, and
 # every step runs whatever the others gave; the target fails at the end if any
-# failed.
+# failed. Revision A's top starts as soon as revision A's engine is final,
+# beside revision B's engine; revision B's top and both engines' sign-off
+# start once revision B's engine is final too.
 REVB_ENGINE := OCT_ENGINE_REVISION=B OCT_ENGINE_BUILD=build/oct_engine_b OCT_ENGINE_SYNTH_BUILD=build/oct_engine \
   OCT_ENGINE_SIGNOFF_OUT=build/signoff/oct_engine_revb
 REVB_TOP := $(REVB_ENGINE) OLAND_OCT_REVISION=B OLAND_OCT_BUILD=build/oland_oct_b OLAND_OCT_SYNTH_BUILD=build/oland_oct \
@@ -200,10 +202,15 @@ side_by_side = ( pids=; for goal in '$(subst |,' ',$(1))'; do eval $(MAKE) --no-
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory oct_engine-synth oland_oct-synth oct_engine-stitch || status=1; \
-	$(call side_by_side,oct_engine-final|oct_engine-final $(REVB_ENGINE)) || status=1; \
-	( $(MAKE) --no-print-directory oland_oct-stitch && $(call side_by_side,oland_oct-final|oland_oct-final $(REVB_TOP)) ) & top=$$!; \
+	$(MAKE) --no-print-directory oct_engine-final $(REVB_ENGINE) & engine_b=$$!; \
+	stitched=0; \
+	$(MAKE) --no-print-directory oct_engine-final && $(MAKE) --no-print-directory oland_oct-stitch && stitched=1 || status=1; \
+	if [ $$stitched = 1 ]; then $(MAKE) --no-print-directory oland_oct-final & top_a=$$!; else top_a=; fi; \
+	wait $$engine_b || status=1; \
+	if [ $$stitched = 1 ]; then $(MAKE) --no-print-directory oland_oct-final $(REVB_TOP) & top_b=$$!; else top_b=; fi; \
 	$(call side_by_side,oct_engine-signoff|oct_engine-signoff $(REVB_ENGINE)) || status=1; \
-	wait $$top || status=1; \
+	for pid in $$top_a $$top_b; do wait $$pid || status=1; done; \
+	[ -n "$$top_a" ] && [ -n "$$top_b" ] || status=1; \
 	$(call side_by_side,oland_oct-signoff|oland_oct-signoff $(REVB_TOP)) || status=1; \
 	$(MAKE) --no-print-directory compare-pins || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
