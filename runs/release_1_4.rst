@@ -156,3 +156,48 @@ The stop and the new invocation
 -------------------------------
 
 The session stopped at about 07:10 UTC, with both runs above unfinished, and the machine was replaced: the build folder of the clone, with every stage above, was gone on 2026-12-30 14:58 UTC. ``make signoff SIGNOFF_FLAGS=--record JOBS=6`` started again at 14:59 UTC in a fresh clone at commit b0777f1, with build/ a link to an empty folder. The stages repeat at their pinned thread counts, so the layouts above are to be built again as they were, to revision A's second final top and revision B's final top, whose electrical failure is then to be read.
+
+The invocation at 22:25 UTC
+---------------------------
+
+The invocation of 14:59 UTC did not finish: the session stopped, and by 2026-12-30 22:23 UTC the machine had been replaced again, so its build folder was gone with every stage that it had built; how far it came was not recorded. ``make signoff SIGNOFF_FLAGS=--record JOBS=6`` started again at 22:25 UTC in a fresh clone at commit 6f67174, with build/ a link to an empty folder. This machine is an Intel Xeon at 2.0 GHz with 15 cores and 47 GB; its stages take about twice as long as those of the invocation at commit 39b5db3 at the same thread counts.
+
+Two commits were pulled into the clone while the engines ran; neither changes a stage before the top's trim ECO:
+
+- fab24ea (22:33 UTC): the trim ECO's clock edge step in a file of its own (``flow/oland_oct/trim_eco_procs.tcl``), with a script test. ``trim_eco.tcl`` calls the same commands in the same order and prints the same lines, by reading the change, not by a run on a top (no top reached the trim ECO in this session); the script test runs the procedures on a small case. The file joins the keys of the two trim ECO runs.
+- 84de8d4 (00:50 UTC): ``make signoff`` starts revision A's top as soon as revision A's engine is final, instead of after both engines. The running invocation took the new order thus: its two engine makes were left running, the shells above them were stopped, and a script outside the repository waited for each make to end, ran ``make oct_engine-final`` of each revision again (nothing to be done for revision A), and then the rest of the target's commands at commit 84de8d4, with the same settings, in the same clone.
+
+The engines, from synthesis (each figure from the stage's own log):
+
+::
+
+    revision A  5_2_route   7,136 s at four threads, 0 markers (3,245 s at commit 39b5db3)
+                5_3_eco     4,092 s at eight threads, 0 markers (2,386 s);
+                            timing 5_3_eco func slow: setup wns 2.9 ps, hold wns 31.1 ps
+                            timing 5_3_eco func fast: setup wns 86.5 ps, hold wns 7.1 ps
+                views       timing 6_final_slow: setup wns 3.8 ps; 6_final_fast: hold wns 7.1 ps
+    revision B  5_2_route   9,530 s at four threads, 0 markers (4,662 s)
+                5_3_eco     5,793 s at eight threads, 0 markers (2,649 s);
+                            timing 5_3_eco func slow: setup wns 11.0 ps, hold wns 19.6 ps
+                            timing 5_3_eco func fast: setup wns 84.8 ps, hold wns 6.9 ps
+                views       timing 6_final_slow: setup wns 10.7 ps; 6_final_fast: hold wns 6.9 ps
+
+Every figure above equals that of the invocation at commit 39b5db3. The engines' sign-off targets (``make oct_engine-signoff`` of each revision, side by side, from 03:10 UTC) gave:
+
+::
+
+    SIGNOFF PASS oct_engine_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS oct_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and every project script passed on both (scan shift through 8 chains, the clock report at every corner and mode, SRAM power, the Vt share, the 7 floorplan rules, the strap ends). The figures that ``--record`` wrote to the clone's copy of runs/signoff.csv include, for ``oct_engine``, setup slack 3.805 ps, hold slack 7.055 ps and 25,140 synthesized cells, and for ``oct_engine_revb`` setup slack 10.708 ps and hold slack 6.943 ps; the committed runs/signoff.csv still holds release 1.3's figures, which the README's table gives.
+
+The tops' global route (``5_1_grt_final``, from each stage's own log) equals that of the invocation at commit 39b5db3:
+
+::
+
+    revision A: timing 5_1_grt_final func slow: setup wns 0.0 ps (23.3 ps without latch borrowing), hold wns 11.2 ps
+                timing 5_1_grt_final func fast: hold wns 10.0 ps
+    revision B: timing 5_1_grt_final func slow: setup wns 0.0 ps (6.8 ps without latch borrowing), hold wns 10.1 ps
+                timing 5_1_grt_final func fast: hold wns 10.0 ps
+
+At 03:50 UTC revision A's top was in its detailed route (started 02:26 UTC, 150 violations after its second pass) and revision B's top had just started its own. The session's runs stop when it ends; the records above were written at 03:50 UTC.

@@ -10,9 +10,17 @@ The specification is in doc/: the Oland-OCT plan, the Oland-OCT interface (every
 
 The RTL changed at commits 6fb22ca, 7c76392 and 4cb35bf, in the settings and snapshot links that the top and all six engines use (record: runs/reset_handshakes.rst). After a core reset the settings link takes only a transfer that the ring side starts after the release, so the first packet uses every `COMMIT` written before the release, and an engine disabled during the reset takes no tile. The snapshot link's core side takes no core reset, so its holding register stays still until the ring side has loaded it, and an assertion says so. The testbench's runs `+test=reset_settings` and `+test=reset_snapshot` fail on the RTL before these commits and pass on it now, at both levels. The views stage now writes the top's abstract with the sensor bus tracks open (commit 464773d), flat timing holds `test_mode` at 0 in shift, so that it times the registers behind clock gates, and fails on unclocked or unconstrained endpoints (commit b6a59a7), and revision A's IR analysis feeds the top only on its supply pins (commit 0c54c32).
 
-The engines are signed off on the current RTL; the tops are not. A new layout of both revisions of both levels from the committed files, `make signoff SIGNOFF_FLAGS=--record JOBS=6` in a clean clone at commit 39b5db3, built both engines from synthesis through the change stage of commit 50bfffd (`flow/oct_engine/eco.tcl`, record: runs/oct_engine_eco.rst, which also tells of its four earlier runs), and both engines' sign-off targets gave SIGNOFF PASS: `oct_engine` (27 passed; setup +3.8 ps at SS, hold +7.1 ps at FF, worst slew 262.6 ps against 320) and `oct_engine_revb` (28 passed, the frozen check included; setup +10.7 ps, hold +6.9 ps), with every project script passing on both. The same invocation then started both tops from their floorplans, and they were started again from their clock stage at commit b21534c (record: runs/release_1_4.rst); they are not finished, and no top figure describes the current RTL. The table's figures are release 1.3's. Its layouts were built from the RTL before commit 6fb22ca, so they do not carry the two links' repairs, and their figures describe the design as it stood at commit 65ce232: revision A's top IR drop there counts twelve VDD feeds that the configuration no longer has, flat timing in shift covered only the registers outside clock gates, and the abstracts of both tops closed the sensor bus tracks.
+The engines are signed off on the current RTL; the tops are not, and no finished layout of both levels carries the five mends. The last one is release 1.3's, of commit 65ce232, built from the RTL before commit 6fb22ca and before the three flow and configuration mends above, so it carries none of the five: in it, the first packet after a core reset can use older settings, the snapshot's holding register can reload during a core reset, the tops' abstracts close the sensor bus tracks, flat timing in shift left the registers behind clock gates untimed, and revision A's top IR drop counts twelve VDD feeds on a strap that is not a supply pin. The table's figures are that layout's. The new layout of both revisions of both levels from the current commit (record: runs/release_1_4.rst) stands thus:
 
-Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, which swaps LVT cells of the top for their RVT twins, with the same outline, pins and metal, on paths whose flat hold slack at FF is under 5 ps, and leaves every wire as it is. On revision B's top it swapped seven AO21x1 cells on the paths from engines 2 and 3 into the spine's stream buffers, and flat timing there, which read hold -1.7 ps at FF in release 1.2, reads +0.9 ps; on revision A's top it found nothing to swap and kept its input. Everything before that stage is release 1.2's layouts (runs/release_1_2.rst), built in the release run's clone and resumed by their content keys. One invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 65ce232 built the hold stage, the final databases and views, and ran everything after them, in 78 min 37 s with exit status 0. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, flat timing and the clock report's R8 balance on both tops included, and so did `make compare-pins` and `make handoff`. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of b1c96b7, with an empty HOME, passed in 447 s on this machine; on 65ce232, the release's commit, it passed in 631 s beside the release run, on 4cb35bf in 855 s beside the new layout run, on 6aec047 in 704 s, on d4574f1 in 563 s beside the engines' detailed routes, and on b21534c, the last commit that changes what CI runs, in 597 s beside two top runs.
+- Both engines, in a clean clone at commit 39b5db3 with the engine change stage of commit 50bfffd (`flow/oct_engine/eco.tcl`, record: runs/oct_engine_eco.rst): SIGNOFF PASS `oct_engine` (27 passed; setup +3.8 ps at SS, hold +7.1 ps at FF, worst slew 262.6 ps against 320) and `oct_engine_revb` (28 passed, the frozen check included; setup +10.7 ps, hold +6.9 ps), every project script passing on both.
+- Revision A's top, through commit b21534c's flow on those engines: SIGNOFF PASS (28 passed), flat timing passed, and every project script passed except the clock report, which read 63.3 ps of clock slew at SS, in func and shift, at `u_registers.u_ring_node.reg_write_data[1]`, against the 60 ps limit. Commit b0777f1 gave the trim ECO a clock edge step, which sized the two drivers over 58 ps on that top (62.3 to 57.5 ps and 59.7 to 57.6 ps at SS); the trim ECO's first run then ended with 0 markers, setup 0.0 ps at SS where a lockup latch borrows, and hold +27.6 ps at SS and +13.7 ps at FF. That top did not reach sign-off or the clock report.
+- Revision B's top, at commit b0777f1: its repair stage missed setup by 3.0 ps and left one edge at 324.5 ps against the Liberty limit of 320 ps at SS; its trim runs left every item within 20 ps (worst 19.4 ps). Its sign-off run showed the `electrical` check failing on 11 of its 13 items by the run's progress lines; the items were not read before the run stopped, and whether the trim mended the 324.5 ps edge is not known.
+- The build folder that held these stages was lost when the machine was replaced, by 2026-12-30 14:58 UTC, and again by 22:23 UTC with the stages of a second invocation (commit b0777f1, from 14:59 UTC), whose progress was not recorded. None of the layouts above exists any more.
+- `make signoff SIGNOFF_FLAGS=--record JOBS=6` started a third time from an empty build folder at 22:25 UTC, at commit 6f67174, with commits fab24ea and 84de8d4 taken in while its engines ran. By 03:50 UTC on 2026-12-31 it had built both engines again with the same figures as before, and both engines' sign-off targets gave SIGNOFF PASS again (`oct_engine` 27 passed, `oct_engine_revb` 28), every project script passing on both. Revision A's top was in its detailed route and revision B's top had just begun its own, each with the same global route figures as before; neither has reached its change stages. These runs stop with the session, and each finished stage stands by its key only where the build folder lasts.
+
+Every change stage and ECO script in the tree runs in `make signoff`; no script or patch of an earlier layout's ECO or metal change is kept outside it.
+
+Release 1.3 (record: runs/release_1_3.rst) adds a last change stage to the top, which swaps LVT cells of the top for their RVT twins, with the same outline, pins and metal, on paths whose flat hold slack at FF is under 5 ps, and leaves every wire as it is. On revision B's top it swapped seven AO21x1 cells on the paths from engines 2 and 3 into the spine's stream buffers, and flat timing there, which read hold -1.7 ps at FF in release 1.2, reads +0.9 ps; on revision A's top it found nothing to swap and kept its input. Everything before that stage is release 1.2's layouts (runs/release_1_2.rst), built in the release run's clone and resumed by their content keys. One invocation of `make signoff SIGNOFF_FLAGS=--record JOBS=6` at commit 65ce232 built the hold stage, the final databases and views, and ran everything after them, in 78 min 37 s with exit status 0. All four sign-off configurations gave SIGNOFF PASS: `oct_engine` (27 passed), `oct_engine_revb` (28), `oland_oct` (28) and `oland_oct_revb` (29). Every project script passed on all four layouts, flat timing and the clock report's R8 balance on both tops included, and so did `make compare-pins` and `make handoff`. The figures below come from that invocation unless the run column names another. `signoff run --release` on the same layouts, each with its own output folder, gave SIGNOFF PASS on all four: 28, 29, 29 and 30 passed. `.ci/run` on a fresh clone of b1c96b7, with an empty HOME, passed in 447 s on this machine; on 65ce232, the release's commit, it passed in 631 s beside the release run, on 4cb35bf in 855 s beside the new layout run, on 6aec047 in 704 s, on d4574f1 in 563 s beside the engines' detailed routes, on b21534c in 597 s beside two top runs, and on fab24ea, the last commit that changes what CI runs (the clock edge cases in `make script-tests`), in 843 s beside the engines' routes.
 
 | target | specification | revision A | revision B | run |
 |---|---|---|---|---|
@@ -63,7 +71,11 @@ Closed:
 - The pin comparison between two revisions, `scripts/compare_pins.py`, which the acceptance of revision B rests on, and `make handoff`, which collects each level's and revision's views, per-mode SDC and sign-off reports with a manifest; both with bad and good cases in `make script-tests`, and both run by the release run.
 
 Open (nothing stands in `signoff/pending`):
-- The tops are not laid out and signed off on the current RTL. Both engines are (SIGNOFF PASS at commit 39b5db3, above); both tops were started from their floorplans on those engines in the same clean clone, and their stages from detailed routing on, their sign-off, the pin comparison and the hand-off have still to run. The whole build takes about six and a half hours here without the top's clock trim, which adds about three hours on revision A and five and a half on revision B, so it takes more than one invocation. Until the tops are done no top figure in the table describes the current RTL; the top's abstract check (`scripts/check_abstract_tracks.py`) has run on small cases and on one abstract that the views stage's abstract section wrote from revision A's placed top of this build, where it passed (965 reserved tracks clear of 68 M7 shapes, the nearest 32 nm away), not on a final top. Flat timing's endpoint check and its shift mode with `test_mode` at 0 ran, besides the small cases, on revision A's routed top of this build before its change stages: every one of its 55,226 endpoints in shift is clocked and constrained, where the same scripts without the `test_mode` hold find 49,302 unconstrained; its slack figures there are not those of a finished top. The top's change stages timed every new or changed net without wire, since each `read_spef -corner` of the kept nets' extracted file dropped the placement estimates: revision A's repair stage at commit 39b5db3 read +22.8 ps of setup before its route and -87.4 ps after it, on `m_occ_tready`. Since commit b21534c the kept wires and the estimates are read as one file per corner (`flow/oland_oct/parasitics.tcl`, with a case in `make script-tests`), and both tops were started again from their clock stage: revision A's repair stage now ends at setup 0.0 ps at SS where a lockup latch borrows, hold +24.3 ps at SS and +12.4 ps at FF, and its two trim runs have finished (0 markers, 2 items over 20 ps, worst 23.5 ps). On revision B the first trim run's estimates of its new lockup latch branch nets read about 97 ps later than their routed wires, and it left 7 items over 20 ps, worst 57.7 ps; that is open (runs/release_1_4.rst).
+- The tops are not laid out and signed off on the current RTL (Status above), and no top figure in the table describes it. Still to run on the new layout: both tops' change stages, final databases and views, their sign-off runs with every project script (the clock report's slew and R8, flat timing in both modes with its endpoint check, the abstract check on the final LEF of both revisions, revision A's IR drop fed from its supply pins only), `make compare-pins`, `make handoff`, and the integration notes' tables and counts of feed points from that run. At commit 39b5db3's invocation the whole build took about six and a half hours without the top's clock trim, which added about three hours on revision A and five and a half on revision B; on this machine the stages take about twice as long, so the build takes more than one session, and it finishes only where the build folder lasts from one session to the next, each stage then standing by its key.
+- Revision B's `electrical` failure (11 of 13 items, by the progress lines of its sign-off run at commit b0777f1) was not read item by item, and its cause is not known; it is to be read on the new final top and mended in the flow, or listed in `signoff/pending` with its figure and cause.
+- The trim ECO's clock edge step (commit b0777f1) sized the two drivers over 58 ps on revision A's lost top; the clock report has not run on a top that has the step. Its procedures have cases in `make script-tests` (tests/cases/scripts/clock_edges), one of which runs the trim ECO as it was before the step and fails.
+- The abstract check (`scripts/check_abstract_tracks.py`) has run on small cases and on one abstract that the views stage's abstract section wrote from revision A's placed top of commit 39b5db3's invocation, where it passed (965 reserved tracks clear of 68 M7 shapes, the nearest 32 nm away), not on a final top. Flat timing's endpoint check and its shift mode with `test_mode` at 0 ran, besides the small cases, on revision A's routed top of that invocation before its change stages (every one of its 55,226 endpoints in shift clocked and constrained, where the scripts without the `test_mode` hold find 49,302 unconstrained), and on revision A's final top at commit b21534c's flow, where flat timing passed; neither top exists any more.
+- The top's change stages (clock, repair, trim and trim ECO) estimate clock nets with the platform's clock wire resistance, about 51 ohm/um, where the stages before them set M5's, about 19 ohm/um. On revision B's first trim run of commit b0777f1 the estimate of the lockup latch branches' long repeater nets read 44 to 97 ps later than their routed wires, against 9 to 23 ps with M5's resistance, and the run left 7 items over 20 ps (worst 57.7 ps); the second trim run, which times the branches on their extracted wires, brought every item within 20 ps (runs/release_1_4.rst). The setting was left as it is, since changing it changes every top stage from the clock stage on.
 - Sign-off's bench takes at most twelve runs, so `+test=reset_settings` and `+test=reset_snapshot` took the places of `+test=core_reset +seed=2` and `+test=both_resets +seed=2`.
 - The sweeps of minimum-length core resets in `+test=reset_settings` pass on the RTL before commit 6fb22ca too; only its long resets, with a `COMMIT` inside, catch that fault.
 - Sign-off's bench allows no reference inside the design, so `+test=reset_snapshot` judges the snapshot at the ports: every status byte from one copy, before or after the reset, over a sweep of reset times. At the ports the fault before commit 6fb22ca, a second copy just before the ring side's load, does not show; the assertion in `snapshot_link.sv` catches it, and the holding register itself was watched only by a probe bench outside the repository (runs/reset_handshakes.rst).
